@@ -1,0 +1,402 @@
+rx_deaggregator specification
+=============================
+
+The rx_deaggregator is the receive side of one port of a PCIe-over-Ethernet
+switch adapter. It takes 1,024-bit frames from an 800GbE MAC, puts each
+source's frames back into sequence order, splits them into PCIe TLPs and issues
+the TLPs onto the 1,024-bit crossbar issue bus in PCIe order. The adapter has
+two of them. What the ports and registers do is in the interface document;
+this document is how the block does it, and how it is laid out, clocked and
+powered. It is built flat in ASAP7 at 1.0 GHz.
+
+Data flow
+---------
+
+Frames flow west to east through one pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - job
+   * - frame input
+     - ``frame_input``
+     - registers each beat, decodes the header, applies the window test,
+       picks the slot and the bank, and holds each source's base and open
+       flag and the received flags of its four slots
+   * - boundary tracker
+     - ``boundary_tracker``
+     - finds every TLP start of a beat, classifies each TLP and writes up to
+       ``STARTS_PER_BEAT`` descriptors per cycle
+   * - reorder buffer
+     - ``reorder_buffer``
+     - 16 ``sram_256x128`` in two banks; one write and one read per cycle,
+       in different banks
+   * - descriptor store
+     - ``descriptor_store``
+     - four ``regfile_128x64``; four writes and four reads per cycle
+   * - release engine
+     - ``release_engine``
+     - hands each source's complete frames to the ordering engine in
+       sequence order, two TLPs per cycle, with one cursor per class; its
+       slot tracker frees slots in sequence order and advances the window
+   * - ordering engine
+     - ``ordering_engine``
+     - three ``regfile_64x64`` queues, the ordering rules, credits and
+       grants; picks up to two TLPs per cycle
+   * - issue realigner
+     - ``issue_realigner``
+     - reads TLP data, moves each TLP onto a lane boundary and packs up to
+       two TLPs per issue beat
+   * - ack crossing
+     - ``ack_crossing``
+     - coalesces acknowledgements per source and carries them to
+       ``txf_clk`` through an 8-entry asynchronous FIFO
+   * - register port
+     - ``register_port``
+     - the asynchronous handshake, control and status registers and counters
+
+The wrappers ``sram_256x128``, ``regfile_128x64``, ``regfile_64x64``,
+``clock_gate``, ``clock_mux``, ``synchronizer`` and ``reset_synchronizer`` are
+the only modules that name a kit cell or macro.
+
+Throughput
+~~~~~~~~~~
+
+The block takes one 128-byte beat per cycle and issues two 64-byte lanes per
+cycle. A 16-beat frame carries at most 1,984 bytes of TLPs after its 32-byte
+header, which is 31 lanes in 32 offered, so the ceiling of the lane rate is
+96.9%. The figure ``beat_rate_pct`` is measured by the testbench's workload
+as lanes carrying data per 200 offered, over at least 2,000 cycles with a
+beat in every cycle, 16-beat frames of exactly 1,984 bytes of TLPs in
+multiples of 64 bytes, credits returned at once and no frame dropped. It must
+reach 95. Frames of 128-byte TLPs would cap the figure at 93.75%, which is why
+the workload's frame content is fixed.
+
+The release engine hands over two TLPs per cycle. A frame of 31 TLPs of 64
+bytes therefore needs 16 release cycles for 16 beats, and a source that sends
+at line rate alone must change frames with no lost cycle. The class of every
+TLP of every slot is held in flip-flops, so a cursor finds the next TLP of its
+class, in its frame or the next one, in the cycle it needs it, and the
+descriptor read that follows is pipelined behind it. A source thus advances to
+its next frame within three cycles, and with no lost release cycle.
+
+Frame input
+-----------
+
+The first beat's header gives source, sequence number and TLP count. The
+window test compares the sequence number with the source's base. The slot is
+``{source, sequence[1:0]}``. A beat of an accepted frame is written to the
+reorder buffer at word ``{slot, beat[3:1]}`` of bank ``beat[0] xor b``, where
+``b`` is the frame's first-beat bank.
+
+The first-beat bank comes from a parity that toggles on every written beat,
+whatever the frame lengths. Writes therefore alternate banks whenever beats
+arrive back to back, and the realigner reads the bank that is not being
+written. Choosing the bank by a frame's own beat number would fail: a stream
+of one-beat frames would write bank 0 in every cycle, and the only readable
+bank would hold nothing to read.
+
+Boundary tracker
+----------------
+
+A beat has four unit positions. The tracker decodes the TLP size at all four
+in parallel, from the beat alone, and then follows the chain of starts from
+the carry that the previous beat left. Only a four-way select and a small
+adder lie in the one-cycle loop that carries the next start into the
+following beat. For each TLP it writes a 32-bit descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[5:0]``
+     - first unit within the frame, 1 to 63
+   * - ``[11:6]``
+     - size in units, 1 to 63
+   * - ``[13:12]``
+     - class
+   * - ``[31:14]``
+     - zero
+
+``STARTS_PER_BEAT`` sets how many descriptors are written per cycle. Below
+4, every start is still found, a 32-entry descriptor FIFO absorbs bursts, and
+a frame is dropped, and counted, only when that FIFO would overflow, never for
+its content. A frame is complete when its last descriptor has been written.
+The tracker then hands the frame's TLP count and the class of each of its
+TLPs to the release engine, or drops a malformed frame.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organisation
+   * - reorder buffer
+     - fakeram_256x128, single port, 16.72 x 84 um
+     - 16
+     - bank from the running parity; macro = 128-bit slice of the beat;
+       word = ``{slot, beat[3:1]}``
+   * - descriptors
+     - fakeregfile_128x64, 1R1W, 8.36 x 33.6 um
+     - 4
+     - TLP index ``i`` in macro ``i mod 4``, word ``{slot, i[4:3]}``, half
+       ``i[2]`` by write mask
+   * - ordering queues
+     - fakeregfile_64x64, 1R1W, 8.36 x 28 um
+     - 3
+     - one per class; a word holds the one or two TLPs of that class that
+       were released in one cycle
+
+The reorder buffer holds 32 slots of 2 KB, which is 64 KB. Writes take
+priority: a write goes to the bank of its parity whenever a beat arrives, and
+a read is only ever issued to the other bank. Each slice registers its read
+data behind the bank select, in the pin channel between its two macros, so
+read data arrives two cycles after the request. The fakeram Liberty views are
+typical only, so every figure that rests on them is an estimate. The kit's
+simulation models do not fit: the RAM's ORs each write into the old word, and
+the register files' have the wrong ports, so the project has its own models
+with the LEF's pins. While ``scan_enable`` is high every macro's enables are
+held low.
+
+Release engine and slot tracker
+-------------------------------
+
+Each slot keeps a complete flag, its TLP count, the class of each TLP, its
+first-beat bank, and an outstanding count. Each source keeps the slot of its
+window base and one cursor per class. A cursor holds a frame distance from the
+base (0 to 4) and a TLP index. It stops at distance 4 until the base
+advances, whatever the slot's complete flag says, so it can never wrap onto a
+frame that it has not finished. The non-posted and completion cursors never
+run ahead of the posted cursor in frame order, so a TLP of those classes
+enters its queue only after every posted TLP before it in its frame stream.
+
+Each cycle the engine picks one source and class in rotating order among
+those whose cursor stands on a TLP of its class in a complete frame and whose
+queue has room, and releases the next one or two TLPs of that class from that
+frame. The second TLP goes along when it is in another descriptor macro, or in
+the same word. The descriptor read takes one cycle, and the queue write
+follows.
+
+A TLP is outstanding from its release until the realigner has read its last
+row. A slot is done when it is complete, every cursor has passed it and
+nothing is outstanding. The tracker frees the base slot of each source when it
+is done, advances the base and marks the acknowledgement. Slots are freed in
+sequence order only, so a frame whose non-posted TLP waits keeps the base
+while later posted frames are issued. That wait is bounded by the grants.
+
+Closing a source stops acceptance at the frame input. Its complete frames
+that have not been fully released are discarded: the cursors jump to the end
+of the window, and each slot is freed, without a window advance, once its
+outstanding TLPs have been read.
+
+Ordering engine
+---------------
+
+Each queue is a ``regfile_64x64`` of 64 words, a word holding one or two TLP
+entries released in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[17:0]``
+     - first entry: slot (5), first-beat bank (1), first unit (6), size in
+       units (6)
+   * - ``[35:18]``
+     - second entry
+   * - ``[36]``
+     - second entry valid
+   * - ``[44:37]``
+     - posted words only: non-posted queue write count at entry
+   * - ``[52:45]``
+     - posted words only: completion queue write count at entry
+
+Nothing may pass a posted TLP. Each posted word carries the write counts of
+the non-posted and completion queues at the moment it was written. A
+non-posted entry at the head of its queue is eligible when the posted queue is
+empty or its own index is below the count that the posted head carries. The
+completion queue works alike. Because an entry behind a waiting posted TLP
+cannot leave its queue, the head index never passes that count, and the
+distance between them is at most the queue's 128 entries, so the comparison
+never wraps however many posted TLPs pass a waiting request. A stamp that
+counted issued posted TLPs would wrap once 256 of them had passed a read that
+waits for credit, and the read could then wait for ever.
+
+Each cycle the engine offers the realigner up to two TLPs, lane 0 being the
+older, from the eligible queue heads that have credit, posted first. A TLP's
+credit is taken when the realigner accepts it.
+
+Credits count TLPs per class and hold up to 255. Grants come from the part of
+the non-posted and completion credits that no source holds: each cycle one
+open source in rotating order, holding fewer than 32 unused grants of a class,
+is granted one credit of that class. A source's unused grants fall when its
+TLPs of that class issue.
+
+Issue realigner
+---------------
+
+The realigner takes each TLP's rows from the reorder buffer, one row per cycle
+from the bank that is not being written. Consecutive rows of a slot alternate
+banks, so when the next row lies in the busy bank it fetches the row after it,
+and puts the two back in order in its staging registers. A row shared by the
+end of one TLP and the start of the next is read once. From a window of rows
+it builds each output lane from two units, shifting the TLP by 32 bytes where
+it started in an odd unit, and packs a second TLP into lane 1 when the first
+ends in lane 0. The issue registers are not clock gated, and sit within about
+150 um of the ``core_clk`` pin. When a TLP's last row has been read, it
+reports the TLP's slot to the release engine.
+
+Ack crossing
+------------
+
+Each source has a dirty flag and its latest acknowledgement in core-domain
+registers that only the core reset clears. Each cycle the first dirty open
+source in rotating order is written into the FIFO, with its current base minus
+one and grants, and its flag is cleared. The FIFO has 8 entries with Gray
+pointers, synchronized by two flip-flops in each direction. The FIFO is held in
+reset while either domain is in reset. The end of a ``txf_reset_n`` is
+synchronized into the core domain and marks every open source.
+
+Register port
+-------------
+
+``reg_request`` passes a two-flop synchronizer into the core domain. Address,
+direction and data are held stable by the controller while the request is
+high, so they are sampled only after the synchronized request is seen. The
+access then takes one cycle, ``reg_acknowledge`` is set from a register, and it
+is cleared after the synchronized request falls.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - reaches
+   * - ``core_clk``
+     - 1.000 ns
+     - east, mid-height
+     - all logic and all 23 macros
+   * - ``txf_clk``
+     - 1.280 ns
+     - north
+     - read side of the ack FIFO and the ack outputs
+   * - ``scan_clk``
+     - 10.0 ns
+     - south
+     - every flip-flop in ``shift``, through a ``clock_mux`` per functional
+       clock
+
+In ``func``, ``scan_mode`` and ``scan_enable`` are 0 and the two functional
+clocks are asynchronous. In ``shift`` both are 1 and only ``scan_clk`` runs.
+
+No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop resets
+synchronously. A reset that is asserted asynchronously into such logic can
+fall inside the setup window of some flip-flops and not others: an ack being
+loaded could then leave with the old sequence and a new source. We therefore
+synchronize each reset when it is asserted as well as when it is released,
+through a two-flop ``reset_synchronizer`` clocked in its domain, and into the
+other domain through a second one. In test modes the synchronizer is bypassed
+so that the pin controls the reset. The reset synchronizers are the only
+flip-flops outside the scan chains.
+
+Clock gates are ICG cells behind ``clock_gate``, one per register bank of
+about 128 bits, with the test enable on ``scan_enable``.
+
+Timing budgets
+--------------
+
+Budgets are at SS, 0.63 V, 100 C, with 5% derate early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register, ``core_clk``
+     - 1000 - 30 uncertainty = 970 ps, less about 97 ps clock to output, 36
+       ps setup and 45 ps of derate: about 790 ps of logic and wire
+   * - SRAM read
+     - 218 ps typical, 240 ps with the 10% typical-view derate; we design to
+       about 315 ps (an estimate of the SS delay) and register the data in
+       the pin channel
+   * - west input
+     - 1000 - 450 - 30 = 520 ps from mean arrival to the input register
+   * - credit input
+     - 1000 - 650 - 30 = 320 ps to a register at the east edge
+   * - issue output
+     - 1000 - 650 - 30 = 320 ps (305 ps after derate) for insertion, clock to
+       output and wire, so the issue registers sit near the clock pin and are
+       tapped early
+   * - ack output
+     - 1280 - 510 - 38 = 732 ps from the ``txf_clk`` pin
+   * - crossings and register port
+     - 1.0 ns ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``
+
+The one-cycle carry of the boundary tracker and the advance of a source to
+its next frame are the two fixed latencies.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core,
+measured on the placed scan netlist before the clock tree and repair, and
+starts at 52%. The 23 macros cover 16 x 1,404.5 + 4 x 280.9 + 3 x 234.1 =
+24,298 um2. The core follows from the first synthesis, at about 3:2 with its
+long edges west and east.
+
+The 16 SRAMs sit in rows across the south and middle of the core. The two
+macros of one 128-bit slice face each other across a shared pin channel of
+about 10 um, one of them mirrored, and the channel holds the slice's write
+drivers, read select and read register. Write data crosses the field from the
+west on M6, the free horizontal layer above the macros' M1 to M4 blockage,
+and read data leaves east to the realigner. The north band holds the four
+descriptor register files between the boundary tracker and the release engine,
+and the three queue register files near the realigner. The frame input and
+boundary tracker fill the west band, the realigner and issue registers the
+east band. Macros are R0 or MY, on the placement grid, with halos. Pins follow
+the port table.
+
+Power
+-----
+
+M1 rails run under the rows, M5 and M6 straps cross the core, and M7 straps
+are the block's supply pins. Each SRAM's M4 pins are crossed by M5 straps in a
+macro grid. Static IR drop must stay within 3% on each rail with 5, 2 and 1.5
+mW on each 256x128, 128x64 and 64x64 macro, fed where the adapter top's
+straps cross the M7 pins. The drops of the block and the adapter top add, so
+the block is designed to 2% and leaves 1% to the top.
+
+Clock tree and skew schedule
+----------------------------
+
+One tree per functional clock is built from its ``clock_mux``, with the
+macros' clock pins on the register tree. The clock enters at mid-height on
+the east edge, which keeps the farthest sink about 350 um of path away and the
+issue registers close to the root. The design targets at SS are 320 ps of
+insertion and 60 ps of skew, against limits of 350 and 80. The skew schedule
+starts with two offsets: the SRAM and register file clock pins run at least 40
+ps early, because their inputs need 50 ps of hold and their reads need time,
+and the issue output registers and ``credit_ready`` are tapped near the root,
+about 170 ps, to meet the pin budget. Any further offset needs a failing path
+from a report.
+
+Scan
+----
+
+Full scan with 16 chains of about 650 flip-flops, stitched by location after
+global placement, within one tree and one offset group or across a lockup
+latch. ASAP7 scan flip-flops have only an inverted output, so chains invert.
