@@ -1,3 +1,4 @@
+// Four descriptor register files, one per lane; a word holds two descriptors
 module descriptor_store
   import rx_deaggregator_pkg::*;
 (
@@ -15,5 +16,23 @@ module descriptor_store
   input  logic [3:0][6:0]   read_address,
   output logic [3:0][63:0]  read_data
 );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic upper_half;
+
+    assign upper_half = write_index[lane][2];
+
+    regfile_128x64 u_regfile (
+      .clock         (clock),
+      .scan_enable   (scan_enable),
+      .write_enable  (write_valid[lane]),
+      .write_address ({write_slot[lane], write_index[lane][4:3]}),
+      .write_data    ({write_data[lane], write_data[lane]}),
+      .write_mask    ({{32{upper_half}}, {32{!upper_half}}}),
+      .read_enable   (read_enable[lane]),
+      .read_address  (read_address[lane]),
+      .read_data     (read_data[lane])
+    );
+  end
 
 endmodule

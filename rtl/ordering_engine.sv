@@ -1,3 +1,10 @@
+// Posted, non-posted and completion queues with the ordering rules between
+// them, the crossbar credits and the grants. Each queue is a register file of
+// one word per release, with its head words prefetched into flip-flops, and
+// each cycle up to two eligible head entries with credit, posted first, are
+// loaded into the offer register toward the realigner. A non-posted or
+// completion entry is eligible once its index is below the write count that
+// the oldest waiting posted word recorded, or when no posted entry waits.
 module ordering_engine
   import rx_deaggregator_pkg::*;
 (
@@ -36,5 +43,430 @@ module ordering_engine
   // TLPs taken by the realigner this cycle
   output logic [1:0]       count_issued
 );
+
+  localparam int QUEUE_WORDS = 64;
+  localparam int BUFFER_WORDS = 3;
+
+  // The release engine chooses four cycles ahead of the queue write, so room
+  // must cover four words in flight and the one being chosen.
+  localparam int ROOM_WORDS = 5;
+
+  logic [2:0][1:0]         credit_returned;
+  logic [2:0]              queue_write;
+  logic [52:0]             write_word;
+  logic [7:0]              nonposted_written;
+  logic [7:0]              completion_written;
+  logic [7:0]              nonposted_taken;
+  logic [7:0]              completion_taken;
+
+  logic [2:0][6:0]         words;
+  logic [2:0][1:0]         head_valid;
+  tlp_entry_t [2:0][1:0]   head_entry;
+  logic [1:0]              posted_waiting;
+  logic [1:0]              posted_known;
+  logic [2:1][1:0]         before_posted;
+  logic [2:1]              second_before_posted;
+  logic [2:0][1:0]         take;
+
+  logic [2:0][1:0]         offered;
+  logic [2:0]              credit_for_one;
+  logic [2:0]              credit_for_two;
+  logic [2:1]              clear_first;
+  logic [2:1]              clear_second;
+  logic [2:1]              clear_after;
+  logic [2:1]              first_ok;
+  logic [2:1]              second_ok;
+  logic [2:1]              after_ok;
+  logic                    completion_first;
+  logic                    contested;
+
+  logic [1:0]              lane_valid;
+  logic [1:0][1:0]         lane_class;
+  tlp_entry_t [1:0]        lane_entry;
+  logic                    offer_load;
+  logic [1:0]              issued;
+  logic [2:0][1:0]         used;
+
+  // A queue holds at most 128 entries, so a modular distance of 1 to 128 from
+  // an index up to a posted stamp means the entry was written first
+  function automatic logic older(input logic [7:0] distance);
+    return (distance != 8'd0) && (!distance[7] || distance[6:0] == 7'd0);
+  endfunction
+
+  // Credit inputs, registered at the east edge
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_returned <= '0;
+      credit_ready <= 1'b0;
+    end else begin
+      credit_returned <= credit_ready ? {credit_completion, credit_nonposted, credit_posted} : '0;
+      credit_ready <= 1'b1;
+    end
+  end
+
+  // Queue writes, with stamps that only posted words use
+  assign write_word = {completion_written, nonposted_written, release_second, release_entry[1], release_entry[0]};
+
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      queue_write[class_code] = release_valid & (release_class == 2'(class_code));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      nonposted_written <= '0;
+      completion_written <= '0;
+    end else begin
+      nonposted_written <= nonposted_written + (queue_write[CLASS_NONPOSTED] ? {7'd0, release_second} + 8'd1 : 8'd0);
+      completion_written <= completion_written + (queue_write[CLASS_COMPLETION] ? {7'd0, release_second} + 8'd1 : 8'd0);
+    end
+  end
+
+  // Queues
+  for (genvar class_code = 0; class_code < 3; class_code++) begin : g_queue
+    localparam int WORD_BITS = (class_code == CLASS_POSTED) ? 53 : 37;
+
+    logic                  read_enable;
+    logic [63:0]           read_data;
+    logic [63-WORD_BITS:0] unused_read_data;
+    logic [5:0]            write_pointer;
+    logic [5:0]            read_pointer;
+    logic                  read_pending;
+    logic [1:0]            buffered;
+    logic [2:0]            head;
+    logic [2:0]            tail;
+    logic                  half;
+    logic [WORD_BITS-1:0]  buffer [BUFFER_WORDS];
+    logic [WORD_BITS-1:0]  word0;
+    logic [WORD_BITS-1:0]  word1;
+    logic                  two_left;
+    logic [1:0]            retire;
+    logic                  next_half;
+    logic [6:0]            next_words;
+    logic                  bypass;
+
+    // A word written while every earlier word is prefetched goes straight into the buffer
+    assign bypass = queue_write[class_code] & (words[class_code] == 7'(buffered)) & (buffered != 2'd3);
+
+    regfile_64x64 u_regfile (
+      .clock         (clock),
+      .scan_enable   (scan_enable),
+      .write_enable  (queue_write[class_code] & ~bypass),
+      .write_address (write_pointer),
+      .write_data    ({11'd0, write_word}),
+      .write_mask    ('1),
+      .read_enable   (read_enable),
+      .read_address  (read_pointer),
+      .read_data     (read_data)
+    );
+
+    assign unused_read_data = read_data[63:WORD_BITS];
+
+    // Read ahead while the buffer has room for every read in flight
+    assign read_enable = (words[class_code] > 7'(buffered) + 7'(read_pending)) & (3'(buffered) + 3'(read_pending) < 3'(BUFFER_WORDS));
+
+    // Head words and entries
+    always_comb begin
+      word0 = '0;
+      word1 = '0;
+      for (int k = 0; k < BUFFER_WORDS; k++) begin
+        word0 = word0 | ({WORD_BITS{head[k]}} & buffer[k]);
+        word1 = word1 | ({WORD_BITS{head[(k + BUFFER_WORDS - 1) % BUFFER_WORDS]}} & buffer[k]);
+      end
+    end
+
+    assign two_left = word0[36] & ~half;
+    assign head_valid[class_code][0] = buffered != 2'd0;
+    assign head_valid[class_code][1] = ((buffered != 2'd0) & two_left) | (buffered > 2'd1);
+    assign head_entry[class_code][0] = half ? word0[35:18] : word0[17:0];
+    assign head_entry[class_code][1] = two_left ? word0[35:18] : word1[17:0];
+
+    // Words leave the buffer once all their entries are taken
+    always_comb begin
+      case (take[class_code])
+        2'd1: begin
+          retire = {1'b0, ~two_left};
+          next_half = two_left;
+        end
+        2'd2: begin
+          retire = (two_left | word1[36]) ? 2'd1 : 2'd2;
+          next_half = ~two_left & word1[36];
+        end
+        default: begin
+          retire = 2'd0;
+          next_half = half;
+        end
+      endcase
+    end
+
+    assign next_words = words[class_code] + 7'(queue_write[class_code]) - 7'(retire);
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        read_pending <= 1'b0;
+        buffered <= '0;
+        head <= 3'b001;
+        tail <= 3'b001;
+        half <= 1'b0;
+        words[class_code] <= '0;
+        queue_room[class_code] <= 1'b1;
+      end else begin
+        write_pointer <= write_pointer + 6'(queue_write[class_code]);
+        read_pointer <= read_pointer + 6'(read_enable | bypass);
+        read_pending <= read_enable;
+        buffered <= buffered + 2'(read_pending | bypass) - retire;
+        head <= (retire == 2'd2) ? {head[0], head[2:1]} : (retire == 2'd1) ? {head[1:0], head[2]} : head;
+        if (read_pending || bypass) begin
+          tail <= {tail[1:0], tail[2]};
+        end
+        half <= next_half;
+        words[class_code] <= next_words;
+        queue_room[class_code] <= words[class_code] + 7'(queue_write[class_code]) <= 7'(QUEUE_WORDS - ROOM_WORDS);
+      end
+    end
+
+    for (genvar k = 0; k < BUFFER_WORDS; k++) begin : g_buffer
+      always_ff @(posedge clock) begin
+        if ((read_pending || bypass) && tail[k]) begin
+          buffer[k] <= read_pending ? read_data[WORD_BITS-1:0] : write_word[WORD_BITS-1:0];
+        end
+      end
+    end
+
+    // Stamps of the first two posted entries. One that is written but not yet
+    // prefetched is known only if it is the newest word, whose stamp is kept.
+    if (class_code == CLASS_POSTED) begin : g_stamp
+      logic [15:0]           newest_stamp;
+      logic [6:0]            unbuffered;
+      logic [BUFFER_WORDS:0] holds_first;
+      logic [BUFFER_WORDS:0] holds_second;
+
+      always_ff @(posedge clock) begin
+        if (queue_write[class_code]) begin
+          newest_stamp <= write_word[52:37];
+        end
+      end
+
+      assign unbuffered = words[class_code] - 7'(buffered);
+
+      for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        assign posted_waiting[entry] = head_valid[class_code][entry] | (unbuffered != '0);
+        assign posted_known[entry] = head_valid[class_code][entry] | (unbuffered == 7'd1);
+      end
+
+      // Words that hold the first two posted entries, the newest written word last
+      assign holds_first = head_valid[class_code][0] ? {1'b0, head} : 4'b1000;
+      assign holds_second = two_left ? {1'b0, head} : head_valid[class_code][1] ? {1'b0, head[1:0], head[2]} : 4'b1000;
+
+      // Compared word by word ahead of the select, which keeps the subtraction off the select path
+      always_comb begin
+        for (int queue = 1; queue < 3; queue++) begin
+          logic [7:0]            taken;
+          logic [BUFFER_WORDS:0] first_older;
+          logic [BUFFER_WORDS:0] second_older;
+          taken = (2'(queue) == CLASS_NONPOSTED) ? nonposted_taken : completion_taken;
+          for (int k = 0; k <= BUFFER_WORDS; k++) begin
+            logic [15:0] stamp;
+            logic [7:0]  distance;
+            stamp = (k < BUFFER_WORDS) ? buffer[k % BUFFER_WORDS][52:37] : newest_stamp;
+            distance = stamp[8*(queue-1) +: 8] - taken;
+            first_older[k] = older(distance);
+            second_older[k] = older(distance) & (distance != 8'd1);
+          end
+          before_posted[queue][0] = |(holds_first & first_older);
+          before_posted[queue][1] = |(holds_second & first_older);
+          second_before_posted[queue] = |(holds_first & second_older);
+        end
+      end
+
+      // Every posted word still queued was written after the entries that leave
+      always_ff @(posedge clock) begin
+        if (!reset && offer_load && lane_valid[0] && lane_class[0] != CLASS_POSTED) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if (lane_valid[lane]) begin
+              logic       nonposted;
+              logic [7:0] index;
+              logic [7:0] stamp;
+              int         position;
+              nonposted = lane_class[lane] == CLASS_NONPOSTED;
+              index = (nonposted ? nonposted_taken : completion_taken) + 8'(lane == 1 && lane_class[1] == lane_class[0]);
+              position = head[1] ? 1 : head[2] ? 2 : 0;
+              for (int k = 0; k < BUFFER_WORDS; k++) begin
+                if (k < int'(buffered)) begin
+                  stamp = nonposted ? buffer[(position + k) % BUFFER_WORDS][44:37] : buffer[(position + k) % BUFFER_WORDS][52:45];
+                  assert (older(stamp - index));
+                end
+              end
+              if (buffered == '0 && words[class_code] != '0) begin
+                stamp = nonposted ? newest_stamp[7:0] : newest_stamp[15:8];
+                assert (words[class_code] == 7'd1 && older(stamp - index));
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // Checks
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        queue_never_overflows: assert (7'(queue_write[class_code]) + words[class_code] <= 7'(QUEUE_WORDS));
+        take_from_head_only: assert (take[class_code] <= 2'(head_valid[class_code][0]) + 2'(head_valid[class_code][1]));
+      end
+    end
+  end
+
+  // Credit for the next offer, beyond what the current offer takes
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      offered[class_code] = 2'(request_valid[0] && request_class[0] == 2'(class_code)) + 2'(request_valid[1] && request_class[1] == 2'(class_code));
+      credit_for_one[class_code] = {1'b0, credit_count[class_code]} > 9'(offered[class_code]);
+      credit_for_two[class_code] = {1'b0, credit_count[class_code]} > 9'(offered[class_code]) + 9'd1;
+    end
+  end
+
+  // Eligibility behind the posted queue
+  always_comb begin
+    for (int class_code = 1; class_code < 3; class_code++) begin
+      // With the posted head waiting, then with it taken in lane 0
+      clear_first[class_code] = ~posted_waiting[0] | (posted_known[0] & before_posted[class_code][0]);
+      clear_second[class_code] = ~posted_waiting[0] | (posted_known[0] & second_before_posted[class_code]);
+      clear_after[class_code] = ~posted_waiting[1] | (posted_known[1] & before_posted[class_code][1]);
+
+      first_ok[class_code] = head_valid[class_code][0] & credit_for_one[class_code] & clear_first[class_code];
+      second_ok[class_code] = head_valid[class_code][1] & credit_for_two[class_code] & clear_second[class_code];
+      after_ok[class_code] = head_valid[class_code][0] & credit_for_one[class_code] & clear_after[class_code];
+    end
+  end
+
+  // Lane choice, posted first
+  always_comb begin
+    logic posted_one;
+    logic posted_two;
+
+    posted_one = head_valid[CLASS_POSTED][0] & credit_for_one[CLASS_POSTED];
+    posted_two = head_valid[CLASS_POSTED][1] & credit_for_two[CLASS_POSTED];
+    contested = posted_one & ~posted_two & after_ok[CLASS_NONPOSTED] & after_ok[CLASS_COMPLETION];
+
+    lane_valid[0] = posted_one | first_ok[CLASS_NONPOSTED] | first_ok[CLASS_COMPLETION];
+    if (posted_one) begin
+      lane_class[0] = CLASS_POSTED;
+    end else if (first_ok[CLASS_NONPOSTED]) begin
+      lane_class[0] = CLASS_NONPOSTED;
+    end else begin
+      lane_class[0] = CLASS_COMPLETION;
+    end
+
+    if (posted_one) begin
+      lane_valid[1] = posted_two | after_ok[CLASS_NONPOSTED] | after_ok[CLASS_COMPLETION];
+      if (posted_two) begin
+        lane_class[1] = CLASS_POSTED;
+      end else if (after_ok[CLASS_COMPLETION] & (completion_first | ~contested)) begin
+        lane_class[1] = CLASS_COMPLETION;
+      end else begin
+        lane_class[1] = CLASS_NONPOSTED;
+      end
+    end else if (first_ok[CLASS_NONPOSTED]) begin
+      lane_valid[1] = first_ok[CLASS_COMPLETION] | second_ok[CLASS_NONPOSTED];
+      lane_class[1] = first_ok[CLASS_COMPLETION] ? CLASS_COMPLETION : CLASS_NONPOSTED;
+    end else begin
+      lane_valid[1] = second_ok[CLASS_COMPLETION];
+      lane_class[1] = CLASS_COMPLETION;
+    end
+
+    // A second entry of the lane 0 class is that queue's entry 1
+    lane_entry[0] = head_entry[lane_class[0]][0];
+    lane_entry[1] = head_entry[lane_class[1]][lane_class[1] == lane_class[0]];
+  end
+
+  assign offer_load = request_ready | ~request_valid[0];
+
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      take[class_code] = offer_load ? 2'(lane_valid[0] && lane_class[0] == 2'(class_code)) + 2'(lane_valid[1] && lane_class[1] == 2'(class_code)) : 2'd0;
+    end
+  end
+
+  // Offer register
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      request_valid <= '0;
+    end else if (offer_load) begin
+      request_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (offer_load) begin
+      request_class <= lane_class;
+      request_entry <= lane_entry;
+    end
+  end
+
+  // Head indices and turn
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      nonposted_taken <= '0;
+      completion_taken <= '0;
+      completion_first <= 1'b0;
+    end else begin
+      nonposted_taken <= nonposted_taken + 8'(take[CLASS_NONPOSTED]);
+      completion_taken <= completion_taken + 8'(take[CLASS_COMPLETION]);
+      if (offer_load && contested) begin
+        completion_first <= ~completion_first;
+      end
+    end
+  end
+
+  // Credits
+  assign issued = request_valid & {2{request_ready}};
+
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      used[class_code] = 2'(issued[0] && request_class[0] == 2'(class_code)) + 2'(issued[1] && request_class[1] == 2'(class_code));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_count <= '0;
+      count_issued <= '0;
+    end else begin
+      for (int class_code = 0; class_code < 3; class_code++) begin
+        logic [8:0] total;
+        total = {1'b0, credit_count[class_code]} + 9'(credit_returned[class_code]) - 9'(used[class_code]);
+        credit_count[class_code] <= total[8] ? 8'd255 : total[7:0];
+      end
+      count_issued <= 2'(issued[0]) + 2'(issued[1]);
+    end
+  end
+
+  grant_allocator u_grant_allocator (
+    .clock             (clock),
+    .reset             (reset),
+    .credit            ({credit_count[CLASS_COMPLETION], credit_count[CLASS_NONPOSTED]}),
+    .issue_valid       (issued),
+    .issue_class       (request_class),
+    .issue_source      ({request_entry[1].slot[4:2], request_entry[0].slot[4:2]}),
+    .open_request      (open_request),
+    .source_open       (source_open),
+    .source_empty      (source_empty),
+    .grant_nonposted   (grant_nonposted),
+    .grant_completion  (grant_completion),
+    .grant_ack_mark    (grant_ack_mark)
+  );
+
+  // Checks
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      for (int class_code = 0; class_code < 3; class_code++) begin
+        assert (8'(offered[class_code]) <= credit_count[class_code]);
+      end
+      lane_one_with_lane_zero: assert (request_valid != 2'b10);
+    end
+  end
 
 endmodule

@@ -129,6 +129,7 @@ module rx_deaggregator #(
   logic          beat_first;
   logic          beat_last;
   logic          beat_error;
+  logic          beat_cut;
   logic [3:0]    beat_index;
   logic [4:0]    beat_slot;
   logic          beat_first_bank;
@@ -224,6 +225,7 @@ module rx_deaggregator #(
     .beat_first            (beat_first),
     .beat_last             (beat_last),
     .beat_error            (beat_error),
+    .beat_cut              (beat_cut),
     .beat_index            (beat_index),
     .beat_slot             (beat_slot),
     .beat_first_bank       (beat_first_bank),
@@ -249,6 +251,7 @@ module rx_deaggregator #(
     .beat_first              (beat_first),
     .beat_last               (beat_last),
     .beat_error              (beat_error),
+    .beat_cut                (beat_cut),
     .beat_index              (beat_index),
     .beat_slot               (beat_slot),
     .beat_first_bank         (beat_first_bank),

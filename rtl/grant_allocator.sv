@@ -1,0 +1,129 @@
+// Grants of non-posted and completion credits to the sources. Each cycle and
+// class, one open source in rotating order that holds fewer than 32 unused
+// grants is granted one credit, if the credits held exceed the unused grants
+// of all sources. A source's unused grants fall as its TLPs of the class
+// issue, and return to the pool when it is opened or closed and empty.
+module grant_allocator
+  import rx_deaggregator_pkg::*;
+(
+  input  logic                     clock,
+  input  logic                     reset,
+
+  // Credit counters of the non-posted and completion classes
+  input  logic [1:0][7:0]          credit,
+
+  // TLPs taken by the realigner
+  input  logic [1:0]               issue_valid,
+  input  logic [1:0][1:0]          issue_class,
+  input  logic [1:0][2:0]          issue_source,
+
+  // Source state
+  input  logic [SOURCES-1:0]       open_request,
+  input  logic [SOURCES-1:0]       source_open,
+  input  logic [SOURCES-1:0]       source_empty,
+
+  output logic [SOURCES-1:0][7:0]  grant_nonposted,
+  output logic [SOURCES-1:0][7:0]  grant_completion,
+  output logic [SOURCES-1:0]       grant_ack_mark
+);
+
+  localparam int MOST_UNUSED = 32;
+
+  logic [1:0][SOURCES-1:0][5:0]  unused;
+  logic [1:0][SOURCES-1:0][7:0]  cumulative;
+  logic [1:0][8:0]               unused_total;
+  logic [1:0]                    granted;
+  logic [1:0][2:0]               last_source;
+  logic [1:0][SOURCES-1:0]       grant;
+  logic [SOURCES-1:0]            withdraw;
+
+  assign withdraw = open_request | (~source_open & source_empty);
+
+  for (genvar pool = 0; pool < 2; pool++) begin : g_pool
+    logic [SOURCES-1:0] eligible;
+    logic [SOURCES-1:0] after_last;
+    logic [SOURCES-1:0] ordered;
+    logic               pool_holds;
+    logic [2:0]         granted_source;
+
+    // The total is a cycle old, so a grant in the last cycle is counted on top
+    assign pool_holds = {1'b0, credit[pool]} > unused_total[pool] + 9'(granted[pool]);
+
+    always_comb begin
+      for (int source = 0; source < SOURCES; source++) begin
+        eligible[source] = source_open[source] & (unused[pool][source] < 6'(MOST_UNUSED));
+        after_last[source] = 3'(source) > last_source[pool];
+      end
+      ordered = (|(eligible & after_last)) ? (eligible & after_last) : eligible;
+      grant[pool] = {SOURCES{pool_holds}} & ordered & ~(ordered - 8'd1);
+      granted_source = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        granted_source = granted_source | ({3{grant[pool][source]}} & 3'(source));
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        unused[pool] <= '0;
+        cumulative[pool] <= '0;
+        unused_total[pool] <= '0;
+        granted[pool] <= 1'b0;
+        last_source[pool] <= '0;
+      end else begin
+        logic [8:0] total;
+        total = '0;
+        for (int source = 0; source < SOURCES; source++) begin
+          logic [1:0] issued;
+          logic [5:0] remaining;
+          issued = 2'(issue_valid[0] && issue_class[0] == 2'(pool + 1) && issue_source[0] == 3'(source))
+                 + 2'(issue_valid[1] && issue_class[1] == 2'(pool + 1) && issue_source[1] == 3'(source));
+          remaining = (unused[pool][source] > 6'(issued)) ? unused[pool][source] - 6'(issued) : '0;
+          if (withdraw[source]) begin
+            unused[pool][source] <= '0;
+          end else begin
+            unused[pool][source] <= remaining + 6'(grant[pool][source]);
+          end
+          if (open_request[source]) begin
+            cumulative[pool][source] <= '0;
+          end else begin
+            cumulative[pool][source] <= cumulative[pool][source] + 8'(grant[pool][source]);
+          end
+          total = total + 9'(unused[pool][source]);
+        end
+        unused_total[pool] <= total;
+        granted[pool] <= |grant[pool];
+        if (|grant[pool]) begin
+          last_source[pool] <= granted_source;
+        end
+      end
+    end
+
+    // Checks
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        logic [8:0] held;
+        held = '0;
+        for (int source = 0; source < SOURCES; source++) begin
+          held = held + 9'(unused[pool][source]);
+        end
+        grant_within_pool: assert (!(|grant[pool]) || held < {1'b0, credit[pool]});
+        grant_to_open_source: assert ((grant[pool] & ~source_open) == '0);
+        for (int source = 0; source < SOURCES; source++) begin
+          assert (unused[pool][source] <= 6'(MOST_UNUSED));
+        end
+      end
+    end
+  end
+
+  assign grant_nonposted = cumulative[0];
+  assign grant_completion = cumulative[1];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      grant_ack_mark <= '0;
+    end else begin
+      grant_ack_mark <= grant[0] | grant[1];
+    end
+  end
+
+endmodule
