@@ -25,3 +25,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "workload_begin_ns"
+to_ns = "workload_end_ns"
