@@ -97,10 +97,33 @@ module grant_allocator
         end
       end
     end
+  end
 
-    // Checks
-    always_ff @(posedge clock) begin
-      if (!reset) begin
+  assign grant_nonposted = cumulative[0];
+  assign grant_completion = cumulative[1];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      grant_ack_mark <= '0;
+    end else begin
+      grant_ack_mark <= grant[0] | grant[1];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset) begin
+      for (int pool = 0; pool < 2; pool++) begin
         logic [8:0] held;
         held = '0;
         for (int source = 0; source < SOURCES; source++) begin
@@ -114,16 +137,6 @@ module grant_allocator
       end
     end
   end
-
-  assign grant_nonposted = cumulative[0];
-  assign grant_completion = cumulative[1];
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      grant_ack_mark <= '0;
-    end else begin
-      grant_ack_mark <= grant[0] | grant[1];
-    end
-  end
+`endif
 
 endmodule

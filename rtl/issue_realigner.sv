@@ -40,7 +40,9 @@ module issue_realigner
   output logic [1023:0]    issue_data
 );
 
-  localparam int TLP_DEPTH = 4;
+  // Six TLPs, so that the queue still holds two for the sequencer in the
+  // cycle after request_ready has fallen
+  localparam int TLP_DEPTH = 6;
   localparam int ENTRY_DEPTH = 4;
   localparam int STAGING_ROWS = 3;
 
@@ -178,6 +180,24 @@ module issue_realigner
     return !single && position == 2'd0;
   endfunction
 
+  // TLP queue pointers, modulo six
+  function automatic logic [2:0] tlp_pointer_after(input logic [2:0] pointer, input logic [1:0] count);
+    logic [3:0] sum;
+    sum = 4'(pointer) + 4'(count);
+    return sum >= 4'(TLP_DEPTH) ? 3'(sum - 4'(TLP_DEPTH)) : 3'(sum);
+  endfunction
+
+  // The select is written out, so that the two pointer codes above five read
+  // as zero rather than as an undefined entry
+  function automatic tlp_t tlp_at(input tlp_t [TLP_DEPTH-1:0] queue, input logic [2:0] pointer);
+    tlp_t tlp;
+    tlp = '0;
+    for (int entry = 0; entry < TLP_DEPTH; entry++) begin
+      tlp = tlp | ({$bits(tlp_t){pointer == 3'(entry)}} & queue[entry]);
+    end
+    return tlp;
+  endfunction
+
   function automatic logic [1:0] index_of(input logic [STAGING_ROWS-1:0] one_hot);
     logic [1:0] index;
     index = '0;
@@ -196,8 +216,8 @@ module issue_realigner
 
   // TLP queue
   tlp_t [TLP_DEPTH-1:0] tlp_queue;
-  logic [1:0]           tlp_read_pointer;
-  logic [1:0]           tlp_write_pointer;
+  logic [2:0]           tlp_read_pointer;
+  logic [2:0]           tlp_write_pointer;
   logic [2:0]           tlp_count;
   logic [2:0]           tlp_count_next;
   logic [1:0]           tlp_consumed;
@@ -375,7 +395,7 @@ module issue_realigner
       tlp_queue[tlp_write_pointer] <= request_tlp[0];
     end
     if (request_ready && request_valid[1]) begin
-      tlp_queue[tlp_write_pointer + 2'd1] <= request_tlp[1];
+      tlp_queue[tlp_pointer_after(tlp_write_pointer, 2'd1)] <= request_tlp[1];
     end
   end
 
@@ -386,16 +406,16 @@ module issue_realigner
       tlp_count <= '0;
       request_ready <= 1'b0;
     end else begin
-      tlp_read_pointer <= tlp_read_pointer + tlp_consumed;
-      tlp_write_pointer <= tlp_write_pointer + tlp_taken;
+      tlp_read_pointer <= tlp_pointer_after(tlp_read_pointer, tlp_consumed);
+      tlp_write_pointer <= tlp_pointer_after(tlp_write_pointer, tlp_taken);
       tlp_count <= tlp_count_next;
       request_ready <= (tlp_count_next <= 3'(TLP_DEPTH - 2));
     end
   end
 
   // Head TLP: share its first row with the newest row, then create one row
-  assign head = tlp_queue[tlp_read_pointer];
-  assign second = tlp_queue[tlp_read_pointer + 2'd1];
+  assign head = tlp_at(tlp_queue, tlp_read_pointer);
+  assign second = tlp_at(tlp_queue, tlp_pointer_after(tlp_read_pointer, 2'd1));
   assign head_valid = tlp_count != 3'd0;
   assign second_valid = tlp_count > 3'd1;
   assign entry_room = entry_count != 3'(ENTRY_DEPTH);
@@ -774,6 +794,7 @@ module issue_realigner
     .ROWS (STAGING_ROWS)
   ) u_staging (
     .clock        (clock),
+    .reset        (reset),
     .scan_enable  (scan_enable),
     .read_data    (read_data),
     .write_enable (staging_write),

@@ -1,10 +1,11 @@
 // Posted, non-posted and completion queues with the ordering rules between
 // them, the crossbar credits and the grants. Each queue is a register file of
 // one word per release, with its head words prefetched into flip-flops, and
-// each cycle up to two eligible head entries with credit, posted first, are
-// loaded into the offer register toward the realigner. A non-posted or
-// completion entry is eligible once its index is below the write count that
-// the oldest waiting posted word recorded, or when no posted entry waits.
+// each cycle up to two eligible head entries with credit are loaded into the
+// offer register toward the realigner, in frame order where the heads allow
+// it. A non-posted or completion entry is eligible once its index is below
+// the write count that the oldest waiting posted word recorded, or when no
+// posted entry waits.
 module ordering_engine
   import rx_deaggregator_pkg::*;
 (
@@ -79,6 +80,13 @@ module ordering_engine
   logic [2:1]              after_ok;
   logic                    completion_first;
   logic                    contested;
+  logic [2:0][5:0]         head_end;
+  logic [2:0]              follows_last;
+  logic [2:0]              follows_own;
+  logic [2:0][2:0]         follows_head;
+  logic                    last_valid;
+  logic [4:0]              last_slot;
+  logic [5:0]              last_end;
 
   logic [1:0]              lane_valid;
   logic [1:0][1:0]         lane_class;
@@ -86,6 +94,27 @@ module ordering_engine
   logic                    offer_load;
   logic [1:0]              issued;
   logic [2:0][1:0]         used;
+
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset) begin
+      for (int class_code = 0; class_code < 3; class_code++) begin
+        assert (8'(offered[class_code]) <= credit_count[class_code]);
+      end
+      lane_one_with_lane_zero: assert (request_valid != 2'b10);
+    end
+  end
+`endif
 
   // A queue holds at most 128 entries, so a modular distance of 1 to 128 from
   // an index up to a posted stamp means the entry was written first
@@ -282,11 +311,12 @@ module ordering_engine
         end
       end
 
+`ifndef SYNTHESIS
       // Every posted word still queued was written after the entries that leave
       always_ff @(posedge clock) begin
-        if (!reset && offer_load && lane_valid[0] && lane_class[0] != CLASS_POSTED) begin
+        if (checks_armed && !reset && offer_load && lane_valid[0] && lane_class[0] != CLASS_POSTED) begin
           for (int lane = 0; lane < 2; lane++) begin
-            if (lane_valid[lane]) begin
+            if (lane_valid[lane] && lane_class[lane] != CLASS_POSTED) begin
               logic       nonposted;
               logic [7:0] index;
               logic [7:0] stamp;
@@ -308,15 +338,17 @@ module ordering_engine
           end
         end
       end
+`endif
     end
 
-    // Checks
+`ifndef SYNTHESIS
     always_ff @(posedge clock) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         queue_never_overflows: assert (7'(queue_write[class_code]) + words[class_code] <= 7'(QUEUE_WORDS));
         take_from_head_only: assert (take[class_code] <= 2'(head_valid[class_code][0]) + 2'(head_valid[class_code][1]));
       end
     end
+`endif
   end
 
   // Credit for the next offer, beyond what the current offer takes
@@ -342,44 +374,114 @@ module ordering_engine
     end
   end
 
-  // Lane choice, posted first
+  // Heads that continue the last TLP offered, or one another
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      head_end[class_code] = head_entry[class_code][0].first_unit + head_entry[class_code][0].units;
+      follows_last[class_code] = last_valid && head_entry[class_code][0].slot == last_slot
+                                 && head_entry[class_code][0].first_unit == last_end;
+      follows_own[class_code] = head_entry[class_code][1].slot == head_entry[class_code][0].slot
+                                && head_entry[class_code][1].first_unit == head_end[class_code];
+    end
+    for (int earlier = 0; earlier < 3; earlier++) begin
+      for (int later = 0; later < 3; later++) begin
+        follows_head[earlier][later] = head_entry[later][0].slot == head_entry[earlier][0].slot
+                                       && head_entry[later][0].first_unit == head_end[earlier];
+      end
+    end
+  end
+
+  // Lane choice. A TLP that continues the one before it goes first, so that
+  // the realigner reads a row shared by the two only once. Otherwise an
+  // eligible non-posted or completion head goes ahead of the posted head,
+  // because it is the older.
   always_comb begin
     logic posted_one;
     logic posted_two;
+    logic [2:0] first_candidate;
+    logic [2:0] first_follow;
+    logic [2:0] second_candidate;
+    logic [2:0] second_follow;
+    logic [2:0] second_own;
 
     posted_one = head_valid[CLASS_POSTED][0] & credit_for_one[CLASS_POSTED];
     posted_two = head_valid[CLASS_POSTED][1] & credit_for_two[CLASS_POSTED];
-    contested = posted_one & ~posted_two & after_ok[CLASS_NONPOSTED] & after_ok[CLASS_COMPLETION];
 
-    lane_valid[0] = posted_one | first_ok[CLASS_NONPOSTED] | first_ok[CLASS_COMPLETION];
-    if (posted_one) begin
+    first_candidate = {first_ok[CLASS_COMPLETION], first_ok[CLASS_NONPOSTED], posted_one};
+    first_follow = first_candidate & follows_last;
+    lane_valid[0] = |first_candidate;
+    if (first_follow[CLASS_POSTED]) begin
       lane_class[0] = CLASS_POSTED;
+    end else if (first_follow[CLASS_NONPOSTED]) begin
+      lane_class[0] = CLASS_NONPOSTED;
+    end else if (first_follow[CLASS_COMPLETION]) begin
+      lane_class[0] = CLASS_COMPLETION;
+    end else if (first_ok[CLASS_COMPLETION] & (completion_first | ~first_ok[CLASS_NONPOSTED])) begin
+      lane_class[0] = CLASS_COMPLETION;
     end else if (first_ok[CLASS_NONPOSTED]) begin
       lane_class[0] = CLASS_NONPOSTED;
     end else begin
-      lane_class[0] = CLASS_COMPLETION;
+      lane_class[0] = CLASS_POSTED;
     end
 
-    if (posted_one) begin
-      lane_valid[1] = posted_two | after_ok[CLASS_NONPOSTED] | after_ok[CLASS_COMPLETION];
-      if (posted_two) begin
-        lane_class[1] = CLASS_POSTED;
-      end else if (after_ok[CLASS_COMPLETION] & (completion_first | ~contested)) begin
-        lane_class[1] = CLASS_COMPLETION;
-      end else begin
-        lane_class[1] = CLASS_NONPOSTED;
+    // Lane 1 candidates with lane 0 taken
+    case (lane_class[0])
+      CLASS_POSTED: begin
+        second_candidate = {after_ok[CLASS_COMPLETION], after_ok[CLASS_NONPOSTED], posted_two};
+        second_own = 3'b001;
       end
-    end else if (first_ok[CLASS_NONPOSTED]) begin
-      lane_valid[1] = first_ok[CLASS_COMPLETION] | second_ok[CLASS_NONPOSTED];
-      lane_class[1] = first_ok[CLASS_COMPLETION] ? CLASS_COMPLETION : CLASS_NONPOSTED;
-    end else begin
-      lane_valid[1] = second_ok[CLASS_COMPLETION];
-      lane_class[1] = CLASS_COMPLETION;
+      CLASS_NONPOSTED: begin
+        second_candidate = {first_ok[CLASS_COMPLETION], second_ok[CLASS_NONPOSTED], posted_one};
+        second_own = 3'b010;
+      end
+      default: begin
+        second_candidate = {second_ok[CLASS_COMPLETION], first_ok[CLASS_NONPOSTED], posted_one};
+        second_own = 3'b100;
+      end
+    endcase
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      second_follow[class_code] = second_candidate[class_code]
+                                  & (second_own[class_code] ? follows_own[class_code] : follows_head[lane_class[0]][class_code]);
     end
+
+    lane_valid[1] = lane_valid[0] & (|second_candidate);
+    if (second_follow[CLASS_POSTED]) begin
+      lane_class[1] = CLASS_POSTED;
+    end else if (second_follow[CLASS_NONPOSTED]) begin
+      lane_class[1] = CLASS_NONPOSTED;
+    end else if (second_follow[CLASS_COMPLETION]) begin
+      lane_class[1] = CLASS_COMPLETION;
+    end else if (second_candidate[CLASS_COMPLETION] & (completion_first | ~second_candidate[CLASS_NONPOSTED])) begin
+      lane_class[1] = CLASS_COMPLETION;
+    end else if (second_candidate[CLASS_NONPOSTED]) begin
+      lane_class[1] = CLASS_NONPOSTED;
+    end else begin
+      lane_class[1] = CLASS_POSTED;
+    end
+
+    // Non-posted and completion heads take turns where neither continues
+    contested = (~|first_follow & first_ok[CLASS_NONPOSTED] & first_ok[CLASS_COMPLETION])
+              | (lane_valid[1] & ~|second_follow & second_candidate[CLASS_NONPOSTED] & second_candidate[CLASS_COMPLETION]);
 
     // A second entry of the lane 0 class is that queue's entry 1
     lane_entry[0] = head_entry[lane_class[0]][0];
     lane_entry[1] = head_entry[lane_class[1]][lane_class[1] == lane_class[0]];
+  end
+
+  // Last TLP loaded into the offer register
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      last_valid <= 1'b0;
+    end else if (offer_load && lane_valid[0]) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (offer_load && lane_valid[0]) begin
+      last_slot <= lane_valid[1] ? lane_entry[1].slot : lane_entry[0].slot;
+      last_end <= lane_valid[1] ? lane_entry[1].first_unit + lane_entry[1].units : lane_entry[0].first_unit + lane_entry[0].units;
+    end
   end
 
   assign offer_load = request_ready | ~request_valid[0];
@@ -458,15 +560,5 @@ module ordering_engine
     .grant_completion  (grant_completion),
     .grant_ack_mark    (grant_ack_mark)
   );
-
-  // Checks
-  always_ff @(posedge clock) begin
-    if (!reset) begin
-      for (int class_code = 0; class_code < 3; class_code++) begin
-        assert (8'(offered[class_code]) <= credit_count[class_code]);
-      end
-      lane_one_with_lane_zero: assert (request_valid != 2'b10);
-    end
-  end
 
 endmodule

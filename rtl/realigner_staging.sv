@@ -3,6 +3,7 @@ module realigner_staging #(
   parameter int ROWS = 3
 ) (
   input  logic                   clock,
+  input  logic                   reset,
   input  logic                   scan_enable,
 
   // Returning row and the staging register that takes it
@@ -19,6 +20,7 @@ module realigner_staging #(
   localparam int BANK_WIDTH = 128;
 
   logic [ROWS-1:0][3:0][UNIT_WIDTH-1:0] staging;
+  logic [3:0][ROWS*4-1:0]               select;
   logic [3:0][UNIT_WIDTH-1:0]           issue_unit;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
@@ -41,13 +43,17 @@ module realigner_staging #(
     end
   end
 
+  // The select is cleared in reset rather than the 1,024 data bits, so that the
+  // issue data clear in the same cycle as issue_valid
+  assign select = reset ? '0 : unit_select;
+
   // AND-OR select, so that an empty unit comes out as zero
   always_comb begin
     for (int unit = 0; unit < 4; unit++) begin
       issue_unit[unit] = '0;
       for (int row = 0; row < ROWS; row++) begin
         for (int position = 0; position < 4; position++) begin
-          issue_unit[unit] = issue_unit[unit] | ({UNIT_WIDTH{unit_select[unit][row*4+position]}} & staging[row][position]);
+          issue_unit[unit] = issue_unit[unit] | ({UNIT_WIDTH{select[unit][row*4+position]}} & staging[row][position]);
         end
       end
     end

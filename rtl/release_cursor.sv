@@ -14,6 +14,7 @@ module release_cursor
   input  logic [3:0]      slot_complete,
   input  logic [3:0]      slot_has,
   input  logic [3:0][4:0] slot_first,
+  input  logic [3:0]      slot_first_ends,
 
   // Source control and window advance
   input  logic            open_request,
@@ -25,18 +26,24 @@ module release_cursor
   input  logic            release_step,
   input  logic [4:0]      release_index,
   input  logic            release_standing,
+  input  logic            release_ends,
 
   output logic [2:0]      distance,
   output logic [1:0]      slot_offset,
 
   // Next TLP of the class, also in a frame that has just completed
   output logic            available,
-  output logic [4:0]      next_tlp
+  output logic [4:0]      next_tlp,
+
+  // Releasing the next TLP, with the one after it where that is of the class
+  // too, leaves no TLP of the class in the frame
+  output logic            next_ends
 );
 
   logic [4:0] index;
   logic       standing;
   logic       waiting;
+  logic       ends;
   logic [2:0] moved_distance;
 
   assign slot_offset = base + distance[1:0];
@@ -47,6 +54,7 @@ module release_cursor
 
   // Index 0 while the frame is incomplete keeps the bound on the other cursors safe and known
   assign next_tlp = standing ? index : {5{waiting}} & slot_first[slot_offset];
+  assign next_ends = standing ? ends : slot_first_ends[slot_offset];
 
   always_comb begin
     moved_distance = distance;
@@ -68,20 +76,33 @@ module release_cursor
       distance <= moved_distance - 3'(advance);
       if (release_update) begin
         index <= release_index;
+        ends <= release_ends;
         standing <= release_standing;
       end else if (waiting) begin
         index <= slot_first[slot_offset];
+        ends <= slot_first_ends[slot_offset];
         standing <= slot_has[slot_offset];
       end
     end
   end
 
-  // Checks
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset) begin
       assert (!release_update || standing);
       assert (!advance || distance != 3'd0);
     end
   end
+`endif
 
 endmodule

@@ -1,10 +1,11 @@
 // Hands each source's complete frames to the ordering queues in sequence
-// order, with one cursor per class and source. Each cycle one cursor that
-// stands on a TLP of its class and whose queue has room is picked in turn,
-// and in the next cycle the release step sends that TLP and the next one of
-// its class and moves the cursor past them, into the next frame if need be.
-// The descriptors are read in the cycle after, and the slot tracker frees
-// the slots that the cursors have left.
+// order, with one cursor per class and source. Each cycle one cursor is
+// picked: within a source the ready cursor that stands earliest in the
+// frame, so TLPs enter the queues in frame order, and among sources in turn.
+// In the next cycle the release step sends that TLP, and the one right after
+// it where that is of the same class, and moves the cursor past them, into
+// the next frame if need be. The descriptors are read in the cycle after, and
+// the slot tracker frees the slots that the cursors have left.
 module release_engine
   import rx_deaggregator_pkg::*;
 (
@@ -54,6 +55,7 @@ module release_engine
   logic [SLOTS-1:0]                slot_first_bank;
   logic [SLOTS-1:0][2:0]           slot_has;
   logic [SLOTS-1:0][2:0][4:0]      slot_first;
+  logic [SLOTS-1:0][2:0]           slot_first_ends;
   logic                            done_valid;
   logic [4:0]                      done_slot;
   logic [5:0]                      done_tlps;
@@ -62,6 +64,7 @@ module release_engine
   logic [63:0]                     done_classes;
   logic [2:0]                      done_has;
   logic [2:0][4:0]                 done_first;
+  logic [2:0]                      done_first_ends;
   logic [SOURCES-1:0][1:0]         base;
   logic [SOURCES-1:0]              advance;
   logic [SOURCES-1:0]              cursors_passed;
@@ -71,18 +74,22 @@ module release_engine
   logic [SOURCES-1:0][2:0][1:0]    slot_offset;
   logic [SOURCES-1:0][2:0]         available;
   logic [SOURCES-1:0][2:0][4:0]    next_tlp;
+  logic [SOURCES-1:0][2:0]         ends;
+  logic [SOURCES-1:0][2:0]         stepping;
   logic [SOURCES-1:0][2:0]         release_update;
 
   // Choice
   logic [SOURCES-1:0][2:0]         ready;
-  logic [SOURCES-1:0][1:0]         last_class;
   logic [2:0]                      last_source;
+  logic [SOURCES-1:0][2:0][8:0]    position;
+  logic [SOURCES-1:0][2:0]         movable;
   logic [SOURCES-1:0][2:0]         pick;
   logic                            pick_valid;
   logic [2:0]                      pick_source;
   logic [1:0]                      pick_class;
   logic [1:0]                      pick_offset;
   logic [4:0]                      pick_index;
+  logic                            pick_ends;
   logic                            pick_repeats;
 
   // Release step
@@ -96,6 +103,12 @@ module release_engine
   logic [SLOTS-1:0]                step_slot_select;
   logic [63:0]                     step_classes;
   logic [1:0]                      step_distance;
+  logic                            step_ends;
+  logic [4:0]                      ahead_slot;
+  logic                            ahead_standing;
+  logic [4:0]                      ahead_first;
+  logic [8:0]                      step_moving;
+  logic                            step_movable;
   logic                            step_release;
   logic [31:0]                     following;
   logic [31:0]                     beyond;
@@ -104,6 +117,7 @@ module release_engine
   logic                            next_step;
   logic [4:0]                      next_index;
   logic                            next_standing;
+  logic                            next_ends;
 
   // Descriptor read and release
   logic                            read_valid;
@@ -139,6 +153,37 @@ module release_engine
       position = position | ({5{one_hot[k]}} & 5'(k));
     end
     return position;
+  endfunction
+
+  // Selects of one class, where the unused class code 3 reads as zero
+  function automatic logic bit_of_class(input logic [2:0] bits, input logic [1:0] tlp_class);
+    return |(bits & (3'b001 << tlp_class));
+  endfunction
+
+  function automatic logic [4:0] index_of_class(input logic [2:0][4:0] indexes, input logic [1:0] tlp_class);
+    logic [4:0] index;
+    index = '0;
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      index = index | ({5{tlp_class == 2'(class_code)}} & indexes[class_code]);
+    end
+    return index;
+  endfunction
+
+  // Bit k: a release at TLP k, paired with TLP k + 1 where that is set too,
+  // leaves no set bit above
+  function automatic logic [31:0] ends_class(input logic [31:0] bits);
+    logic [31:0] above;
+    logic [31:0] ending;
+    above = bits >> 1;
+    above = above | (above >> 1);
+    above = above | (above >> 2);
+    above = above | (above >> 4);
+    above = above | (above >> 8);
+    above = above | (above >> 16);
+    for (int k = 0; k < 32; k++) begin
+      ending[k] = (k < 31 && bits[(k + 1) % 32]) ? ~above[(k + 1) % 32] : ~above[k];
+    end
+    return ending;
   endfunction
 
   function automatic logic [31:0] class_match(input logic [63:0] classes, input logic [1:0] tlp_class);
@@ -191,6 +236,7 @@ module release_engine
       match = class_match(done_raw_classes, 2'(class_code));
       done_has[class_code] = |(match & counted);
       done_first[class_code] = index_of(lowest_set(match));
+      done_first_ends[class_code] = |(lowest_set(match) & ends_class(match & counted));
     end
   end
 
@@ -201,6 +247,7 @@ module release_engine
     logic            first_bank;
     logic [2:0]      has;
     logic [2:0][4:0] first_of_class;
+    logic [2:0]      first_ends;
 
     clock_gate u_clock_gate (
       .clock       (clock),
@@ -214,12 +261,14 @@ module release_engine
       first_bank <= done_first_bank;
       has <= done_has;
       first_of_class <= done_first;
+      first_ends <= done_first_ends;
     end
 
     assign slot_classes[slot] = classes;
     assign slot_first_bank[slot] = first_bank;
     assign slot_has[slot] = has;
     assign slot_first[slot] = first_of_class;
+    assign slot_first_ends[slot] = first_ends;
   end
 
   slot_tracker u_slot_tracker (
@@ -248,10 +297,12 @@ module release_engine
     for (genvar class_code = 0; class_code < 3; class_code++) begin : g_class
       logic [3:0]      has;
       logic [3:0][4:0] first_of_class;
+      logic [3:0]      first_ends;
 
       for (genvar offset = 0; offset < 4; offset++) begin : g_offset
         assign has[offset] = slot_has[source*4 + offset][class_code];
         assign first_of_class[offset] = slot_first[source*4 + offset][class_code];
+        assign first_ends[offset] = slot_first_ends[source*4 + offset][class_code];
       end
 
       release_cursor u_cursor (
@@ -261,6 +312,7 @@ module release_engine
         .slot_complete    (slot_complete[source*4 +: 4]),
         .slot_has         (has),
         .slot_first       (first_of_class),
+        .slot_first_ends  (first_ends),
         .open_request     (open_request[source]),
         .close_request    (close_request[source]),
         .advance          (advance[source]),
@@ -268,31 +320,54 @@ module release_engine
         .release_step     (next_step),
         .release_index    (next_index),
         .release_standing (next_standing),
+        .release_ends     (next_ends),
         .distance         (distance[source][class_code]),
         .slot_offset      (slot_offset[source][class_code]),
         .available        (available[source][class_code]),
-        .next_tlp         (next_tlp[source][class_code])
+        .next_tlp         (next_tlp[source][class_code]),
+        .next_ends        (ends[source][class_code])
       );
     end
 
     assign cursors_passed[source] = (distance[source][0] != '0) & (distance[source][1] != '0) & (distance[source][2] != '0);
   end
 
-  // Ready cursors, behind the posted one
+  // Place of each cursor among its source's TLPs, frame distance first. The
+  // cursor in the release step still stands on the TLP being released, so it
+  // is placed where the step leaves it: at least two TLPs on, or on the first
+  // TLP of its class in the next frame. A TLP of another class right behind
+  // the release is then picked next. The stepping cursor is picked again only
+  // where its next frame is known.
+  assign step_moving = step_ends ? {3'(step_distance) + 3'd1, 1'b0, {5{ahead_standing}} & ahead_first}
+                                 : {1'b0, step_distance, 1'b0, step_index} + 9'd2;
+  assign step_movable = ~step_ends | ahead_standing;
+
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      logic [7:0] posted_position;
-      posted_position = {distance[source][CLASS_POSTED], next_tlp[source][CLASS_POSTED]};
       for (int class_code = 0; class_code < 3; class_code++) begin
-        ready[source][class_code] = source_open[source] & available[source][class_code] & queue_room[class_code]
-                                    & ((class_code == 0) || {distance[source][class_code], next_tlp[source][class_code]} <= posted_position);
+        stepping[source][class_code] = step_valid & step_standing & (step_source == 3'(source)) & (step_class == 2'(class_code));
+        position[source][class_code] = stepping[source][class_code] ? step_moving
+                                                                    : {distance[source][class_code], 1'b0, next_tlp[source][class_code]};
+        movable[source][class_code] = ~stepping[source][class_code] | step_movable;
       end
     end
   end
 
-  // Class in each source, then source, in turn from the last pick. The last
-  // pick keeps its turn while it is ready, so a frame's TLPs reach the
-  // realigner back to back and rows shared by two TLPs are read once.
+  // Ready cursors, behind the posted one
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int class_code = 0; class_code < 3; class_code++) begin
+        ready[source][class_code] = source_open[source] & available[source][class_code] & queue_room[class_code]
+                                    & movable[source][class_code]
+                                    & ((class_code == 0) || position[source][class_code] <= position[source][CLASS_POSTED]);
+      end
+    end
+  end
+
+  // The earliest ready class in each source, then sources in turn from the
+  // last pick. The last pick keeps its turn while it is ready, so a frame
+  // reaches the realigner back to back and rows shared by two TLPs are read
+  // once. A tie goes against the stepping cursor, whose place is a lower bound.
   always_comb begin
     logic [SOURCES-1:0] source_request;
     logic [SOURCES-1:0] source_after_last;
@@ -301,13 +376,19 @@ module release_engine
     logic [SOURCES-1:0][2:0] class_pick;
 
     for (int source = 0; source < SOURCES; source++) begin
-      logic [2:0] class_after_last;
-      logic [2:0] class_ordered;
+      logic [2:0] earliest;
       for (int class_code = 0; class_code < 3; class_code++) begin
-        class_after_last[class_code] = 2'(class_code) >= last_class[source];
+        earliest[class_code] = ready[source][class_code];
+        for (int other = 0; other < 3; other++) begin
+          if (other != class_code) begin
+            earliest[class_code] = earliest[class_code]
+                                   & (~ready[source][other]
+                                      | (position[source][class_code] < position[source][other])
+                                      | (position[source][class_code] == position[source][other] & stepping[source][other]));
+          end
+        end
       end
-      class_ordered = (|(ready[source] & class_after_last)) ? (ready[source] & class_after_last) : ready[source];
-      class_pick[source] = class_ordered & ~(class_ordered - 3'd1);
+      class_pick[source] = earliest & ~(earliest - 3'd1);
       source_request[source] = |ready[source];
       source_after_last[source] = 3'(source) >= last_source;
     end
@@ -320,6 +401,7 @@ module release_engine
     pick_class = '0;
     pick_offset = '0;
     pick_index = '0;
+    pick_ends = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
       pick[source] = {3{source_pick[source]}} & class_pick[source];
       for (int class_code = 0; class_code < 3; class_code++) begin
@@ -327,23 +409,22 @@ module release_engine
         pick_class = pick_class | ({2{pick[source][class_code]}} & 2'(class_code));
         pick_offset = pick_offset | ({2{pick[source][class_code]}} & slot_offset[source][class_code]);
         pick_index = pick_index | ({5{pick[source][class_code]}} & next_tlp[source][class_code]);
+        pick_ends = pick_ends | (pick[source][class_code] & ends[source][class_code]);
       end
     end
   end
 
   // A cursor picked again while in the release step takes the place the step moves it to
-  assign pick_repeats = step_release & pick[step_source][step_class];
+  assign pick_repeats = step_release & bit_of_class(pick[step_source], step_class);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       step_valid <= 1'b0;
       last_source <= '0;
-      last_class <= '0;
     end else begin
       step_valid <= pick_valid;
       if (pick_valid) begin
         last_source <= pick_source;
-        last_class[pick_source] <= pick_class;
       end
     end
   end
@@ -356,6 +437,7 @@ module release_engine
     step_class <= pick_class;
     step_offset <= offset;
     step_index <= pick_repeats ? next_index : pick_index;
+    step_ends <= pick_repeats ? next_ends : pick_ends;
     step_standing <= ~pick_repeats | next_standing;
     for (int slot = 0; slot < SLOTS; slot++) begin
       step_slot_select[slot] <= {pick_source, offset} == 5'(slot);
@@ -372,18 +454,19 @@ module release_engine
     end
   end
   assign step_distance = step_offset - base[step_source];
+  assign ahead_slot = {step_source, step_offset + 2'd1};
+  assign ahead_standing = (step_distance != 2'd3) & slot_complete[ahead_slot] & bit_of_class(slot_has[ahead_slot], step_class);
+  assign ahead_first = index_of_class(slot_first[ahead_slot], step_class);
 
   always_comb begin
     logic [31:0] match;
     logic [31:0] candidates;
-    logic [31:0] pairable;
+    logic [31:0] adjacent;
     logic [31:0] behind;
     logic [31:0] continuing;
     logic [2:0]  posted_distance;
     logic [4:0]  posted_index;
     logic        same_frame;
-    logic [4:0]  ahead_slot;
-    logic        ahead_standing;
 
     posted_distance = distance[step_source][CLASS_POSTED];
     posted_index = next_tlp[step_source][CLASS_POSTED];
@@ -391,19 +474,21 @@ module release_engine
 
     // Later TLPs of the class
     match = class_match(step_classes, step_class);
+    pair_index = step_index + 5'd1;
     for (int k = 0; k < TLPS_PER_FRAME; k++) begin
       logic [4:0] position;
       position = 5'(k);
       candidates[k] = match[k] & (position > step_index);
-      pairable[k] = (position[1:0] != step_index[1:0]) | (position[4:3] == step_index[4:3]);
+      adjacent[k] = position == pair_index;
       behind[k] = (step_class == CLASS_POSTED) | ({1'b0, step_distance} < posted_distance) | (same_frame & (position <= posted_index));
     end
     following = lowest_set(candidates);
     beyond = lowest_set(candidates & ~following);
-    pair_index = index_of(following);
 
-    // The second TLP goes along from another descriptor macro or from the same word
-    pair = |(following & pairable & behind);
+    // The second TLP goes along only when it is the next TLP of the frame, so
+    // that no TLP of another class is passed. It is then always in another
+    // descriptor macro.
+    pair = |(candidates & adjacent & behind);
 
     // A repeated pick may find its cursor no longer standing or no longer behind the posted one
     step_release = step_valid & step_standing & source_open[step_source]
@@ -411,10 +496,9 @@ module release_engine
 
     // Next cursor position
     continuing = pair ? beyond : following;
-    ahead_slot = {step_source, step_offset + 2'd1};
-    ahead_standing = (step_distance != 2'd3) & slot_complete[ahead_slot] & slot_has[ahead_slot][step_class];
     next_step = ~|continuing;
-    next_index = next_step ? slot_first[ahead_slot][step_class] : index_of(continuing);
+    next_index = next_step ? ahead_first : index_of(continuing);
+    next_ends = next_step ? bit_of_class(slot_first_ends[ahead_slot], step_class) : |(continuing & ends_class(match));
     next_standing = ~next_step | ahead_standing;
   end
 
@@ -443,7 +527,7 @@ module release_engine
     read_second_index <= pair_index;
   end
 
-  // One word serves a pair in one macro
+  // Descriptor reads, one macro for each TLP of a pair
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       logic first_here;
@@ -499,9 +583,19 @@ module release_engine
     end
   end
 
-  // Checks
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset) begin
       release_from_complete_frame: assert (!step_release || slot_complete[step_slot]);
       release_of_own_class: assert (!step_release || slot_classes[step_slot][2*step_index +: 2] == step_class);
       release_pair_of_own_class: assert (!step_release || !pair || slot_classes[step_slot][2*pair_index +: 2] == step_class);
@@ -513,7 +607,7 @@ module release_engine
 
   // Posted TLPs of the source released first
   always_ff @(posedge clock) begin
-    if (!reset && step_release && step_class != CLASS_POSTED) begin
+    if (checks_armed && !reset && step_release && step_class != CLASS_POSTED) begin
       logic [4:0] last_index;
       last_index = pair ? pair_index : step_index;
       assert ({1'b0, step_distance} <= distance[step_source][CLASS_POSTED]);
@@ -524,5 +618,6 @@ module release_engine
       end
     end
   end
+`endif
 
 endmodule

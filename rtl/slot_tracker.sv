@@ -156,9 +156,19 @@ module slot_tracker
     slot_release_advance <= |advance;
   end
 
-  // Checks
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset) begin
       frame_done_into_free_slot: assert (!frame_done_valid || !slot_complete[frame_done_slot]);
       release_from_complete_slot: assert (!release_valid || slot_complete[release_slot]);
       slot_freed_once: assert (!free_valid || slot_complete[free_slot]);
@@ -168,5 +178,6 @@ module slot_tracker
       end
     end
   end
+`endif
 
 endmodule
