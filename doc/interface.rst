@@ -343,7 +343,7 @@ listed reads as zero and ignores writes.
    * - ``0x0108 + 16s``
      - ``SOURCE_STATUS``
      - RO
-     - bit 0: open; bit 1: empty; bits 7:4: slots holding a frame; bits
+     - bit 0: open; bit 1: empty; bit ``4 + q``: slot ``q`` holds a frame; bits
        23:16: non-posted grant; bits 31:24: completion grant
    * - ``0x0200``
      - ``FRAMES_ACCEPTED``

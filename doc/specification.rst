@@ -178,11 +178,14 @@ frame that it has not finished. The non-posted and completion cursors never
 run ahead of the posted cursor in frame order, so a TLP of those classes
 enters its queue only after every posted TLP before it in its frame stream.
 
-Each cycle the engine picks one source and class in rotating order among
-those whose cursor stands on a TLP of its class in a complete frame and whose
-queue has room, and releases the next one or two TLPs of that class from that
-frame. The second TLP goes along when it is in another descriptor macro, or in
-the same word. The descriptor read takes one cycle, and the queue write
+Each cycle the engine picks one cursor that stands on a TLP of its class in
+a complete frame and whose queue has room. Sources take turns, and the last
+pick keeps its turn while it is ready. Within a source the ready class whose
+cursor stands earliest in the frame goes first. The engine releases that TLP,
+and with it the next TLP of the frame when that one has the same class. TLPs
+therefore reach the realigner in frame order wherever the rules allow, which
+matters because a row shared by two TLPs is read once only when they follow
+each other. The descriptor read takes one cycle, and the queue write
 follows.
 
 A TLP is outstanding from its release until the realigner has read its last
@@ -232,8 +235,10 @@ counted issued posted TLPs would wrap once 256 of them had passed a read that
 waits for credit, and the read could then wait for ever.
 
 Each cycle the engine offers the realigner up to two TLPs, lane 0 being the
-older, from the eligible queue heads that have credit, posted first. A TLP's
-credit is taken when the realigner accepts it.
+older, from the eligible queue heads that have credit. The head that
+continues the last offered TLP in its frame goes first, and otherwise an
+eligible non-posted or completion head goes before the posted head, since it
+is the older. A TLP's credit is taken when the realigner accepts it.
 
 Credits count TLPs per class and hold up to 255. Grants come from the part of
 the non-posted and completion credits that no source holds: each cycle one
