@@ -1,0 +1,40 @@
+# Tool commands for the make flow; other fragments name steps, not tools.
+
+SYNTHESIZE := gatesyn tools/synth.tcl
+LAYOUT := laypnr -exit
+SIMULATE := poppy sim
+
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
+# Equivalence of the synthesized and the stitched netlists with the RTL
+# eqcheck refuses paths through a link and inputs in its own folder, so each job runs in the
+# real build folder with its inputs one folder below.
+EQUIVALENCE_LIBERTY = $(shell for vt in LVT SLVT; do for group in INVBUF SIMPLE AO OA SEQ; do \
+	ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib*; done; done; \
+	for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64; do \
+	ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$macro.lib; done)
+equivalence_job = sed "s|@LIBERTY@|$(shell printf "'%s', " $(EQUIVALENCE_LIBERTY) | sed 's/, $$//')|" $(1)
+
+.PHONY: equivalence equivalence_placed
+
+equivalence: $(NETLIST)
+	rm -rf $(FLOW_DIR)/equivalence && mkdir -p $(FLOW_DIR)/equivalence/inputs
+	cp $(FLOW_DIR)/synth/reference.v $(FLOW_DIR)/synth/reference.v.boxes $(FLOW_DIR)/equivalence/inputs/
+	cp $(NETLIST) $(FLOW_DIR)/equivalence/inputs/netlist.v
+	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence/inputs/
+	$(call equivalence_job,tools/eqcheck_synth.yaml) > $(FLOW_DIR)/equivalence/job.yaml
+	cd $$(realpath $(FLOW_DIR)/equivalence) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -5 eqcheck.log; exit 1; }
+	tail -1 $(FLOW_DIR)/equivalence/eqcheck.log
+
+# scan_out carries the chains in the layout and a constant in the RTL, so it leaves both sides.
+equivalence_placed: $(FLOW_DIR)/4_scan_stitch.odb
+	rm -rf $(FLOW_DIR)/equivalence_placed && mkdir -p $(FLOW_DIR)/equivalence_placed/inputs
+	gatesyn ref --top rx_deaggregator $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \
+	  -o $(FLOW_DIR)/equivalence_placed/inputs/reference.v $(RTL_FILES) > $(FLOW_DIR)/equivalence_placed/reference.log 2>&1
+	python3 tools/remove_output.py scan_out $(FLOW_DIR)/4_scan_stitch.v $(FLOW_DIR)/equivalence_placed/inputs/netlist.v
+	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence_placed/inputs/
+	$(call equivalence_job,tools/eqcheck_placed.yaml) > $(FLOW_DIR)/equivalence_placed/job.yaml
+	cd $$(realpath $(FLOW_DIR)/equivalence_placed) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -5 eqcheck.log; exit 1; }
+	tail -1 $(FLOW_DIR)/equivalence_placed/eqcheck.log
