@@ -1,0 +1,36 @@
+# Port buffers, electrical repair and detailed placement
+
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+read_db $::env(RESULTS_DIR)/4_scan_stitch.odb
+source flow/libraries.tcl
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+run_hook detail_place
+
+# Port buffers
+# buffer_ports passes over scan_mode and scan_enable, which case analysis holds in this mode,
+# so each gets its buffer by hand.
+buffer_ports
+foreach port {scan_mode scan_enable} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+# Electrical repair, scan_enable's tree included
+estimate_parasitics -placement
+repair_design
+
+# Setup repair
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+estimate_parasitics -placement
+report_placement 5_detail_place
+
+write_db $::env(RESULTS_DIR)/5_detail_place.odb
+write_def $::env(RESULTS_DIR)/5_detail_place.def
+write_verilog -remove_cells $tap_master $::env(RESULTS_DIR)/5_detail_place.v

@@ -1,0 +1,78 @@
+# Layout stages from RTL to a detailed placement with scan chains
+
+FLOW_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+NETLIST := $(FLOW_DIR)/synth/rx_deaggregator.v
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl $(CONSTRAINTS)
+
+include $(dir $(FLOW_MAKEFILE))../tools/tools.mk
+
+run_stage = mkdir -p $(FLOW_DIR)/logs && NETLIST=$(NETLIST) RESULTS_DIR=$(FLOW_DIR) \
+	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
+
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
+	mkdir -p $(FLOW_DIR)/synth
+	$(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_place.tcl flow/short_row_taps.tcl flow/pdn.tcl flow/pin_place.tcl
+	$(call run_stage,floorplan)
+
+scan_swap: $(FLOW_DIR)/2_scan_swap.odb
+$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
+	$(call run_stage,scan_swap)
+
+global_place: $(FLOW_DIR)/3_global_place.odb
+$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl
+	$(call run_stage,global_place)
+
+scan_stitch: $(FLOW_DIR)/4_scan_stitch.odb
+$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch)
+
+detail_place: $(FLOW_DIR)/5_detail_place.odb
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl
+	$(call run_stage,detail_place)
+
+place: detail_place
+
+ir_drop: $(FLOW_DIR)/5_detail_place.odb flow/ir_drop.tcl
+	$(call run_stage,ir_drop)
+	cat $(FLOW_DIR)/reports/ir_drop.rpt
+
+congestion: $(FLOW_DIR)/5_detail_place.odb flow/congestion.tcl
+	$(call run_stage,congestion)
+	grep -E "Total|overflow" $(FLOW_DIR)/logs/congestion.log | tail -12
+
+check_constraints: $(FLOW_DIR)/4_scan_stitch.odb flow/check_constraints.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	for mode in func shift; do \
+	  MODE=$$mode RESULTS_DIR=$(FLOW_DIR) $(LAYOUT) flow/check_constraints.tcl > $(FLOW_DIR)/logs/check_constraints_$$mode.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/check_constraints_$$mode.log; exit 1; }; \
+	  tail -1 $(FLOW_DIR)/logs/check_constraints_$$mode.log; \
+	done
+
+# The floorplan check runs on the stitched placement, before any repair adds buffers.
+check_floorplan: $(FLOW_DIR)/4_scan_stitch.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_scan_stitch.def
+
+# A rotated macro, a pin on the wrong side, a wide outline and no chains must each be caught.
+check_floorplan_bad:
+	mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(FLOW_DIR)/reports/floorplan_bad.txt; test $$? -eq 1
+	grep -q "is placed E, not R0 or MY" $(FLOW_DIR)/reports/floorplan_bad.txt
+	grep -q "frame_valid lies at .* not on the west edge" $(FLOW_DIR)/reports/floorplan_bad.txt
+	grep -q "not about 3:2" $(FLOW_DIR)/reports/floorplan_bad.txt
+	grep -q "0 of 16 scan chains" $(FLOW_DIR)/reports/floorplan_bad.txt
+	@echo "the floorplan check rejects tests/cases/floorplan_bad.def"
+
+# Constraints and taps of the stitched placement against the specification's limits
+signoff_early: $(FLOW_DIR)/4_scan_stitch.odb
+	signoff run signoff/rx_deaggregator.toml --early $(FLOW_DIR)/4_scan_stitch.def
+
+flow_ci: check_constraints check_floorplan check_floorplan_bad equivalence_placed
