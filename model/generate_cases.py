@@ -35,7 +35,7 @@ CREDIT_AT_ONCE, CREDIT_HOLD, CREDIT_DELAYED = 0, 1, 2
 
 # Figure numbers of measure_end, named by their lane figure, and of report
 FIGURES = ("beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct", "three_beat_lane_pct",
-           "mixed_lane_pct", "four_starts_lane_pct")
+           "mixed_lane_pct", "four_starts_lane_pct", "paired_classes_lane_pct")
 REPORTS = ("frames_overflow",)
 
 # Flags of core_reset and txf_reset
@@ -44,6 +44,10 @@ REQUEST_DURING_RESET = 2
 
 # Flag of read_check: the value assumes that no frame was lost to descriptor overflow
 NO_OVERFLOW = 1
+
+# One source alone at line rate fills 31 lanes in every 32. The limit is one lane below that over a
+# 512-cycle window, because the window may cut a frame.
+LINE_RATE_PCT = 96.77
 
 ALL_ONES = 0xFFFFFFFF
 
@@ -354,11 +358,13 @@ class Case:
         self.emit("check_waiting", f"the {('posted', 'non-posted', 'completion')[cls]} TLPs of frame "
                   f"{frame.index} are not issued yet", arg=cls, value=frame.index)
 
-    def measure(self, figure, warmup, cycles, min_input_permille=0):
+    def measure(self, figure, warmup, cycles, min_input_permille=0, min_lane_pct=0.0):
         self.wait_cycles(warmup)
         self.emit("measure_begin", f"start measuring {FIGURES[figure]}", arg=figure)
         self.wait_cycles(cycles)
-        self.emit("measure_end", f"report {FIGURES[figure]}", arg=figure, value=min_input_permille)
+        limit = f", at least {min_lane_pct:.2f}" if min_lane_pct else ""
+        self.emit("measure_end", f"report {FIGURES[figure]}{limit}", arg=figure, value=min_input_permille,
+                  extra=round(100 * min_lane_pct))
 
     # Output
 
@@ -456,6 +462,16 @@ def full_posted_content(rng):
     return [(POSTED, 2)] * 31
 
 
+def paired_class_content(rng):
+    """31 TLPs of 64 bytes with non-posted and completion pairs at even places, so release takes 16 cycles."""
+    classes = [POSTED] * 31
+    places = rng.sample(range(0, 30, 2), rng.randint(1, 4))
+    for place in places:
+        cls = rng.choice((NONPOSTED, COMPLETION))
+        classes[place] = classes[place + 1] = cls
+    return [(cls, 2) for cls in classes]
+
+
 # Runs
 
 def workload():
@@ -470,7 +486,7 @@ def workload():
         case.open_and_expect(source, bases[source])
     case.pace(100)
     case.interleave(case.stream(source, 20, workload_content) for source in range(SOURCES))
-    case.measure(0, 300, 2048)
+    case.measure(0, 300, 2048, min_lane_pct=95)
     case.wait_drain()
     case.check_counters()
     case.check_idle_state()
@@ -479,7 +495,12 @@ def workload():
         case.close(source)
         case.wait_empty(source)
     case.queue(case.stream(0, 48, workload_content))
-    case.measure(1, 150, 512)
+    case.measure(1, 150, 512, min_lane_pct=LINE_RATE_PCT)
+    case.wait_drain()
+    case.check_counters()
+
+    case.queue(case.stream(0, 48, paired_class_content))
+    case.measure(6, 150, 512, min_lane_pct=LINE_RATE_PCT)
     case.wait_drain()
     case.check_counters()
     case.check_idle_state()
@@ -558,6 +579,37 @@ def nonposted_hold():
     case.wait_drain()
     case.check_counters()
     case.check_idle_state()
+
+    # Completion backlog
+    case.credit(NONPOSTED, CREDIT_AT_ONCE)
+    case.credit(COMPLETION, CREDIT_HOLD)
+    case.core_reset(4, 300)
+    for source, base in ((3, 0x0400), (4, 0x9000), (5, 0x0500)):
+        case.open_and_expect(source, base)
+    completions = [case.stream(source, 4, lambda rng: [(COMPLETION, 1)] * 32, inject_grant=True)
+                   for source in (3, 4)]
+    held = case.stream(5, 1, lambda rng: [(COMPLETION, 1)] + [(POSTED, 2)] * 6, inject_grant=True)
+    after = case.stream(5, 3, posted_content([2, 4, 2]))
+    case.interleave(completions + [held + after])
+    case.wait_sent()
+    case.wait_issued(held + after, posted_only=True)
+    case.wait_cycles(64)
+    for frame in completions[0] + completions[1] + held:
+        case.check_waiting(frame, COMPLETION)
+    case.check_source_status(3, slots=4)
+    case.check_source_status(4, slots=4)
+    case.check_acks()
+    case.check_counters()
+
+    case.credit(COMPLETION, CREDIT_AT_ONCE)
+    case.wait_drain()
+    case.check_counters()
+    case.check_acks()
+    case.interleave([case.stream(3, 4, mixed_content), case.stream(4, 4, mixed_content),
+                     case.stream(5, 4, mixed_content)])
+    case.wait_drain()
+    case.check_counters()
+    case.check_idle_state()
     return case
 
 
@@ -566,9 +618,8 @@ def posted_hold():
     case.capacity(POSTED, 128)
     case.capacity(NONPOSTED, 255)
     case.capacity(COMPLETION, 255)
-    case.credit(NONPOSTED, CREDIT_AT_ONCE)
-    case.credit(COMPLETION, CREDIT_AT_ONCE)
-    case.credit(POSTED, CREDIT_HOLD)
+    for cls in (POSTED, NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_HOLD)
     for source in range(6):
         case.open_and_expect(source, 0x3FFE + 0x1111 * source)
     case.pace(100)
@@ -576,6 +627,17 @@ def posted_hold():
     def posted_frames(rng):
         return [(POSTED, rng.choice((1, 2, 4, 6))) for _ in range(rng.randint(1, 5))]
 
+    def requests_ahead(rng):
+        return [(NONPOSTED, 1), (COMPLETION, 2), (NONPOSTED, 2)] + posted_frames(rng)
+
+    # One source only, because the block may hold a request behind another source's earlier posted write
+    case.queue(case.stream(4, 1, requests_ahead, inject_grant=True))
+    case.wait_sent()
+    case.wait_cycles(100)
+    case.credit(NONPOSTED, CREDIT_AT_ONCE)
+    case.credit(COMPLETION, CREDIT_AT_ONCE)
+    case.emit("wait_class_issued", "reads ahead of the held writes issue", arg=NONPOSTED)
+    case.emit("wait_class_issued", "completions ahead of the held writes issue", arg=COMPLETION)
     case.interleave(case.stream(source, 10, posted_frames) for source in range(4))
     case.wait_cycles(600)
     for source in range(4):
@@ -684,6 +746,17 @@ def credit_start():
     case.wait_drain()
     case.read_check(REG_STATUS, 0xFFFFFF01, comment="every counter holds 255 credits")
     case.check_counters()
+    case.check_idle_state()
+
+    # Grant burst
+    for cls in (NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_HOLD)
+    case.core_reset(4, 400)
+    for source in range(1, SOURCES):
+        case.open_and_expect(source, 0x2000 * source + 0x0FFF)
+    for cls in (NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_AT_ONCE)
+    case.wait_cycles(400)
     case.check_idle_state()
     return case
 

@@ -1,5 +1,6 @@
 """Self-test of the reference model and the case generator: python3 -m unittest discover model"""
 
+import itertools
 import random
 import tempfile
 import unittest
@@ -233,6 +234,17 @@ class DescriptorRate(unittest.TestCase):
         self.assertEqual(descriptor_drops(frames, 4), [])
         self.assertTrue(descriptor_drops(frames, 2))
         self.assertTrue(descriptor_drops(frames, 3))
+
+
+class Contents(unittest.TestCase):
+
+    def test_paired_classes_release_in_sixteen_cycles(self):
+        rng = random.Random(5)
+        for _ in range(200):
+            content = generate_cases.paired_class_content(rng)
+            self.assertEqual(sum(units for _, units in content), 62)
+            runs = [len(list(group)) for _, group in itertools.groupby(cls for cls, _ in content)]
+            self.assertEqual(sum((run + 1) // 2 for run in runs), 16)
 
 
 class Cases(unittest.TestCase):

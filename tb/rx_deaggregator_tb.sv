@@ -372,10 +372,12 @@ module rx_deaggregator_tb #(
   int unsigned measure_cycle = 0;
   int          measure_lanes = 0;
   int          measure_beats = 0;
-  string       lane_names [6] = '{"beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct",
-                                  "three_beat_lane_pct", "mixed_lane_pct", "four_starts_lane_pct"};
-  string       input_names [6] = '{"workload_input_pct", "single_source_input_pct", "one_beat_input_pct",
-                                   "three_beat_input_pct", "mixed_input_pct", "four_starts_input_pct"};
+  string       lane_names [7] = '{"beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct",
+                                  "three_beat_lane_pct", "mixed_lane_pct", "four_starts_lane_pct",
+                                  "paired_classes_lane_pct"};
+  string       input_names [7] = '{"workload_input_pct", "single_source_input_pct", "one_beat_input_pct",
+                                   "three_beat_input_pct", "mixed_input_pct", "four_starts_input_pct",
+                                   "paired_classes_input_pct"};
   string       report_names [1] = '{"frames_overflow"};
 
   task automatic fail(input string message);
@@ -1330,7 +1332,7 @@ module rx_deaggregator_tb #(
     end while (!done);
   endtask
 
-  task automatic measure_end(int figure, int minimum_permille);
+  task automatic measure_end(int figure, int minimum_permille, int minimum_lane_hundredths);
     int cycles;
     int lanes;
     int beats;
@@ -1345,6 +1347,9 @@ module rx_deaggregator_tb #(
     if (beats * 1000 < minimum_permille * cycles)
       fail($sformatf("%0d beats in %0d cycles, below the %0d per mille that the run requires", beats, cycles,
                      minimum_permille));
+    if (lanes * 10000 < minimum_lane_hundredths * 2 * cycles)
+      fail($sformatf("%0d lanes carrying data in %0d cycles, below the %0d.%02d%% that the run requires", lanes,
+                     cycles, minimum_lane_hundredths / 100, minimum_lane_hundredths % 100));
   endtask
 
   task automatic expect_ack(int s, logic [15:0] sequence_number);
@@ -1420,7 +1425,7 @@ module rx_deaggregator_tb #(
         measure_beats = beats_total;
         if (arg == 0) $display("FIGURE workload_begin_ns %0.1f", $realtime);
       end
-      OP_MEASURE_END: measure_end(arg, int'(value));
+      OP_MEASURE_END: measure_end(arg, int'(value), int'(extra));
       OP_CHECK_ACK: begin
         if (acked_base[arg] != 16'(value + 1))
           fail($sformatf("last acknowledgement of source %0d is %04x, the model gives %04x", arg,
