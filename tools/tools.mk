@@ -38,3 +38,29 @@ equivalence_placed: $(FLOW_DIR)/4_scan_stitch.odb
 	cd $$(realpath $(FLOW_DIR)/equivalence_placed) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -5 eqcheck.log; exit 1; }
 	tail -1 $(FLOW_DIR)/equivalence_placed/eqcheck.log
+
+# Four-state run of the RTL: no control output may be unknown after reset
+FOURSTATE_DIR ?= build/fourstate
+FOURSTATE_RUNS ?= credit_start resets
+bench_files = $(1) tb/models/*.sv tb/rx_deaggregator_tb.sv
+
+.PHONY: fourstate fourstate_bad
+
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	for run in $(FOURSTATE_RUNS); do \
+	  $(SIMULATE) $(call bench_files,$(RTL_FILES)) --top rx_deaggregator_tb --seed 1 +test=$$run +period_ns=1 \
+	    > $(FOURSTATE_DIR)/$$run.log 2>&1 || { tail -5 $(FOURSTATE_DIR)/$$run.log; exit 1; }; \
+	  tail -1 $(FOURSTATE_DIR)/$$run.log | grep -q "BENCH PASS" || { tail -5 $(FOURSTATE_DIR)/$$run.log; exit 1; }; \
+	  echo "four-state $$run: BENCH PASS"; \
+	done
+
+# The same run on a copy with credit_ready left unreset must fail on the unknown output
+fourstate_bad:
+	rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
+	cp -r rtl $(FOURSTATE_DIR)/bad/
+	patch -s -p1 -d $(FOURSTATE_DIR)/bad < tests/faults/credit_ready_without_reset.patch
+	! $(SIMULATE) $(call bench_files,$(addprefix $(FOURSTATE_DIR)/bad/,$(RTL_FILES))) --top rx_deaggregator_tb --seed 1 \
+	    +test=credit_start +period_ns=1 > $(FOURSTATE_DIR)/bad/credit_start.log 2>&1
+	grep -q "credit_ready or reg_acknowledge is unknown" $(FOURSTATE_DIR)/bad/credit_start.log
+	@echo "the four-state run rejects an unreset credit_ready"
