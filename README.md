@@ -12,6 +12,12 @@ the notes for the adapter top in `doc/integration.rst`.
 
 The design is **not signed off**: the layout ends at detailed placement.
 
+![Placed layout](doc/images/placed.png)
+
+The placed design (`doc/images/placed.png`, drawn by `scripts/layout_picture.tcl`
+from `build/flow/5_detail_place.def`): SRAM slice pairs in three rows facing
+their pin channels, register files in the north band, and the supply straps.
+
 ## Targets and results
 
 Figures come from commit `2fba881` (RTL) with the flow and bench of this
