@@ -6,13 +6,15 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 NETLIST := $(FLOW_DIR)/synth/rx_deaggregator.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl $(CONSTRAINTS)
+ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/corner_libraries.tcl flow/reports.tcl $(CONSTRAINTS)
+SKEW_SCHEDULE := flow/skew_schedule.tcl flow/skew_schedule.csv
 
 include $(dir $(FLOW_MAKEFILE))../tools/tools.mk
 
 run_stage = mkdir -p $(FLOW_DIR)/logs && NETLIST=$(NETLIST) RESULTS_DIR=$(FLOW_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
+.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree timing_repair global_route detailed_route route final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
 
 synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
@@ -32,7 +34,7 @@ $(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_scan_swap.odb $(FLOW_COMMON) flow/
 	$(call run_stage,global_place)
 
 scan_stitch: $(FLOW_DIR)/4_scan_stitch.odb
-$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl $(SKEW_SCHEDULE)
 	$(call run_stage,scan_stitch)
 
 detail_place: $(FLOW_DIR)/5_detail_place.odb
@@ -40,6 +42,40 @@ $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_scan_stitch.odb $(FLOW_COMMON) flo
 	$(call run_stage,detail_place)
 
 place: detail_place
+
+clock_tree: $(FLOW_DIR)/6_clock_tree.odb
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_detail_place.odb $(ROUTE_COMMON) $(SKEW_SCHEDULE) flow/clock_tree.tcl
+	$(call run_stage,clock_tree)
+
+timing_repair: $(FLOW_DIR)/7_timing_repair.odb
+$(FLOW_DIR)/7_timing_repair.odb: $(FLOW_DIR)/6_clock_tree.odb $(ROUTE_COMMON) flow/timing_repair.tcl
+	$(call run_stage,timing_repair)
+
+global_route: $(FLOW_DIR)/8_global_route.odb
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_timing_repair.odb $(ROUTE_COMMON) flow/global_route.tcl
+	$(call run_stage,global_route)
+
+detailed_route: $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_global_route.odb $(ROUTE_COMMON) flow/detailed_route.tcl
+	$(call run_stage,detailed_route)
+
+route: detailed_route
+
+final: $(FLOW_DIR)/final/rx_deaggregator.gds
+$(FLOW_DIR)/final/rx_deaggregator.def: $(FLOW_DIR)/9_route.odb $(ROUTE_COMMON) flow/final.tcl
+	$(call run_stage,final)
+
+# The kit's cell layouts replace the LEF abstracts; the fake memories have no layout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(FLOW_DIR)/final/rx_deaggregator.gds: $(FLOW_DIR)/final/rx_deaggregator.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $< $@ --top rx_deaggregator --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEF) --gds $(GDS_CELLS) --allow-empty '^fake' > $(FLOW_DIR)/logs/gds_merge.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/gds_merge.log
 
 ir_drop: $(FLOW_DIR)/5_detail_place.odb flow/ir_drop.tcl
 	$(call run_stage,ir_drop)
@@ -76,3 +112,4 @@ signoff_early: $(FLOW_DIR)/4_scan_stitch.odb
 	signoff run signoff/rx_deaggregator.toml --early $(FLOW_DIR)/4_scan_stitch.def
 
 flow_ci: check_constraints check_floorplan check_floorplan_bad equivalence_placed
+include $(dir $(FLOW_MAKEFILE))checks.mk

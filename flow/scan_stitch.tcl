@@ -5,6 +5,7 @@ set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/3_global_place.odb
 source flow/libraries.tcl
 read_sdc constraints/func.sdc
+source flow/skew_schedule.tcl
 run_hook scan_stitch
 
 set block [ord::get_db_block]
@@ -94,37 +95,6 @@ proc remove_dead {net} {
   odb::dbNet_destroy $net
 }
 
-# Follows an output port back through buffers and inverters to the scan flop that drives it.
-proc port_registers {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
-      for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq ""} {
-          break
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match SDFH* $master]} {
-          dict set found [$driver getName] 1
-          break
-        }
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-          break
-        }
-        set net [[$driver findITerm A] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 # Scan flops by clock domain
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -149,9 +119,9 @@ dict for {name clock} $scan_flops {
   }
 }
 
-# The issue registers and credit_ready are tapped near the clock root, ahead of the other core
-# flops, so they form an offset group that enters each chain through a lockup latch.
-set early [port_registers {issue_* credit_ready}]
+# The registers that the skew schedule clocks apart (the issue registers and credit_ready,
+# tapped near the clock root) form an offset group that enters each chain through a lockup latch.
+set early [schedule_offset_registers]
 puts "[dict size $early] issue port registers form the early group"
 
 # Units: a synchronizer's first stage always goes with its second, so that the first stage

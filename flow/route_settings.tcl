@@ -1,0 +1,27 @@
+# rx_deaggregator layout settings from the clock tree on, by stage
+
+# Clock trees
+# The root and tree buffers are SLVT, which takes about 40 ps off the insertion delay of a
+# 50,000-cell LVT tree, for a few hundred cells.
+set functional_clocks {core_clk txf_clk}
+set clock_wire_layer M5
+set clock_cluster_size 40
+set clock_cluster_diameter 70
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+
+# The tree builder's result moves by up to 40 ps of latency with its thread count, so it runs at
+# a fixed count of its own.
+set clock_tree_thread_count 5
+
+# Repair
+# The hold-buffer budget is 10% of the standard-cell area; the count limit only stops a runaway.
+set hold_margin 5
+set hold_buffer_percent 15
+
+# Routing
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M7
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

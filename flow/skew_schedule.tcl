@@ -1,0 +1,179 @@
+# The skew schedule: groups of clock sinks that the tree clocks ahead of (or behind) the rest
+# of their clock, read from flow/skew_schedule.csv. Each row names a group, its clock, its
+# members, the planned offset from the mean latency of that clock's other registers, and the
+# reason. Members are "macro:PATTERN" (macros by master) or "port:PATTERNS" (the scan flops
+# that drive these output ports, through buffers and inverters).
+
+set skew_schedule_file flow/skew_schedule.csv
+
+# Splits one line of the table; fields may be quoted and hold commas.
+proc split_csv_line {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  set length [string length $line]
+  for {set i 0} {$i < $length} {incr i} {
+    set char [string index $line $i]
+    if {$quoted} {
+      if {$char eq "\""} {
+        if {[string index $line [expr {$i + 1}]] eq "\""} {
+          append field "\""
+          incr i
+        } else {
+          set quoted 0
+        }
+      } else {
+        append field $char
+      }
+    } elseif {$char eq "\""} {
+      set quoted 1
+    } elseif {$char eq ","} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  if {$quoted} {
+    error "skew schedule: unclosed quote in: $line"
+  }
+  lappend fields $field
+  return $fields
+}
+
+# Rows as dicts with the keys of the header line.
+proc read_skew_schedule {} {
+  set channel [open $::skew_schedule_file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set header [split_csv_line [lindex $lines 0]]
+  if {$header ne {group clock members offset_ps reason}} {
+    error "skew schedule: unexpected header: $header"
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split_csv_line $line]
+    if {[llength $fields] != 5} {
+      error "skew schedule: a row needs 5 fields: $line"
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    if {![string is double -strict [dict get $row offset_ps]]} {
+      error "skew schedule: offset is not a number: $line"
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+# Follows an output port back through buffers and inverters to the scan flop that drives it.
+proc port_registers {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+      for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+          dict set found [$driver getName] 1
+          break
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# A lockup latch holds the last bit of a chain segment for half a cycle of the segment's own
+# clock, so it belongs to the group of the register that drives it.
+proc lockup_latches_after {registers} {
+  set latches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $registers [[$iterm getInst] getName]]} {
+        lappend latches [$inst getName]
+      }
+    }
+  }
+  return $latches
+}
+
+# Instance names of a row's members; a row that matches nothing is an error.
+proc schedule_members {row} {
+  set members [dict get $row members]
+  set names {}
+  if {[regexp {^macro:(.*)$} $members -> pattern]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  } elseif {[regexp {^port:(.*)$} $members -> patterns]} {
+    set registers [port_registers $patterns]
+    set names [dict keys $registers]
+    lappend names {*}[lockup_latches_after $registers]
+  } else {
+    error "skew schedule: members must be macro:PATTERN or port:PATTERNS, not $members"
+  }
+  if {![llength $names]} {
+    error "skew schedule: group [dict get $row group] matches nothing"
+  }
+  return $names
+}
+
+# The clock inputs of an instance: CLK on the standard cells, clk on the SRAMs, wclk and rclk
+# on the register files.
+proc clock_iterms {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[string tolower [[$iterm getMTerm] getName]] in {clk wclk rclk}} {
+      lappend iterms $iterm
+    }
+  }
+  if {![llength $iterms]} {
+    error "skew schedule: $inst_name has no clock pin"
+  }
+  return $iterms
+}
+
+# Names of the registers in every register group of the schedule.
+proc schedule_offset_registers {} {
+  set names {}
+  foreach row [read_skew_schedule] {
+    if {[string match port:* [dict get $row members]]} {
+      foreach name [schedule_members $row] {
+        dict set names $name 1
+      }
+    }
+  }
+  return $names
+}
+
+# The timing pin of an iterm.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+}

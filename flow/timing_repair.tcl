@@ -1,0 +1,30 @@
+# Timing repair after the clock trees, at the slow and the fast corner
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+read_db $::env(RESULTS_DIR)/6_clock_tree.odb
+source flow/corner_libraries.tcl
+
+# The port budgets count from the registers' mean clock arrival, which the tree has now set.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+run_hook timing_repair
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+estimate_parasitics -placement
+report_placement 7_timing_repair
+
+write_db $::env(RESULTS_DIR)/7_timing_repair.odb
+write_def $::env(RESULTS_DIR)/7_timing_repair.def
