@@ -111,7 +111,7 @@ set regfile_width [width_of fakeregfile_128x64]
 set x $field_x0
 foreach {west east} $descriptor_files {
   place_at $west [snap $x $macro_grid_x] $north_y MY
-  place_at $east [snap [expr {$x + $regfile_width + $regfile_channel}] $macro_grid_x] $north_y R0
+  place_at $east [expr {[snap [expr {$x + $regfile_width + $regfile_channel}] $macro_grid_x] + $descriptor_pin_shift}] $north_y R0
   set x [expr {$x + 2 * $regfile_width + $regfile_channel + $regfile_gap}]
 }
 

@@ -24,4 +24,10 @@ set hold_buffer_percent 15
 set routing_adjustment 0.25
 set bottom_routing_layer M2
 set top_routing_layer M7
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers come in both threshold flavours, because a gap takes the implant of its neighbours.
+set filler_cells {}
+foreach vt {L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${master}_ASAP7_75t_$vt
+  }
+}

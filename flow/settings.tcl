@@ -36,6 +36,12 @@ set sram_row_gap 2.160
 set regfile_channel 8.640
 set regfile_gap 4.320
 
+# A descriptor register file has a pin on every M4 track of its edge, and its ground straps
+# start 48 nm inside. Where an M5 track crosses the pins, the router reaches them by a via whose
+# M4 end runs into the strap, so the east file of each pair moves three sites to keep the
+# M5 tracks off its pin column. The west files, mirrored, already have them off.
+set descriptor_pin_shift 0.162
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

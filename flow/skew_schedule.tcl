@@ -2,7 +2,7 @@
 # of their clock, read from flow/skew_schedule.csv. Each row names a group, its clock, its
 # members, the planned offset from the mean latency of that clock's other registers, and the
 # reason. Members are "macro:PATTERN" (macros by master) or "port:PATTERNS" (the scan flops
-# that drive these output ports, through buffers and inverters).
+# whose paths end at these output ports).
 
 set skew_schedule_file flow/skew_schedule.csv
 
@@ -68,32 +68,12 @@ proc read_skew_schedule {} {
   return $rows
 }
 
-# Follows an output port back through buffers and inverters to the scan flop that drives it.
+# The scan flops whose paths end at these output ports.
 proc port_registers {patterns} {
   set found {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
-      for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq ""} {
-          break
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match SDFH* $master]} {
-          dict set found [$driver getName] 1
-          break
-        }
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-          break
-        }
-        set net [[$driver findITerm A] getNet]
-      }
+  foreach cell [get_fanin -to [get_ports $patterns] -startpoints_only -only_cells -flat] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      dict set found [[sta::sta_to_db_inst $cell] getName] 1
     }
   }
   return $found
@@ -107,13 +87,10 @@ proc lockup_latches_after {registers} {
     if {![string match DLL* [[$inst getMaster] getName]]} {
       continue
     }
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $registers [[$iterm getInst] getName]]} {
+    foreach cell [get_fanin -to [sta_pin [$inst findITerm D]] -startpoints_only -only_cells -flat] {
+      if {[dict exists $registers [[sta::sta_to_db_inst $cell] getName]]} {
         lappend latches [$inst getName]
+        break
       }
     }
   }
