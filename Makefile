@@ -8,7 +8,7 @@ include model/model.mk
 
 .PHONY: all model_test cases bench fourstate ci signoff clean
 
-all: place
+all: final
 
 # Reference model and generated cases
 model_test:
@@ -24,9 +24,15 @@ bench:
 # Checks of a landing, through the stitched placement
 ci: model_test bench fourstate flow_ci signoff_early
 
-# Every level from a clean checkout, then the whole sign-off
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every stage from a clean checkout to GDS, the whole sign-off, then the targets that the
+# sign-off command does not measure. Every part runs; any failure fails the target.
+OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/murphi
