@@ -4,6 +4,9 @@ SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 SIMULATE := poppy sim
 
+# Gate-level runs without cell timing, on four threads
+SIMULATE_NETLIST := $(SIMULATE) -nospecify --threads 4 --build-threads 4
+
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
 # Equivalence of the synthesized and the stitched netlists with the RTL
