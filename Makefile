@@ -4,9 +4,10 @@ SIGNOFF_CONFIG := signoff/rx_deaggregator.toml
 SIGNOFF_JOBS ?= 4
 
 include flow/flow.mk
+include flow/scan.mk
 include model/model.mk
 
-.PHONY: all model_test cases bench fourstate ci signoff clean
+.PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 
 all: final
 
@@ -22,7 +23,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci signoff_early
+ci: model_test bench fourstate flow_ci scan_ci signoff_early
+
+# Scan shift simulation of the stitched netlist, and of a copy with broken chains
+scan_ci:
+	$(MAKE) scan_flush scan_flush_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
 # Every stage from a clean checkout to GDS, the whole sign-off, then the targets that the
 # sign-off command does not measure. Every part runs; any failure fails the target.
@@ -31,8 +36,8 @@ OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/murphi
+	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks
