@@ -39,17 +39,45 @@ detailed_placement -max_displacement $max_displacement
 check_placement
 
 # Skew schedule
-# Each group's clock pins get the planned offset as their latency, which the tree builds as skew.
+# A register group gets a tap buffer of its own at the mux, which the tree builder treats as a
+# sink of the main tree; after the tree is built the tap is moved to the mux output, so its
+# registers are clocked early by the depth of the main tree above the tap. The macro group gets
+# its offset as pin latency, which the tree builds as skew.
+set taps {}
 foreach row [read_skew_schedule] {
+  set clock [dict get $row clock]
+  set mux [lindex [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {$iterm getInst}] 0]
+  set root [[lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {[string match port:* [dict get $row members]]} {
+    set group [dict get $row group]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tap_buffer] ${group}_clock_tap]
+    set tap_net [odb::dbNet_create $block ${group}_clock]
+    [$tap findITerm A] connect $root
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation {*}[$mux getLocation]
+    $tap setPlacementStatus PLACED
+    set count 0
+    foreach name [schedule_members $row] {
+      foreach iterm [clock_iterms $name] {
+        $iterm disconnect
+        $iterm connect $tap_net
+        incr count
+      }
+    }
+    dict set taps $group [list $tap $root]
+    puts "skew schedule: $group $count pins on the tap ${group}_clock_tap"
+    continue
+  }
   set pins {}
   foreach name [schedule_members $row] {
     foreach iterm [clock_iterms $name] {
       lappend pins [sta_pin $iterm]
     }
   }
-  set_clock_latency -clock [get_clocks [dict get $row clock]] [dict get $row offset_ps] $pins
+  set_clock_latency -clock [get_clocks $clock] [dict get $row offset_ps] $pins
   puts "skew schedule: [dict get $row group] [llength $pins] pins at [dict get $row offset_ps] ps"
 }
+detailed_placement -max_displacement $max_displacement
 
 # Trees
 set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
@@ -57,9 +85,41 @@ set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_c
 run_hook clock_tree
 clock_tree_synthesis {*}$cts_args
 
+# Taps to the mux output, and the tree buffers that fed them, which now drive nothing
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && [string match clkbuf* [$driver getName]]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+dict for {group tap_root} $taps {
+  lassign $tap_root tap root
+  set input [$tap findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  $input connect $root
+  if {$feed ne $root} {
+    remove_unloaded $feed
+  }
+}
+
 # Clock ports
 # The tree builder buffers the few microns from each clock port to its mux like any other
-# clock net. The mux sits beside the port, so those buffers only add latency and go again.
+# clock net. The mux sits beside the port, so only the root buffer at the port stays, and the
+# buffers below it go again.
 proc bypass_buffers {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -80,7 +140,11 @@ proc bypass_buffers {net} {
   }
 }
 foreach port $functional_clocks {
-  bypass_buffers [[$block findBTerm $port] getNet]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      bypass_buffers [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
 }
 set_propagated_clock [all_clocks]
 

@@ -19,6 +19,10 @@ foreach {corner tag} {slow SS fast FF} {
 # no longer barred.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
+# The scan swap places SDFHx1 flops; repair may size them up, where the issue registers need
+# the drive.
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
+
 # Hold repair may use the delay cells, which the xp pattern bars, at a third of the buffers'
 # count for the same delay.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

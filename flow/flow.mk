@@ -14,7 +14,7 @@ include $(dir $(FLOW_MAKEFILE))../tools/tools.mk
 run_stage = mkdir -p $(FLOW_DIR)/logs && NETLIST=$(NETLIST) RESULTS_DIR=$(FLOW_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree timing_repair global_route detailed_route route final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
+.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree timing_repair shift_repair global_route detailed_route route final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
 
 synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
@@ -51,8 +51,12 @@ timing_repair: $(FLOW_DIR)/7_timing_repair.odb
 $(FLOW_DIR)/7_timing_repair.odb: $(FLOW_DIR)/6_clock_tree.odb $(ROUTE_COMMON) flow/timing_repair.tcl
 	$(call run_stage,timing_repair)
 
+shift_repair: $(FLOW_DIR)/7_shift_repair.odb
+$(FLOW_DIR)/7_shift_repair.odb: $(FLOW_DIR)/7_timing_repair.odb $(ROUTE_COMMON) flow/shift_repair.tcl
+	$(call run_stage,shift_repair)
+
 global_route: $(FLOW_DIR)/8_global_route.odb
-$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_timing_repair.odb $(ROUTE_COMMON) flow/global_route.tcl
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_shift_repair.odb $(ROUTE_COMMON) flow/global_route.tcl
 	$(call run_stage,global_route)
 
 detailed_route: $(FLOW_DIR)/9_route.odb
@@ -109,7 +113,7 @@ check_floorplan_bad:
 
 # Constraints and taps of the stitched placement against the specification's limits
 signoff_early: $(FLOW_DIR)/4_scan_stitch.odb
-	signoff run signoff/rx_deaggregator.toml --early $(FLOW_DIR)/4_scan_stitch.def
+	signoff run signoff/rx_deaggregator.toml --early $(FLOW_DIR)/4_scan_stitch.def --out build/signoff/early
 
 flow_ci: check_constraints check_floorplan check_floorplan_bad equivalence_placed
 include $(dir $(FLOW_MAKEFILE))checks.mk

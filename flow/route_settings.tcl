@@ -10,6 +10,7 @@ set clock_cluster_diameter 70
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 
 # The tree builder's result moves by up to 40 ps of latency with its thread count, so it runs at
 # a fixed count of its own.

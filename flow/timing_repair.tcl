@@ -17,7 +17,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 run_hook timing_repair
 
 estimate_parasitics -placement
+
+# The scan enable tree reaches every scan flop and clock gate, but case analysis holds it in
+# this mode and repair passes over a constant net, so it is repaired with the case lifted.
+unset_case_analysis [get_ports scan_enable]
 repair_design
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement
