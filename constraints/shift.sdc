@@ -37,3 +37,10 @@ set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports {issue_* credit_ready ack_* reg_acknowledge reg_read_data*}]
 set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
+
+# Ack FIFO read pointer
+# scan_enable selects the scan input of every scan flop in this mode, so the D pins of the
+# read-pointer synchronizer's first stages capture nothing while the chains shift. The txf tree
+# launches their data about 370 ps ahead of the core tree here, and padding that hold at the
+# fast corner would break the 1,000 ps bound of the functional mode at the slow one.
+set_false_path -hold -to [get_pins u_ack_crossing.u_read_gray_sync.g_bit*.u_first/D]
