@@ -39,6 +39,14 @@ foreach port {scan_mode scan_enable} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# Later repair may rebuild an input's buffer into the logic behind it, which leaves the port
+# without its buffer, so every input net outside the clocks is kept as it is.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni {core_clk txf_clk scan_clk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # Electrical repair, scan_enable's tree included
 estimate_parasitics -placement
 repair_design

@@ -22,7 +22,9 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS_DI
 # Repair on the global routes, rerouting what it changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_enable]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement

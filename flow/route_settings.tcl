@@ -18,7 +18,10 @@ set clock_tree_thread_count 5
 
 # Repair
 # The hold-buffer budget is 10% of the standard-cell area; the count limit only stops a runaway.
-set hold_margin 5
+# The routed repair works on extracted wires, so a small hold margin serves.
+set hold_margin 2
+set scan_enable_slew_margin 20
+set eco_setup_margin 5
 set hold_buffer_percent 15
 
 # Routing

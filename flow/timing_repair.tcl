@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/reports.tcl
 set_thread_count $thread_count
-read_db $::env(RESULTS_DIR)/6_clock_tree.odb
+read_db $::env(RESULTS_DIR)/6_scan_reorder.odb
 source flow/corner_libraries.tcl
 
 # The port budgets count from the registers' mean clock arrival, which the tree has now set.
@@ -19,9 +19,10 @@ run_hook timing_repair
 estimate_parasitics -placement
 
 # The scan enable tree reaches every scan flop and clock gate, but case analysis holds it in
-# this mode and repair passes over a constant net, so it is repaired with the case lifted.
+# this mode and repair passes over a constant net, so it is repaired with the case lifted, and
+# with room for the routed wire.
 unset_case_analysis [get_ports scan_enable]
-repair_design
+repair_design -slew_margin $scan_enable_slew_margin
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
