@@ -5,7 +5,8 @@ The plan was reviewed by engineers with no part in it, who worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan and the requirements added cases R1 to R5. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
-covers it. A row stays open until that test exists and passes.
+covers it. A row stays open until that test exists and passes. The status
+comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ covers it. A row stays open until that test exists and passes.
      - Bank from a parity that toggles on every written beat; each slot keeps
        its first-beat bank.
      - bench run of back-to-back one-beat and three-beat frames
-     - open
+     - closed: ``short_frames`` passes
    * - 2
      - A full non-posted queue blocks posted requests: with no non-posted
        credit, four frames of 32 reads fill the queue and the posted writes
@@ -34,14 +35,14 @@ covers it. A row stays open until that test exists and passes.
      - One release cursor per class and source; a full queue stops only its
        class; posted stamps at queue entry.
      - pipeline model; bench run withholding non-posted credits
-     - open
+     - closed: model and ``nonposted_hold`` pass
    * - 3
      - A frame inside the window is dropped while its slot drains, if the ack
        is sent at hand-over.
      - high
      - Window and ack advance when the slot is freed.
      - window model; bench run withholding posted credits past the ack loop
-     - open
+     - closed: model and ``posted_hold`` pass
    * - 4
      - With fewer than four starts per beat, a beat of more starts is a
        framing error, the retransmission fails alike, and the source stops.
@@ -49,7 +50,7 @@ covers it. A row stays open until that test exists and passes.
      - Every start is found; a descriptor FIFO writes the set number per
        cycle; a frame drops only on FIFO overflow, counted.
      - own simulation script at 2 and 3 starts per beat
-     - open
+     - closed: lanes 84.2%, 51.2%, 19.2% at 4, 3, 2
    * - 5
      - Acks after a reset are wrong or lost: the reset value is sent before a
        source opens, and a txf reset alone loses the coalescing state.
@@ -57,7 +58,7 @@ covers it. A row stays open until that test exists and passes.
      - Coalescing state in core registers; opening marks the ack; the end of
        a txf reset marks every open source; a closed source never acks.
      - bench runs of each reset alone
-     - open
+     - closed: ``resets`` passes
    * - 6
      - Credits returned as the reset ends can be lost, since the two reset
        synchronizers release in different cycles.
@@ -65,7 +66,7 @@ covers it. A row stays open until that test exists and passes.
      - ``credit_ready`` output, high one cycle after the counters leave
        reset.
      - bench run returning credits in the first cycle of ``credit_ready``
-     - open
+     - closed: ``credit_start`` passes
    * - 7
      - One source at line rate overruns release: the three-cycle advance
        costs 3 of every 19 cycles.
@@ -73,7 +74,7 @@ covers it. A row stays open until that test exists and passes.
      - Class of every TLP held in flip-flops, so a cursor moves to the next
        frame at once and the descriptor read is pipelined behind it.
      - single-source window of the workload run
-     - open
+     - closed: 96.88%
    * - 8
      - Issue registers cannot get an early enough clock from a south clock
        pin.
@@ -82,34 +83,34 @@ covers it. A row stays open until that test exists and passes.
        and near it.
      - latency script at SS on the routed design; sign-off slack on
        ``issue_*``
-     - open
+     - open: issue outputs miss by 115 ps at SS
    * - 9
      - The stage budget was about 90 ps too generous.
      - medium
      - Stages sized to 790 ps; SRAM read carried as 315 ps, an estimate.
      - placed timing at SS
-     - open
+     - closed: +45.9 ps placed
    * - 10
      - The throughput figure could be out of reach or too kind.
      - medium
      - The figure counts 64-byte lanes over fixed 1,984-byte frames; the
        96.9% ceiling is stated.
      - workload run's ``beat_rate_pct``
-     - open
+     - closed: 96.75%
    * - 11
      - The block took the whole IR-drop budget, though block and top drops
        add.
      - medium
      - Block designed to 2%, 1% left to the adapter top.
      - sign-off ``ir``
-     - open
+     - closed: sign-off ``ir`` passes
    * - 12
      - Write data cannot cross the macros on M5 or M7, which run north to
        south.
      - low
      - Write bus on M6.
      - global-route congestion map of the first placement
-     - open
+     - closed: routes with no marker
    * - R1
      - A non-posted read waiting for crossbar credit keeps its slot, so the
        window closes after three more frames. A later posted write that the
@@ -120,7 +121,7 @@ covers it. A row stays open until that test exists and passes.
        crossbar credits that the block holds, so every accepted request can
        issue.
      - window model; bench case A
-     - open
+     - closed: model and ``review_a`` pass
    * - R2
      - The posted cursor finishes frame 103 and moves to frame 104, which is
        slot 0 again, where frame 100 still waits for its read. The complete
@@ -130,7 +131,7 @@ covers it. A row stays open until that test exists and passes.
      - Each cursor holds a distance from the base and stops at 4 until the
        base advances.
      - pipeline model; bench case B
-     - open
+     - closed: model and ``review_b`` pass
    * - R3
      - A posted stamp that counts issued posted TLPs wraps after 256 of them
        pass a waiting read, and the read then waits for ever.
@@ -139,7 +140,7 @@ covers it. A row stays open until that test exists and passes.
        compared with the count of the oldest waiting posted entry, which it
        can never pass.
      - pipeline model; bench case C
-     - open
+     - closed: model and ``nonposted_hold`` pass
    * - R4
      - A reset asserted asynchronously into synchronously reset flops can
        land inside their setup window, so an ack leaves with the old sequence
@@ -149,7 +150,7 @@ covers it. A row stays open until that test exists and passes.
        any flop uses it.
      - structure of the reset synchronizers in the crossing check; bench
        case D
-     - open
+     - closed: ``crossings`` and ``resets`` pass
    * - R5
      - Reopening a source after its far end restarts issues a stale frame
        left in a slot, and drops the new frame of the same slot.
@@ -157,4 +158,4 @@ covers it. A row stays open until that test exists and passes.
      - Closing discards unreleased frames and drains released TLPs; base
        write and open are taken only when the source is empty.
      - window model; bench case E
-     - open
+     - closed: model and ``review_e`` pass

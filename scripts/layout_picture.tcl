@@ -1,4 +1,4 @@
-# Picture of the placed layout for the README
+# Picture of a layout for the README
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef] {

@@ -1,0 +1,134 @@
+Closing the first full pass
+===========================
+
+The sign-off run of the first full pass (``runs/first_full_pass.rst``) left
+seven classes of failure. Four more builds to GDS followed, each with
+``make final`` from the detailed placement on, and each judged first by the
+flow's own timing on the routed slow-corner parasitics and the project's
+checks, then by the sign-off command. Every build took about eight minutes.
+
+Issue outputs
+-------------
+
+In the first pass the issue registers got 234 to 251 ps of clock latency, and
+the register for ``issue_data[793]`` sat 180 um south of its pin, which took
+201 ps through five inverters. Two changes closed most of it.
+
+- The issue data pins take their east-edge slots in the order of their
+  registers' heights after global placement (``flow/detail_place.tcl``).
+  Each register sits between the staging bits it selects from, which lie in
+  four SRAM slices, so bit order along the edge had no relation to where the
+  registers end up. The register-to-pin path fell to about 104 ps (QN, one
+  inverter, the port buffer).
+- The issue registers hang on a tap buffer at the clock mux
+  (``flow/clock_tree.tcl``). The tree builder treats the tap as a sink of the
+  main tree and balances it with the rest; once the tree is built, the tap
+  moves to the mux output. The registers then lead the main tree by its depth
+  above the tap, and the other registers are no longer delayed to make room
+  for the offset, as they were when the offset was asked of the builder as
+  pin latency.
+
+Repair may now size the scan flops up (the issue registers end as SDFHx4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - issue offset, mean (min, max) (ps)
+     - latest sink (ps)
+     - routed WNS at SS (ps)
+     - hold buffers
+   * - first pass, offset asked as pin latency
+     - -205.1 (-219.3, -201.4)
+     - 469.6
+     - -115 (sign-off)
+     - 9.17%
+   * - tap, pins by register
+     - -143.7 (-156.4, -136.6)
+     - 383.0
+     - -4.4 (own), -1.3 (sign-off)
+     - 10.00%
+   * - input nets kept, scan enable margin, hold margin 2 ps
+     - -141.6 (-154.9, -134.2)
+     - 378.9
+     - -1.9 (own)
+     - 10.82%
+   * - scan chains reordered by clock leaf
+     - -143.0 (-157.2, -136.5)
+     - 385.2
+     - -3.2 (own)
+     - 7.92%
+
+Offsets (from the mean latency of the other core_clk registers) and the
+latest sink are from ``make check_clock_tree``, the hold-buffer share from
+``make check_cells``, both on the routed database with its slow-corner SPEF.
+In the last build the issue registers get their clock at 202.7 to 223.5 ps.
+A build between the second and third kept every port net as it was; it is
+not in the table, since its output buffers could no longer be sized and the
+issue outputs missed by 68 ps.
+
+A hand-built tree under the tap (64 leaf buffers under 8 branch buffers, with
+the tree builder limited to the main and gated trees by ``-clk_nets``) was
+tried and dropped at the clock tree stage, on estimated wires: the issue
+registers came out at 183 to 222 ps, no better at the latest than the tap
+under the builder's own tree, and the gated trees were no longer balanced
+against the rest (330 to 634 ps).
+
+Hold buffers
+------------
+
+After the issue fixes the hold buffers stood at 10.8% of the standard-cell
+area, against a budget of under 10%. 85% of them ended at scan inputs. The
+chains had been stitched by location after global placement, before any tree
+existed, so consecutive flops often hung on different leaf buffers, and each
+such hop paid the skew and the derate of the clock paths it does not share.
+``flow/scan_reorder.tcl`` regroups the flops of each chain segment by the leaf
+net of their clock after the tree is built, and orders the groups and the
+flops in them by distance. Segment members, chain lengths and segment ends
+stay, and a synchronizer's first stage stays just ahead of its second.
+
+.. code-block:: text
+
+   scan reorder: 23 segments, 13500 flops; hops between clock leaves 7917 before, 1476 after
+   hold buffers: 11488 cells, 810.2 of 10230.9 um2 standard-cell area (7.92%), limit under 10%: PASS
+
+The scan shift simulation passes 16 of 16 chains on the reordered, routed
+netlist.
+
+Shift mode
+----------
+
+The flow repaired only the functional mode. A shift-mode repair stage
+(``flow/shift_repair.tcl``) now fixes hold from the scan inputs and between
+the trees. Its first run padded the ack FIFO's read-pointer crossing for the
+370 ps by which the txf tree leads the core tree under ``scan_clk``, with 15
+delay cells: 1,168 ps at SS, past the 1,000 ps bound that the same path has in
+the functional mode. In shift mode ``scan_enable`` selects the scan input of
+every scan flop, so the D pins of that synchronizer's first stages capture
+nothing; ``constraints/shift.sdc`` takes the hold check off those four pins,
+with that reason.
+
+Electrical
+----------
+
+- The scan enable tree is repaired with its case analysis lifted and a 20%
+  slew margin, since the repair passes over a net that case analysis holds
+  constant. The first pass had 24 clock-gate SE pins at 356 ps against
+  320 ps, the second build 9 at 328 ps.
+- Each clock port keeps the tree's root buffer; the buffers below it, between
+  the port and the mux, are still removed.
+- Repair had folded the input buffer of ``credit_nonposted[1]`` into an AND
+  gate. Input port nets are now kept as they are after the port buffers go
+  in. The same setting on output nets stopped the output buffers from being
+  sized and was taken back.
+
+What stays open
+---------------
+
+The insertion delay is 385 ps against 350 ps, and four issue outputs miss by
+up to 3.2 ps by the flow's own timing (the latest issue register gets its
+clock at 218.9 ps, and QN, the inverter and the port buffer take 104 ps
+against 320 ps). The routed repair and the ECO stage
+both stop on "too little gain": the register-to-pin path is a flop, one
+inverter and the port buffer, so only the registers' clock latency is left to
+move.
