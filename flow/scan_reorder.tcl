@@ -94,6 +94,12 @@ foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_name $port}
     }
     set load [lindex $loads 0]
     if {[string match *dbBTerm* $load]} {
+      # The scan output keeps its port buffer: the buffer's input is the segment's end.
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+          set load [[$iterm getInst] findITerm A]
+        }
+      }
       lappend segments [list $start $flops $load]
       break
     }
