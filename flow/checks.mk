@@ -1,7 +1,7 @@
 # Clock tree and cell checks of the routed layout, and their bad-input runs
 
 CHECKS_DIR ?= build/checks
-ROUTED_DB ?= $(FLOW_DIR)/10_eco.odb
+ROUTED_DB ?= $(FLOW_DIR)/11_shift_eco.odb
 ROUTED_SPEF ?= $(FLOW_DIR)/final/rx_deaggregator.spef
 ESTIMATE_PARASITICS ?= 0
 CLOCK_TREE_DB ?= $(FLOW_DIR)/6_clock_tree.odb

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/reports.tcl
 set_thread_count $thread_count
-read_db $::env(RESULTS_DIR)/10_eco.odb
+read_db $::env(RESULTS_DIR)/11_shift_eco.odb
 source flow/corner_libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

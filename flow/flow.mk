@@ -14,7 +14,7 @@ include $(dir $(FLOW_MAKEFILE))../tools/tools.mk
 run_stage = mkdir -p $(FLOW_DIR)/logs && NETLIST=$(NETLIST) RESULTS_DIR=$(FLOW_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree scan_reorder timing_repair shift_repair global_route detailed_route route eco final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
+.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree scan_reorder timing_repair shift_repair global_route detailed_route route eco shift_eco final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
 
 synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
@@ -73,8 +73,12 @@ eco: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb $(ROUTE_COMMON) flow/eco.tcl
 	$(call run_stage,eco)
 
+shift_eco: $(FLOW_DIR)/11_shift_eco.odb
+$(FLOW_DIR)/11_shift_eco.odb: $(FLOW_DIR)/10_eco.odb $(ROUTE_COMMON) flow/shift_eco.tcl
+	$(call run_stage,shift_eco)
+
 final: $(FLOW_DIR)/final/rx_deaggregator.gds
-$(FLOW_DIR)/final/rx_deaggregator.def: $(FLOW_DIR)/10_eco.odb $(ROUTE_COMMON) flow/final.tcl
+$(FLOW_DIR)/final/rx_deaggregator.def: $(FLOW_DIR)/11_shift_eco.odb $(ROUTE_COMMON) flow/final.tcl
 	$(call run_stage,final)
 
 # The kit's cell layouts replace the LEF abstracts; the fake memories have no layout.
