@@ -25,9 +25,10 @@ bench:
 # Checks of a landing, through the stitched placement
 ci: model_test bench fourstate flow_ci scan_ci signoff_early
 
-# Scan shift simulation of the stitched netlist, and of a copy with broken chains
+# Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
+# synchronizer stage that takes D while shifting
 scan_ci:
-	$(MAKE) scan_flush scan_flush_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
+	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
 # Every stage from a clean checkout to GDS, the whole sign-off, then the targets that the
 # sign-off command does not measure. Every part runs; any failure fails the target.

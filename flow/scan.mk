@@ -14,7 +14,7 @@ scan_flush_inputs = mkdir -p $(2) \
 scan_flush_run = $(SIMULATE_NETLIST) $(2)/cells.v $(SCAN_MACRO_MODELS) $(1) tb/scan_flush_tb.sv \
 	--top scan_flush_tb -f $(2)/chains.f > $(2)/scan_flush.log 2>&1
 
-.PHONY: scan_flush scan_flush_bad
+.PHONY: scan_flush scan_flush_bad scan_capture_bad
 
 $(FLOW_DIR)/4_scan_stitch.v: $(FLOW_DIR)/4_scan_stitch.odb
 $(FLOW_DIR)/5_detail_place.v: $(FLOW_DIR)/5_detail_place.odb
@@ -36,3 +36,12 @@ scan_flush_bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	grep -q "^chain 11 .* FAIL: scan_out is unknown after the flush" $(SCAN_DIR)/bad/scan_flush.log
 	grep -q "SCAN FLUSH FAIL: 2 of 16 chains" $(SCAN_DIR)/bad/scan_flush.log
 	@echo "the scan flush rejects the broken chains of $(SCAN_BAD_CASE)"
+
+# A copy with one read-pointer synchronizer stage taking D while shifting must fail the check of
+# those stages, which backs the shift mode's hold exception on their D pins.
+scan_capture_bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_flush_inputs,$(SCAN_NETLIST),$(SCAN_DIR)/capture)
+	python3 scripts/scan_flush.py break $(SCAN_NETLIST) tests/cases/scan_capture_fault.txt $(SCAN_DIR)/capture/netlist.v
+	! $(call scan_flush_run,$(SCAN_DIR)/capture/netlist.v,$(SCAN_DIR)/capture)
+	grep -q "u_read_gray_sync.g_bit\[2\].u_first.*took D, not SI" $(SCAN_DIR)/capture/scan_flush.log
+	@echo "the scan flush rejects a read-pointer synchronizer stage that takes D while shifting"

@@ -183,8 +183,17 @@ def write_broken(arguments):
         words = line.split("#")[0].split()
         if not words:
             continue
+
+        # A capture ties the scan enable of one flop low, so that it takes D while shifting.
+        if len(words) == 2 and words[0] == "capture":
+            name = words[1] if words[1].startswith("\\") else "\\" + words[1]
+            if name not in netlist.instances:
+                fail(f"{arguments.case}:{number + 1}: no instance {words[1]}")
+            netlist.reconnect(name, "SE", "1'b0")
+            print(f"{words[1]}: scan enable tied low")
+            continue
         if len(words) != 3 or words[1] not in ("bypass", "open") or not words[0].isdigit() or not words[2].isdigit():
-            fail(f"{arguments.case}:{number + 1}: expected 'CHAIN bypass|open POSITION', not '{line}'")
+            fail(f"{arguments.case}:{number + 1}: expected 'CHAIN bypass|open POSITION' or 'capture INSTANCE', not '{line}'")
         chain, fault, position = int(words[0]), words[1], int(words[2])
         flops = netlist.chain(chain)
         if position + 1 >= len(flops):

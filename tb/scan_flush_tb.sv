@@ -28,6 +28,31 @@ module scan_flush_tb #(
     .txf_reset_n(1'b1)
   );
 
+  // Read-pointer synchronizer
+  // The shift-mode constraints take the hold check off the D pins of these first stages, since
+  // they capture their scan input while the chains shift. Each shift edge checks that.
+  int pointer_edges = 0;
+  int pointer_unlike = 0;
+  int pointer_wrong = 0;
+
+  `define SCAN_FLUSH_TAKES_SI(BIT, STAGE) \
+    always @(posedge scan_clk) begin \
+      automatic logic scan_input = STAGE.SI; \
+      automatic logic data_input = STAGE.D; \
+      #1; \
+      pointer_edges++; \
+      if (data_input !== scan_input) pointer_unlike++; \
+      if (STAGE.QN !== !scan_input) begin \
+        pointer_wrong++; \
+        $error("SCAN FLUSH FAIL: u_read_gray_sync.g_bit[%0d].u_first took D, not SI, while shifting", BIT); \
+      end \
+    end
+
+  `SCAN_FLUSH_TAKES_SI(0, dut.\u_ack_crossing.u_read_gray_sync.g_bit[0].u_first )
+  `SCAN_FLUSH_TAKES_SI(1, dut.\u_ack_crossing.u_read_gray_sync.g_bit[1].u_first )
+  `SCAN_FLUSH_TAKES_SI(2, dut.\u_ack_crossing.u_read_gray_sync.g_bit[2].u_first )
+  `SCAN_FLUSH_TAKES_SI(3, dut.\u_ack_crossing.u_read_gray_sync.g_bit[3].u_first )
+
   int lengths[CHAINS];
   logic [CHAINS-1:0] sent[];
   logic [CHAINS-1:0] seen[];
@@ -146,6 +171,11 @@ module scan_flush_tb #(
                chain, chain, chain, length, cycles - length, wrong, unknown, verdict);
     end
 
+    $display("scan flush: read-pointer synchronizer stages took SI on %0d shift edges, %0d of them with D unlike SI, %0d wrong",
+             pointer_edges, pointer_unlike, pointer_wrong);
+    if (pointer_wrong > 0) begin
+      failed++;
+    end
     if (failed > 0) begin
       $error("SCAN FLUSH FAIL: %0d of %0d chains do not shift as listed", failed, CHAINS);
     end else begin
