@@ -83,7 +83,7 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
        and near it.
      - latency script at SS on the routed design; sign-off slack on
        ``issue_*``
-     - open: issue outputs miss by 115 ps at SS
+     - open: one issue output misses by 3.3 ps at SS
    * - 9
      - The stage budget was about 90 ps too generous.
      - medium
@@ -103,7 +103,7 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - medium
      - Block designed to 2%, 1% left to the adapter top.
      - sign-off ``ir``
-     - closed: sign-off ``ir`` passes
+     - closed: sign-off ``ir``, 1.32%
    * - 12
      - Write data cannot cross the macros on M5 or M7, which run north to
        south.

@@ -29,6 +29,10 @@ the register for ``issue_data[793]`` sat 180 um south of its pin, which took
   pin latency.
 
 Repair may now size the scan flops up (the issue registers end as SDFHx4).
+A first build with the pins by register, but with the offset still asked of
+the tree builder as pin latency, reached -79.6 ps at global route and
+-60.1 ps routed by the flow's own timing, with the worst issue register
+clocked at 243 ps.
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +60,23 @@ Repair may now size the scan flops up (the issue registers end as SDFHx4).
    * - scan chains reordered by clock leaf
      - -143.0 (-157.2, -136.5)
      - 385.2
-     - -3.2 (own)
+     - -3.2 (own), -0.5 (sign-off)
      - 7.92%
+   * - scan outputs keep their port buffers
+     - -142.1 (-155.0, -135.7)
+     - 376.6
+     - -5.0 (own), -3.3 (sign-off)
+     - 7.39%
+   * - shift-mode ECO on the routed database
+     - -142.2 (-155.0, -135.7)
+     - 376.6
+     - -4.8 (own)
+     - 9.24%
 
 Offsets (from the mean latency of the other core_clk registers) and the
 latest sink are from ``make check_clock_tree``, the hold-buffer share from
 ``make check_cells``, both on the routed database with its slow-corner SPEF.
-In the last build the issue registers get their clock at 202.7 to 223.5 ps.
+In the last build the issue registers get their clock at 202.7 to 222.0 ps.
 A build between the second and third kept every port net as it was; it is
 not in the table, since its output buffers could no longer be sized and the
 issue outputs missed by 68 ps.
@@ -108,6 +122,17 @@ every scan flop, so the D pins of that synchronizer's first stages capture
 nothing; ``constraints/shift.sdc`` takes the hold check off those four pins,
 with that reason.
 
+The shift repair stage works before routing, and the functional-mode
+repairs after it took out some of its delay cells again: the sign-off of the
+reordered build found ``scan_in[0]`` 94 ps short of hold at SS. Keeping those
+cells out of later repair instead left 12 delay cells (1,024 ps at SS) on that
+path, past its functional 1,000 ps bound, so they were not kept. A
+shift-mode ECO stage on the routed database (``flow/shift_eco.tcl``) now
+mends hold on extracted wires, from -101.8 ps to +12.2 ps by the flow's own
+timing, and leaves the functional timing as it was. It adds delay cells where
+hold is met narrowly, which took the hold buffers from 7.4% to 9.2% of the
+standard-cell area.
+
 Electrical
 ----------
 
@@ -122,13 +147,19 @@ Electrical
   in. The same setting on output nets stopped the output buffers from being
   sized and was taken back.
 
+An ECO that moved each late issue register to an earlier leaf of the tap's
+tree was tried on the last build and dropped. It counted 399 registers under
+3 ps of slack, and moving them all onto the earliest leaves loaded those
+leaves so far that the issue outputs missed by 237 ps.
+
 What stays open
 ---------------
 
-The insertion delay is 385 ps against 350 ps, and four issue outputs miss by
-up to 3.2 ps by the flow's own timing (the latest issue register gets its
-clock at 218.9 ps, and QN, the inverter and the port buffer take 104 ps
-against 320 ps). The routed repair and the ECO stage
-both stop on "too little gain": the register-to-pin path is a flop, one
+The insertion delay is 376.6 ps against 350 ps, and one issue output
+(``issue_data[702]``) misses by 3.3 ps in the sign-off run of the last build;
+by the flow's own timing two miss, by up to 4.8 ps. Its register gets its
+clock at 218 ps, and QN, the inverter and the port buffer take 107 ps
+against 320 ps (the flow's own timing). The routed repair and the ECO stage
+keep no round of their own, since what they gain is too small: the register-to-pin path is a flop, one
 inverter and the port buffer, so only the registers' clock latency is left to
 move.

@@ -61,7 +61,7 @@ Sign-off
 .. code-block:: text
 
    PASS  placement, size, structure, design, grid, equiv, lvs, parasitics,
-         corners, crossings, rtl, coverage, macros, bench, power, ir, routing
+         corners, crossings, rtl, coverage, macros, bench, gatesim, power, ir, routing
    FAIL  electrical   10 of 13 items passed
          fail slew/func/SS: 24 pins over; worst u_issue_realigner.u_staging.g_row[0].g_bank[0].u_clock_gate.u_icg/SE 0.3564 ns (at most 0.32)
          fail port_buffers: 2 ports meet logic with no buffer or pad between: core_clk, txf_clk
@@ -71,6 +71,11 @@ Sign-off
          fail output_setup/func/TT: -0.012922 ns; 4 of 1119 endpoints miss
          fail setup/shift/SS: -0.010901 ns, core_reset_n to u_ordering_engine.credit_returned[0]$_DFF_P_/D; 3 endpoints miss
          fail hold/shift/SS: -0.29909 ns, u_ack_crossing.read_gray[1]$_DFF_P_/QN to u_ack_crossing.u_read_gray_sync.g_bit[1].u_first/D; 8 endpoints miss
+
+The run was stopped after about 40 minutes, before drc, clocks, sdc, constrained,
+exceptions, mutants, goals, faults and record had reported, to free the
+machine for the next build; those checks ran in full on the later builds
+(``runs/closure.rst``).
 
 Each failure class and its cause:
 

@@ -8,3 +8,13 @@ grid_m6_5.4_m7_21.6,power_grid.rst,detail_place,52.5,0.0,13.3,45,-,9406,52.6
 grid_m6_5.4_m7_10.8,power_grid.rst,detail_place,45.9,0.0,13.3,55,-,9384,52.6
 constraints_early,constraints.rst,scan_stitch,-,-,-,-,-,9223,52.3
 equivalence,equivalence.rst,scan_stitch,-,-,-,-,-,9223,52.3
+first_full_pass_global_route,first_full_pass.rst,global_route,-137.6,-62768.3,7.5,-,-,10875,54.9
+first_full_pass_routed,first_full_pass.rst,signoff,-114.9,-34360,-299.1,-,0,10489,-
+pins_by_register_global_route,closure.rst,global_route,-79.6,-48232.4,7.7,-,-,-,-
+issue_tap_routed,closure.rst,routed,-4.4,-12.7,7.4,-,0,10469,-
+port_nets_kept_routed,closure.rst,routed,-182.9,-32320.5,9.5,-,0,-,-
+inputs_kept_routed,closure.rst,routed,-1.9,-6.0,12.1,-,0,10545,-
+scan_reorder_routed,closure.rst,routed,-3.2,-18.1,11.7,-,0,10231,-
+scan_out_buffers_routed,closure.rst,routed,-5.0,-19.3,-,-,0,10157,-
+shift_eco_routed,closure.rst,routed,-4.8,-15.3,12.2,-,0,10364,-
+final_signoff,closure.rst,signoff,-3.3,-3.3,12.0,-,0,10364,54.7
