@@ -152,6 +152,32 @@ tree was tried on the last build and dropped. It counted 399 registers under
 3 ps of slack, and moving them all onto the earliest leaves loaded those
 leaves so far that the issue outputs missed by 237 ps.
 
+Sign-off of the last build
+--------------------------
+
+``signoff run signoff/rx_deaggregator.toml -j 4 --record`` on the build of
+commit ``6595b52``, which also wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+         fail output_setup/func/SS: -0.003266 ns (at least 0), u_issue_realigner.u_staging.issue_data[702]$_DFF_P_/QN to issue_data[702]; 1 of 1119 endpoints miss
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 141 of the die's 704 windows; --seed draws others
+         note: 67114 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  clocks       13 of 13 items passed
+         note: 1034 listed registers are not held to the mean arrival
+   PASS  exceptions   3 of 3 items passed
+         note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/shift.sdc:46
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rx_deaggregator (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The false path at ``constraints/shift.sdc:46`` is backed by the scan shift
+run, which checks on every shift edge that the four read-pointer
+synchronizer stages take their scan input (7,688 edges on the routed
+netlist, 4,723 of them with D unlike SI), and which a copy with one stage's
+scan enable tied low fails (``make scan_capture_bad``).
+
 What stays open
 ---------------
 

@@ -31,14 +31,14 @@ test, written in its commit.
 ## Targets and results
 
 Layout figures come from `make final` at commit `6595b52` and the sign-off
-run on that build (`signoff run signoff/rx_deaggregator.toml -j 4`); the
+run on that build (`signoff run signoff/rx_deaggregator.toml -j 4 --record`); the
 project's own checks ran on the same database. The records are
 `runs/first_full_pass.rst` (first pass and its failures), `runs/closure.rst`
 (the builds that followed) and `runs/clock_tree.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | OPEN: 27 checks pass, slack open on one output by 3.3 ps (record: see below) | `signoff run` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack open on one output by 3.3 ps | `signoff run --record` |
 | lane rate, workload (`beat_rate_pct`) | at least 95 | 96.75 | sign-off `bench`, `test=workload` |
 | lane rate, single source | at least 95 (specification) | 96.88 | sign-off `bench`, `test=workload` |
 | bench runs | all pass, RTL and netlists | 12 of 12; gate-level runs pass | sign-off `bench`, `gatesim` |
@@ -80,8 +80,8 @@ function is not cut to reach a size.
 - Insertion delay is 376.6 ps against 350 ps: the tree is balanced against 80
   clock gates of 84 to 128 registers each, and pads the ungated registers to
   match (`runs/clock_tree.rst`).
-- The sign-off's `record` check has its first figures from this build's run;
-  figures of later builds are held to them.
+- `runs/signoff.csv` holds the main figures of this build's sign-off run,
+  written by `signoff run --record`; later builds are held to them.
 - Mutants that survive and still want a better test: the ack FIFO's read
   pointer (`synchronizer.sv:14`, bit 1 stuck), the realigner's tail-lane
   count and second-TLP merge, the register port's address capture, and the
