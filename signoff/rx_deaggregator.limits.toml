@@ -98,3 +98,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_beat_rate_pct"
 min = 95
+
+# Outline: the die that 52% starting utilization gives at RTL freeze (die 216.00 x 317.52 um,
+# 68,584 um2), with room for row and track snapping; a larger die lowers the utilization
+[[goal]]
+figure = "die_area_um2"
+max = 69000
