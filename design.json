@@ -68,12 +68,12 @@
       "+test=workload",
       "+test=short_frames",
       "+test=nonposted_hold",
-      "+test=posted_hold",
+      "+test=posted_hold +then=posted_stream",
       "+test=resets",
-      "+test=credit_start",
-      "+test=window",
+      "+test=credit_start +then=idle_grants",
+      "+test=window +then=slow_framer",
       "+test=registers",
-      "+test=review_a",
+      "+test=review_a +then=one_unit_stream",
       "+test=review_b",
       "+test=review_e",
       "+test=four_starts"

@@ -277,12 +277,33 @@ A source may send a non-posted TLP or a completion only against a grant. The
 block grants, per source and class, crossbar credits that it holds and has not
 yet granted, so every accepted non-posted TLP and completion can issue, and
 its frame can be freed, whatever the posted traffic behind it. The grant is
-cumulative, modulo 256, and reaches the sender in the acknowledgement. A
-source holds at most 32 unused grants of each class. The sender numbers its
-non-posted TLPs and completions from zero when its source is opened, and may
-send number ``n`` only while ``n`` is below the grant in modulo-256 order; a
-retransmitted frame keeps its numbers. A TLP that arrives beyond its grant
-still issues, against an ungranted credit, once one is free.
+cumulative, modulo 256, and reaches the sender in the acknowledgement. The
+sender numbers its non-posted TLPs and completions from zero when its source
+is opened, and may send number ``n`` only while ``n`` is below the grant in
+modulo-256 order; a retransmitted frame keeps its numbers. A TLP that arrives
+beyond its grant still issues, against an ungranted credit, once one is free.
+
+How many unused grants a source can hold depends on whether it is busy. A
+source is idle in a class from the moment it is opened, and from 1,024 cycles
+after the cycle in which its last TLP of that class issued. It is active again
+from the cycle after one issues. An active source is granted until it holds 32
+unused grants of the class, an idle one only until it holds 4. Grants are
+never taken back, because the grant is cumulative, so a source that falls idle
+keeps what it holds until it sends TLPs against it or is closed. Seven open
+sources that send no requests thus hold at most 28 grants of a class, and a
+busy source gets the rest of the credits.
+
+The window of 1,024 cycles assumes a link on which an acknowledgement reaches
+the sender, and the frames that it allows arrive back, within 64 cycles. That
+is the time in which one source at line rate fills its window of four 16-beat
+frames, so a busy source issues again long before its TLPs in flight could let
+it fall idle. A source whose TLPs wait longer than the window for crossbar
+credit falls idle, but keeps its grants.
+
+A sender whose source may be idle must not hold back TLPs to fill a frame with
+more than 4 non-posted TLPs or more than 4 completions. It sends what its
+grants cover, and is granted more once those TLPs issue. A frame that needs
+more grants than an idle source can hold would never be sent.
 
 Acknowledgements
 ----------------
@@ -387,8 +408,9 @@ Opening and closing a source
 
 After a core reset every source is closed and empty, with base 0. To open a
 source, the controller writes its base and then writes 1 to its control
-register. Opening sets the grants to zero and marks the acknowledgement, which
-then carries the base minus one.
+register. Opening sets the grants to zero, makes the source idle in both
+request classes and marks the acknowledgement, which then carries the base
+minus one.
 
 Closing a source stops acceptance from the next frame that starts. A frame
 being received continues, and is discarded at its end. Frames that were

@@ -255,7 +255,9 @@ hold at most two TLPs, so the release of a second TLP is never cut short by
 the descriptor word. The two-source window configuration has no reopen and
 the two-source pipeline configuration no completions, because each of them
 ran past five minutes with them. Rotating orders are replaced by free choices,
-which covers every order for safety but says nothing about fairness.
+which covers every order for safety but says nothing about fairness. The
+models give every open source the same cap of unused grants, and leave out the
+idle cap of Credits and grants.
 
 What the specification leaves open
 ----------------------------------
@@ -296,19 +298,91 @@ the specification.
   entries, so a count of twice the entries never wraps.
 * Order of the two request heads. Nothing ranks a non-posted head against a
   completion head when both are eligible. The models leave it free.
-* Posted first. An eligible request head is older than the posted head, so
-  issuing it first is always allowed. Giving the posted head priority lets a
-  steady stream of posted TLPs, from any source, hold an eligible read back
-  for as long as the stream lasts. We propose that an eligible request head
-  takes lane 0 once it has waited 16 cycles.
-* Idle grants. A source keeps up to 32 unused grants per class whether or not
-  it sends requests, and eight sources can hold 256, more than a counter can
-  hold. A busy source can then wait on idle ones. The models only show that
-  progress stays possible.
+
+Two more rules that the models raised are now settled in the specification,
+and are described under Settled rules below: how long a posted stream can hold
+an eligible request back, and how many grants an idle source can hold.
 
 The specification says that a stamp counting issued posted TLPs would wrap
 after 256 of them. With the half-range comparison that a modular count needs,
 the wrap comes after 128.
+
+Settled rules
+-------------
+
+Posted first. The lane choice already put an eligible non-posted or
+completion head ahead of the posted head, except where the posted head
+continues the TLP loaded just before it. The rx_deaggregator specification,
+Ordering engine, now states the bound that follows from the RTL: such a head
+is loaded at the latest at the 64th offer load that finds it eligible with
+credit. The simulation-only assertion ``request_head_loaded_in_time`` in the
+ordering engine counts, per request class, the offer loads that pass over an
+eligible head with credit and fails above 63. It is armed in every bench run.
+The run ``posted_stream`` (chained after ``posted_hold`` in one simulation)
+holds posted credits back for 300 cycles while seven sources send frames of 31
+posted writes and source 0 sends frames that start with a read, often with a
+second read inside. After the credits return, each read becomes eligible while
+younger posted writes stand queued behind it. The lane figure of that run,
+measured as ``beat_rate_pct`` is, was 96.78% (``posted_stream_lane_pct``,
+sign-off run ``h1_bench``), and must reach 95.
+
+The assertion was seen to fail once. A copy of the RTL outside the
+repository, with a posted head preferred over a request head in both lanes,
+stopped at cycle 619 of ``posted_stream`` with ``request_head_loaded_in_time``
+failed. A build that also printed the counter's largest value saw at most one
+pass in any of the bench's cases with the RTL as it stands, and none in
+``posted_stream``, while the posted-first copy reached 57 in ``review_a`` and
+23 in ``resets``.
+
+Idle grants. As built, every open source was granted up to 32 unused grants
+of a class whether or not it sent requests, and grants came only from credits
+that no source held. The grant allocator now counts, per source and class,
+the cycles since the last issue. A source that has issued nothing of a class
+for 1,024 cycles, or that was just opened, is granted only while it holds
+fewer than 4 unused grants, and an active source keeps the cap of 32. Grants
+are never taken back. The rx_deaggregator interface, Credits and grants, gives
+the rule, the link round trip that the window assumes and the sender's side of
+it, and the reference model (``model/rx_deaggregator_model.py``) follows it,
+with the time passed in by the case generator. Two simulation-only assertions
+in the grant allocator check it against a count of their own:
+``idle_within_reserve`` (an idle source is never granted while it holds 4 or
+more) and ``idle_after_quiet_window`` (the idle flag is set exactly 1,024
+cycles after the last issue). Each was seen to fail once, on copies of the
+RTL outside the repository without the idle cap and with the window halved.
+
+The run ``idle_grants`` (chained after ``credit_start``) opens all eight
+sources with a crossbar that holds 64 non-posted credits and returns them at
+once. Source 0 then sends two frames of 4 reads and 40 frames of 16 reads while
+sources 1 to 7 stay open and send nothing. The run counts the reads of source
+0 that issue in 1,000 cycles, 300 cycles after they start, and requires at
+least 0.35 per cycle. It also reads each source's unused grants against the
+model: 4 for every source after the open, 32 for source 0 after it falls idle,
+32 after 700 quiet cycles and 4 after 1,100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``busy_source_read_rate`` (reads per cycle)
+     - run
+   * - grant allocator as built
+     - 0.000, then the run stalls with 24 reads issued
+     - same testbench, built by hand with Verilator on the committed RTL
+   * - with the idle cap
+     - 0.480
+     - sign-off run ``h1_bench``, ``test=credit_start,then=idle_grants``
+
+As built, source 0 was granted 32 credits at the open, and every credit that
+its reads returned went in rotating order to the idle sources, until they
+held all 64 and source 0 could not send its fourth frame.
+
+A newly opened source now starts with 4 grants of each class, so a sender that
+opens and at once sends frames with several requests waits for its first ones
+to issue. In ``four_starts``, where eight sources are opened together and
+each frame holds four requests, the input figure over the measured window fell
+from 87.70% to 76.76% and the lane figure from 84.86% to 83.69% (sign-off run
+``h1_bench`` against the recorded figures). The record of the sign-off figures
+still holds the older values.
 
 Counterexamples and test cases
 ------------------------------

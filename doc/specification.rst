@@ -81,7 +81,11 @@ at line rate alone must change frames with no lost cycle. The class of every
 TLP of every slot is held in flip-flops, so a cursor finds the next TLP of its
 class, in its frame or the next one, in the cycle it needs it, and the
 descriptor read that follows is pipelined behind it. A source thus advances to
-its next frame within three cycles, and with no lost release cycle.
+its next frame within three cycles, and with no lost release cycle. The
+assertion ``next_frame_within_three_cycles`` in the release engine checks this
+in the bench runs: when a release leaves its frame and the next frame is
+complete, holds a TLP of the class and may be released, descriptors of the same
+source must arrive three cycles later.
 
 Frame input
 -----------
@@ -106,7 +110,10 @@ A beat has four unit positions. The tracker decodes the TLP size at all four
 in parallel, from the beat alone, and then follows the chain of starts from
 the carry that the previous beat left. Only a four-way select and a small
 adder lie in the one-cycle loop that carries the next start into the
-following beat. For each TLP it writes a 32-bit descriptor:
+following beat. The assertion ``start_carried_in_one_cycle`` checks this in the
+bench runs: a beat that follows the previous beat of its frame back to
+back must take the start that beat left. For each TLP it writes a 32-bit
+descriptor:
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +245,32 @@ Each cycle the engine offers the realigner up to two TLPs, lane 0 being the
 older, from the eligible queue heads that have credit. The head that
 continues the last offered TLP in its frame goes first, and otherwise an
 eligible non-posted or completion head goes before the posted head, since it
-is the older. A TLP's credit is taken when the realigner accepts it.
+is the older. Where both request heads are eligible and neither continues, the
+non-posted and completion queues take turns. The offer register is loaded in
+every cycle in which the realigner takes the offer or the register is empty,
+and a TLP's credit is taken when the realigner accepts it.
+
+A continuation can hold a request head back only within one frame, so its
+wait is bounded. An eligible non-posted or completion head with credit is
+loaded at the latest at the 64th offer load that finds it eligible with
+credit. Of the 63 loads that can pass it over, 31 continue the frame of the
+last TLP loaded, which holds at most 32 TLPs, one goes to the other request
+class by its turn, and 31 continue the frame that this turn reached. The turn
+then favours the waiting head, so no second turn is lost. When every
+continuing load takes two TLPs of the frame, the bound is 33 loads. A load
+takes a single continuing TLP only while the next posted entry is still being
+fetched from the queue's register file.
 
 Credits count TLPs per class and hold up to 255. Grants come from the part of
 the non-posted and completion credits that no source holds: each cycle one
-open source in rotating order, holding fewer than 32 unused grants of a class,
-is granted one credit of that class. A source's unused grants fall when its
-TLPs of that class issue.
+open source in rotating order that holds fewer unused grants of a class than
+its cap is granted one credit of that class. The cap is 32 while the source is
+active in the class and 4 while it is idle, as the interface defines. A 10-bit
+saturating counter per source and class counts the cycles since the source's
+last issue of the class, and a flag that is set as the counter saturates holds
+the idle state, so the grant choice sees one registered bit. Opening a source
+saturates both of its counters. A source's unused grants fall when its TLPs of
+that class issue, and a source that falls idle keeps the grants it holds.
 
 Issue realigner
 ---------------
@@ -352,7 +378,11 @@ Budgets are at SS, 0.63 V, 100 C, with 5% derate early and late.
        ``set_false_path -hold``
 
 The one-cycle carry of the boundary tracker and the advance of a source to
-its next frame are the two fixed latencies.
+its next frame are the two fixed latencies. Simulation assertions check both,
+as the sections on the boundary tracker and on throughput describe. Copies
+with either path one cycle longer (the patches ``start_carry_two_cycles`` and
+``next_frame_one_cycle_late`` in ``tests/faults``) fail 12 and 10 of the 12
+bench runs on those assertions in the sign-off faults check.
 
 Floorplan
 ---------

@@ -13,7 +13,7 @@ from rx_deaggregator_model import (
     REG_FRAMES_ACCEPTED, REG_FRAMES_DUPLICATE, REG_FRAMES_ERROR, REG_FRAMES_MALFORMED, REG_FRAMES_OVERFLOW,
     REG_IDENTITY, REG_SOURCE_BASE, REG_SOURCE_CONTROL, REG_SOURCE_STATUS, REG_STATUS, REG_TLPS_ISSUED, SOURCES,
     VERDICT_NAMES, WINDOW,
-    ReferenceModel, build_frame, encode_tlp, parse_frame, sequence_distance, source_register,
+    ReferenceModel, build_frame, encode_tlp, parse_frame, sequence_distance, source_register, CLASS_NAMES,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,15 +28,17 @@ OPERATIONS = {
     "check_counters": 0x14, "wait_tlps": 0x15, "check_waiting": 0x16, "wait_issued": 0x17,
     "retransmit": 0x18, "credit_probe": 0x19, "wait_empty": 0x1A, "check_status": 0x1B,
     "wait_resent": 0x1C, "counter_race": 0x1D, "check_race": 0x1E, "wait_class_issued": 0x1F,
-    "report": 0x20,
+    "report": 0x20, "check_unused": 0x21, "rate_begin": 0x22, "rate_end": 0x23, "txf_period": 0x24,
 }
 
 CREDIT_AT_ONCE, CREDIT_HOLD, CREDIT_DELAYED = 0, 1, 2
 
 # Figure numbers of measure_end, named by their lane figure, and of report
 FIGURES = ("beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct", "three_beat_lane_pct",
-           "mixed_lane_pct", "four_starts_lane_pct", "paired_classes_lane_pct")
+           "mixed_lane_pct", "four_starts_lane_pct", "paired_classes_lane_pct", "posted_stream_lane_pct",
+           "one_unit_lane_pct")
 REPORTS = ("frames_overflow",)
+RATES = ("busy_source_read_rate",)
 
 # Flags of core_reset and txf_reset
 FIRST_CYCLE_ACCESS = 1
@@ -277,6 +279,7 @@ class Case:
     def wait_cycles(self, cycles):
         self.emit("wait_cycles", f"wait {cycles} cycles", value=cycles)
         self.settle()
+        self.model.elapse(cycles)
 
     def wait_empty(self, source):
         self.emit("wait_empty", f"wait until source {source} is empty", arg=source)
@@ -365,6 +368,22 @@ class Case:
         limit = f", at least {min_lane_pct:.2f}" if min_lane_pct else ""
         self.emit("measure_end", f"report {FIGURES[figure]}{limit}", arg=figure, value=min_input_permille,
                   extra=round(100 * min_lane_pct))
+
+    def check_unused(self, source, cls):
+        unused = self.model.sources[source].unused[cls]
+        self.emit("check_unused", f"source {source} holds {unused} unused {CLASS_NAMES[cls]} grants", arg=source,
+                  value=unused, extra=cls)
+
+    def rate(self, rate, source, cls, warmup, cycles, min_per_1000):
+        self.wait_cycles(warmup)
+        self.emit("rate_begin", f"start counting the {CLASS_NAMES[cls]} TLPs of source {source}", arg=source,
+                  value=cls)
+        self.wait_cycles(cycles)
+        self.emit("rate_end", f"report {RATES[rate]}, at least {min_per_1000} per 1000 cycles", arg=source,
+                  value=cls | rate << 16, extra=min_per_1000)
+
+    def txf_period(self, period_ps):
+        self.emit("txf_period", f"txf_clk period {period_ps} ps", value=period_ps)
 
     # Output
 
@@ -460,6 +479,18 @@ def four_start_content(rng):
 
 def full_posted_content(rng):
     return [(POSTED, 2)] * 31
+
+
+def reads_among_writes(rng):
+    """31 TLPs of 64 bytes: a read first, often a second at a random place, and posted writes.
+
+    A read that starts its frame continues no earlier TLP, so only the lane choice's order between request and
+    posted heads decides how long it waits behind the posted writes queued after it.
+    """
+    classes = [NONPOSTED] + [POSTED] * 30
+    if rng.random() < 0.5:
+        classes[rng.randrange(1, 31)] = NONPOSTED
+    return [(cls, 2) for cls in classes]
 
 
 def paired_class_content(rng):
@@ -1085,8 +1116,129 @@ def four_starts():
     return case
 
 
+def posted_stream():
+    case = Case("posted_stream", 13)
+    case.capacity(POSTED, 128)
+    case.capacity(NONPOSTED, 255)
+    case.capacity(COMPLETION, 255)
+    case.credit(NONPOSTED, CREDIT_AT_ONCE)
+    case.credit(COMPLETION, CREDIT_AT_ONCE)
+    case.credit(POSTED, CREDIT_HOLD)
+    for source in range(SOURCES):
+        case.open_and_expect(source, 0x0200 * source + 0x0100)
+    case.pace(100)
+
+    # Posted credits held back at first fill the posted queue and every window, so that posted writes stand
+    # ready behind each read of source 0 once the credits return
+    readers = case.stream(0, 12, reads_among_writes)
+    writers = [case.stream(source, 12, full_posted_content) for source in range(1, SOURCES)]
+    case.interleave([readers] + writers)
+    case.wait_cycles(300)
+    case.credit(POSTED, CREDIT_AT_ONCE)
+    case.measure(7, 100, 1024, min_lane_pct=95)
+    case.wait_drain()
+    case.check_counters()
+    case.check_idle_state()
+    return case
+
+
+def idle_grants():
+    case = Case("idle_grants", 14)
+    case.capacity(POSTED, 128)
+    case.capacity(NONPOSTED, 64)
+    case.capacity(COMPLETION, 64)
+    for cls in (POSTED, NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_AT_ONCE)
+    for source in range(SOURCES):
+        case.open_and_expect(source, 0x1000 * source + 0x0800)
+    case.wait_cycles(200)
+    case.check_idle_state()
+    for source in range(SOURCES):
+        case.check_unused(source, NONPOSTED)
+    case.pace(100)
+
+    def reads(count):
+        return lambda rng: [(NONPOSTED, 1)] * count
+
+    # Source 0 starts from the idle reserve, then reads 16 at a time while sources 1 to 7 stay open and idle
+    case.queue(case.stream(0, 2, reads(4)) + case.stream(0, 40, reads(16)))
+    case.rate(0, 0, NONPOSTED, 300, 1000, 350)
+    case.wait_drain()
+    case.check_counters()
+    case.check_idle_state()
+
+    # Falling idle takes no grant back
+    case.wait_cycles(1100)
+    for source in range(SOURCES):
+        case.check_unused(source, NONPOSTED)
+
+    # Spend every grant with credits held back, wait less than the window, then more
+    for quiet in (700, 1100):
+        case.credit(NONPOSTED, CREDIT_HOLD)
+        case.queue(case.stream(0, 9, reads(4)))
+        case.wait_drain()
+        case.check_unused(0, NONPOSTED)
+        case.wait_cycles(quiet)
+        case.credit(NONPOSTED, CREDIT_AT_ONCE)
+        case.wait_cycles(100)
+        for source in range(SOURCES):
+            case.check_unused(source, NONPOSTED)
+
+    case.queue(case.stream(0, 1, reads(4)))
+    case.wait_drain()
+    case.check_unused(0, NONPOSTED)
+    case.check_counters()
+    case.check_idle_state()
+    return case
+
+
+def one_unit_stream():
+    case = Case("one_unit_stream", 15)
+    case.capacity(POSTED, 128)
+    case.capacity(NONPOSTED, 255)
+    case.capacity(COMPLETION, 255)
+    for cls in (POSTED, NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_AT_ONCE)
+    case.open_and_expect(0, 0x0E00)
+    case.pace(100)
+
+    # A frame of 32 one-unit TLPs takes 9 beats in and 16 out, so the issue bus sets the rate, less about one
+    # beat per frame change (94%). The run asks for 90%. A realigner that waits a cycle before it starts the row
+    # of a TLP behind a shared row falls to 67%.
+    case.queue(case.stream(0, 24, lambda rng: [(POSTED, 1)] * 32))
+    case.measure(8, 100, 256, min_lane_pct=90)
+    case.wait_drain()
+    case.check_counters()
+    case.check_idle_state()
+    return case
+
+
+def slow_framer():
+    case = Case("slow_framer", 16)
+    case.capacity(POSTED, 128)
+    case.capacity(NONPOSTED, 255)
+    case.capacity(COMPLETION, 255)
+    for cls in (POSTED, NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_AT_ONCE)
+
+    # With txf_clk at a tenth of its rate the ack FIFO stays full, and its read pointer passes every value
+    # while the write side waits on it. Three sources keep the rotation from lining up with the eight entries,
+    # so an entry overwritten too early shows as an acknowledgement that goes back.
+    case.txf_period(12800)
+    for source in range(3):
+        case.open_and_expect(source, 0x0100 * (source + 1))
+    case.pace(100)
+    case.interleave(case.stream(source, 8, one_beat_content) for source in range(3))
+    case.wait_drain()
+    case.check_counters()
+    case.check_idle_state()
+    case.txf_period(1280)
+    case.wait_cycles(100)
+    return case
+
+
 RUNS = (workload, short_frames, nonposted_hold, posted_hold, resets, credit_start, window, registers,
-        review_a, review_b, review_e, four_starts)
+        review_a, review_b, review_e, four_starts, posted_stream, idle_grants, one_unit_stream, slow_framer)
 
 
 def main():

@@ -17,6 +17,8 @@ MAX_TLPS = 32
 WINDOW = 4
 
 GRANT_LIMIT = 32
+IDLE_GRANT_LIMIT = 4
+IDLE_CYCLES = 1024
 CREDIT_LIMIT = 255
 
 POSTED, NONPOSTED, COMPLETION = 0, 1, 2
@@ -219,6 +221,7 @@ class SourceState:
     slots: dict = field(default_factory=dict)
     grants: list = field(default_factory=lambda: [0, 0, 0])
     unused: list = field(default_factory=lambda: [0, 0, 0])
+    quiet: list = field(default_factory=lambda: [IDLE_CYCLES] * 3)
     ack_marked: bool = False
 
 
@@ -227,7 +230,8 @@ class ReferenceModel:
 
     The crossbar is part of the model at this level: per class it has a capacity, which it returns
     at once, or it holds its credits back, and then only the credits that the block holds can be
-    spent. Timing is left out, so the model states what holds whenever the block is idle.
+    spent. Timing is left out, so the model states what holds whenever the block is idle. Only the
+    idle rule of the grants needs time, and the caller passes it with elapse().
     """
 
     def __init__(self, seed=1):
@@ -295,6 +299,7 @@ class ReferenceModel:
             state.open = True
             state.grants = [0, 0, 0]
             state.unused = [0, 0, 0]
+            state.quiet = [IDLE_CYCLES] * 3
             state.ack_marked = True
         elif offset == 0 and not value & 1 and state.open:
             self.close(source)
@@ -392,6 +397,7 @@ class ReferenceModel:
         state = self.sources[source]
         if state.unused[cls] > 0:
             state.unused[cls] -= 1
+        state.quiet[cls] = 0
         slot.issued.append(index)
         self.counters["tlps"] += 1
         self.issued_trace.append((source, slot.sequence, index))
@@ -423,13 +429,29 @@ class ReferenceModel:
 
     # Grants
 
+    def elapse(self, cycles):
+        """Let cycles pass with nothing issued."""
+        for state in self.sources:
+            state.quiet = [min(IDLE_CYCLES, quiet + cycles) for quiet in state.quiet]
+
+    def idle(self, source, cls):
+        """A source is idle in a class once it has issued nothing of it for IDLE_CYCLES, or since it opened."""
+        return self.sources[source].quiet[cls] >= IDLE_CYCLES
+
+    def grant_cap(self, source, cls):
+        return IDLE_GRANT_LIMIT if self.idle(source, cls) else GRANT_LIMIT
+
     def allocate_grants(self):
-        """Grant free credits one at a time in rotating order, as the engine does over many cycles."""
+        """Grant free credits one at a time in rotating order, as the engine does over many cycles.
+
+        A source is granted only while it holds fewer unused grants than its cap. Grants are never taken back,
+        so a source that falls idle keeps what it holds above the idle cap.
+        """
         for cls in (NONPOSTED, COMPLETION):
             while True:
                 free = self.credits[cls] - sum(state.unused[cls] for state in self.sources)
                 takers = [s for s in range(SOURCES)
-                          if self.sources[s].open and self.sources[s].unused[cls] < GRANT_LIMIT]
+                          if self.sources[s].open and self.sources[s].unused[cls] < self.grant_cap(s, cls)]
                 if free <= 0 or not takers:
                     break
                 turn = self.grant_turn[cls]

@@ -8,7 +8,8 @@ from pathlib import Path
 
 import generate_cases
 from rx_deaggregator_model import (
-    ACCEPTED, BEHIND, COMPLETION, DUPLICATE, ERROR, MALFORMED, NONPOSTED, OUTSIDE, POSTED,
+    ACCEPTED, BEHIND, COMPLETION, DUPLICATE, ERROR, GRANT_LIMIT, IDLE_CYCLES, IDLE_GRANT_LIMIT, MALFORMED, NONPOSTED, OUTSIDE,
+    POSTED, SOURCES,
     REG_SOURCE_BASE, REG_SOURCE_CONTROL, REG_SOURCE_STATUS, ReferenceModel, build_frame, check_order,
     descriptor_drops, encode_tlp, missing, parse_frame, source_register, tlp_class, tlp_units,
 )
@@ -173,11 +174,59 @@ class Grants(unittest.TestCase):
         model = ReferenceModel()
         for source in range(3):
             model.register_write(source_register(REG_SOURCE_CONTROL, source), 1)
+            for cls in (NONPOSTED, COMPLETION):
+                model.sources[source].quiet[cls] = 0
         model.set_crossbar(NONPOSTED, hold=False, capacity=40)
         model.set_crossbar(COMPLETION, hold=False, capacity=200)
         model.allocate_grants()
         self.assertEqual(sum(state.unused[NONPOSTED] for state in model.sources), 40)
         self.assertEqual([state.unused[COMPLETION] for state in model.sources[:3]], [32, 32, 32])
+
+    def test_idle_sources_hold_the_reserve(self):
+        model = ReferenceModel()
+        for source in range(SOURCES):
+            model.register_write(source_register(REG_SOURCE_CONTROL, source), 1)
+        model.set_crossbar(NONPOSTED, hold=True, capacity=64)
+        model.credits[NONPOSTED] = 64
+        model.allocate_grants()
+        self.assertEqual([state.unused[NONPOSTED] for state in model.sources], [IDLE_GRANT_LIMIT] * SOURCES)
+
+        # A read of source 0 issues, which makes it active, and the free credits go to it
+        rng = random.Random(4)
+        model.receive(frame(0, 0, [(NONPOSTED, 1)], rng))
+        model.drain()
+        self.assertFalse(model.idle(0, NONPOSTED))
+        self.assertTrue(model.idle(0, COMPLETION))
+        self.assertEqual(model.sources[0].unused[NONPOSTED], GRANT_LIMIT)
+        self.assertEqual(model.sources[0].grants[NONPOSTED], GRANT_LIMIT + 1)
+
+        # Falling idle keeps the grants held, and gives no more
+        model.elapse(IDLE_CYCLES - 1)
+        self.assertFalse(model.idle(0, NONPOSTED))
+        model.elapse(1)
+        self.assertTrue(model.idle(0, NONPOSTED))
+        model.credits[NONPOSTED] = 80
+        model.allocate_grants()
+        self.assertEqual(model.sources[0].unused[NONPOSTED], GRANT_LIMIT)
+        self.assertEqual(model.sources[0].grants[NONPOSTED], GRANT_LIMIT + 1)
+
+    def test_idle_grants_keep_a_busy_source_going(self):
+        """Seven idle sources and a busy one share 64 credits; the busy one never waits for a grant."""
+        rng = random.Random(6)
+        model = ReferenceModel()
+        for source in range(SOURCES):
+            model.register_write(source_register(REG_SOURCE_CONTROL, source), 1)
+        model.set_crossbar(NONPOSTED, hold=False, capacity=64)
+        model.allocate_grants()
+        sent = 0
+        for sequence in range(40):
+            numbers = [(0, 0), (sent, 4), (0, 0)]
+            self.assertTrue(model.may_send(0, numbers), f"frame {sequence} waits for grants")
+            model.receive(frame(sequence, 0, [(NONPOSTED, 1)] * 4, rng))
+            sent += 4
+            model.drain()
+        self.assertEqual(sum(model.sources[source].unused[NONPOSTED] for source in range(1, SOURCES)),
+                         7 * IDLE_GRANT_LIMIT)
 
 
 class Ordering(unittest.TestCase):

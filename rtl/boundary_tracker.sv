@@ -579,4 +579,32 @@ module boundary_tracker
     frame_drop_slot <= decode_cut ? frame_slot : group_slot;
   end
 
+`ifndef SYNTHESIS
+  // The checks are armed by the first reset, so that a random start state is
+  // never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Start carry: a beat that follows its frame's previous beat back to back
+  // takes the next start that beat left
+  logic       carry_valid;
+  logic [6:0] carry_start;
+
+  always_ff @(posedge clock) begin
+    carry_valid <= decode_valid && !reset;
+    carry_start <= starting ? unit_next[last_unit] : start_in - 7'd4;
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset && carry_valid && decode_valid && !decode_first) begin
+      start_carried_in_one_cycle: assert (start_in == carry_start);
+    end
+  end
+`endif
+
 endmodule

@@ -1,8 +1,10 @@
 // Grants of non-posted and completion credits to the sources. Each cycle and
-// class, one open source in rotating order that holds fewer than 32 unused
-// grants is granted one credit, if the credits held exceed the unused grants
-// of all sources. A source's unused grants fall as its TLPs of the class
-// issue, and return to the pool when it is opened or closed and empty.
+// class, one open source in rotating order that holds fewer unused grants
+// than its cap is granted one credit, if the credits held exceed the unused
+// grants of all sources. The cap is 32 while the source issues TLPs of the
+// class, and 4 once it has issued none for 1,024 cycles or was just opened.
+// A source's unused grants fall as its TLPs of the class issue, and return to
+// the pool when it is opened or closed and empty.
 module grant_allocator
   import rx_deaggregator_pkg::*;
 (
@@ -28,6 +30,8 @@ module grant_allocator
 );
 
   localparam int MOST_UNUSED = 32;
+  localparam int IDLE_UNUSED = 4;
+  localparam int IDLE_CYCLES = 1024;
 
   logic [1:0][SOURCES-1:0][5:0]  unused;
   logic [1:0][SOURCES-1:0][7:0]  cumulative;
@@ -35,6 +39,8 @@ module grant_allocator
   logic [1:0]                    granted;
   logic [1:0][2:0]               last_source;
   logic [1:0][SOURCES-1:0]       grant;
+  logic [1:0][SOURCES-1:0][9:0]  quiet;
+  logic [1:0][SOURCES-1:0]       idle;
   logic [SOURCES-1:0]            withdraw;
 
   assign withdraw = open_request | (~source_open & source_empty);
@@ -51,7 +57,8 @@ module grant_allocator
 
     always_comb begin
       for (int source = 0; source < SOURCES; source++) begin
-        eligible[source] = source_open[source] & (unused[pool][source] < 6'(MOST_UNUSED));
+        eligible[source] = source_open[source]
+                           & (idle[pool][source] ? unused[pool][source] < 6'(IDLE_UNUSED) : unused[pool][source] < 6'(MOST_UNUSED));
         after_last[source] = 3'(source) > last_source[pool];
       end
       ordered = (|(eligible & after_last)) ? (eligible & after_last) : eligible;
@@ -69,6 +76,8 @@ module grant_allocator
         unused_total[pool] <= '0;
         granted[pool] <= 1'b0;
         last_source[pool] <= '0;
+        quiet[pool] <= '1;
+        idle[pool] <= '1;
       end else begin
         logic [8:0] total;
         total = '0;
@@ -89,6 +98,19 @@ module grant_allocator
             cumulative[pool][source] <= cumulative[pool][source] + 8'(grant[pool][source]);
           end
           total = total + 9'(unused[pool][source]);
+
+          // Cycles since the last issue, saturating, with idle registered
+          // beside it so that the decode stays off the grant path
+          if (open_request[source]) begin
+            quiet[pool][source] <= '1;
+            idle[pool][source] <= 1'b1;
+          end else if (issued != 2'd0) begin
+            quiet[pool][source] <= '0;
+            idle[pool][source] <= 1'b0;
+          end else if (!idle[pool][source]) begin
+            quiet[pool][source] <= quiet[pool][source] + 10'd1;
+            idle[pool][source] <= quiet[pool][source] == 10'(IDLE_CYCLES - 2);
+          end
         end
         unused_total[pool] <= total;
         granted[pool] <= |grant[pool];
@@ -121,6 +143,27 @@ module grant_allocator
     end
   end
 
+  // Cycles since each source last issued a TLP of each class, kept apart from
+  // the design's own count; a fresh source counts as idle
+  logic [1:0][SOURCES-1:0][10:0] age;
+
+  always_ff @(posedge clock) begin
+    for (int pool = 0; pool < 2; pool++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        logic issued;
+        issued = (issue_valid[0] && issue_class[0] == 2'(pool + 1) && issue_source[0] == 3'(source))
+               || (issue_valid[1] && issue_class[1] == 2'(pool + 1) && issue_source[1] == 3'(source));
+        if (reset || open_request[source]) begin
+          age[pool][source] <= 11'(IDLE_CYCLES);
+        end else if (issued) begin
+          age[pool][source] <= 11'd1;
+        end else if (age[pool][source] < 11'(IDLE_CYCLES)) begin
+          age[pool][source] <= age[pool][source] + 11'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (checks_armed && !reset) begin
       for (int pool = 0; pool < 2; pool++) begin
@@ -133,6 +176,9 @@ module grant_allocator
         grant_to_open_source: assert ((grant[pool] & ~source_open) == '0);
         for (int source = 0; source < SOURCES; source++) begin
           assert (unused[pool][source] <= 6'(MOST_UNUSED));
+          idle_after_quiet_window: assert (idle[pool][source] == (age[pool][source] >= 11'(IDLE_CYCLES)));
+          idle_within_reserve: assert (!(grant[pool][source] && age[pool][source] >= 11'(IDLE_CYCLES)
+                                         && unused[pool][source] >= 6'(IDLE_UNUSED)));
         end
       end
     end

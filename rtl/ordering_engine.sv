@@ -106,12 +106,33 @@ module ordering_engine
     end
   end
 
+  // Offer loads that pass over an eligible request head with credit. The lane
+  // choice allows 63: 31 for the rest of the frame that the last TLP loaded
+  // belongs to, one for the other request class's turn, and 31 for the rest of
+  // the frame that the turn jumped to.
+  localparam int MOST_PASSED = 63;
+
+  logic [2:1][6:0] passed;
+
+  always_ff @(posedge clock) begin
+    for (int class_code = 1; class_code < 3; class_code++) begin
+      if (reset || take[class_code] != 2'd0) begin
+        passed[class_code] <= '0;
+      end else if (offer_load && first_ok[class_code] && passed[class_code] != '1) begin
+        passed[class_code] <= passed[class_code] + 7'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (checks_armed && !reset) begin
       for (int class_code = 0; class_code < 3; class_code++) begin
         assert (8'(offered[class_code]) <= credit_count[class_code]);
       end
       lane_one_with_lane_zero: assert (request_valid != 2'b10);
+      for (int class_code = 1; class_code < 3; class_code++) begin
+        request_head_loaded_in_time: assert (passed[class_code] <= 7'(MOST_PASSED));
+      end
     end
   end
 `endif

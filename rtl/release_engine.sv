@@ -618,6 +618,34 @@ module release_engine
       end
     end
   end
+
+  // Frame change. When a step leaves its frame and the next frame is complete,
+  // holds a TLP of the class and may be released, the source steps again in
+  // the next cycle, so descriptors of the source arrive three cycles after the
+  // step that left. A source closed in between is not judged.
+  logic            leave_ready;
+  logic [3:1]      leave_pending;
+  logic [3:1][2:0] leave_source;
+
+  assign leave_ready = step_release & step_ends & ahead_standing & queue_room[step_class]
+                       & (position[step_source][step_class] <= position[step_source][CLASS_POSTED]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      leave_pending <= '0;
+    end else begin
+      leave_pending[1] <= leave_ready;
+      leave_pending[2] <= leave_pending[1] & source_open[leave_source[1]];
+      leave_pending[3] <= leave_pending[2];
+    end
+    leave_source <= {leave_source[2:1], step_source};
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !reset && leave_pending[3]) begin
+      next_frame_within_three_cycles: assert (data_valid && data_slot[4:2] == leave_source[3]);
+    end
+  end
 `endif
 
 endmodule

@@ -18,6 +18,14 @@ module rx_deaggregator_tb #(
   // issue bus trail the credits taken inside the block. The exact limit is checked once the block is idle.
   localparam int GRANT_LAG = 8;
 
+  // A source that has issued no TLP of a class for IDLE_CYCLES is granted only up to IDLE_UNUSED. A TLP shows on
+  // the issue bus up to ISSUE_LAG cycles after the block counts it, so a source is taken as surely active only
+  // while its last TLP seen is that much younger than the window.
+  localparam int MOST_UNUSED = 32;
+  localparam int IDLE_UNUSED = 4;
+  localparam int IDLE_CYCLES = 1024;
+  localparam int ISSUE_LAG = 64;
+
   // Script operations, numbered as in model/generate_cases.py
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_OPEN = 8'h01;
@@ -52,6 +60,10 @@ module rx_deaggregator_tb #(
   localparam logic [7:0] OP_CHECK_RACE = 8'h1E;
   localparam logic [7:0] OP_WAIT_CLASS_ISSUED = 8'h1F;
   localparam logic [7:0] OP_REPORT = 8'h20;
+  localparam logic [7:0] OP_CHECK_UNUSED = 8'h21;
+  localparam logic [7:0] OP_RATE_BEGIN = 8'h22;
+  localparam logic [7:0] OP_RATE_END = 8'h23;
+  localparam logic [7:0] OP_TXF_PERIOD = 8'h24;
 
   localparam int POSTED = 0;
   localparam int NONPOSTED = 1;
@@ -180,6 +192,7 @@ module rx_deaggregator_tb #(
   logic [63:0]   tlp_table [MAX_TLPS];
   logic [95:0]   script [MAX_STEPS];
   string         test_name = "workload";
+  string         next_name;
   int            frame_total = 0;
   int            tlp_total = 0;
 
@@ -287,6 +300,8 @@ module rx_deaggregator_tb #(
   int          issued_total = 0;
   int          issued_by_class [3];
   int          issued_count [SOURCES][3];
+  int unsigned last_issue [SOURCES][3];
+  logic        issued_since_open [SOURCES][3];
   int          frames_sent = 0;
 
   // Issue bus state
@@ -372,13 +387,16 @@ module rx_deaggregator_tb #(
   int unsigned measure_cycle = 0;
   int          measure_lanes = 0;
   int          measure_beats = 0;
-  string       lane_names [7] = '{"beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct",
+  string       lane_names [9] = '{"beat_rate_pct", "single_source_beat_rate_pct", "one_beat_lane_pct",
                                   "three_beat_lane_pct", "mixed_lane_pct", "four_starts_lane_pct",
-                                  "paired_classes_lane_pct"};
-  string       input_names [7] = '{"workload_input_pct", "single_source_input_pct", "one_beat_input_pct",
+                                  "paired_classes_lane_pct", "posted_stream_lane_pct", "one_unit_lane_pct"};
+  string       input_names [9] = '{"workload_input_pct", "single_source_input_pct", "one_beat_input_pct",
                                    "three_beat_input_pct", "mixed_input_pct", "four_starts_input_pct",
-                                   "paired_classes_input_pct"};
+                                   "paired_classes_input_pct", "posted_stream_input_pct", "one_unit_input_pct"};
   string       report_names [1] = '{"frames_overflow"};
+  string       rate_names [1] = '{"busy_source_read_rate"};
+  int unsigned rate_cycle = 0;
+  int          rate_issued = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -404,6 +422,8 @@ module rx_deaggregator_tb #(
       class_head[s][c] = 0;
       class_tail[s][c] = 0;
       issued_count[s][c] = 0;
+      issued_since_open[s][c] = 1'b0;
+      last_issue[s][c] = 0;
       sender_grant[s][c] = 0;
       next_number[s][c] = 0;
       acked_grant[s][c] = 0;
@@ -454,7 +474,6 @@ module rx_deaggregator_tb #(
   endtask
 
   task automatic load_case();
-    string folder;
     int seed;
     void'($value$plusargs("test=%s", test_name));
     allow_overflow = $test$plusargs("allow_overflow");
@@ -463,7 +482,12 @@ module rx_deaggregator_tb #(
       pace_random ^= 32'(seed) * 32'h9E37_79B9;
       master_random ^= 32'(seed) * 32'h85EB_CA6B;
     end
-    folder = {"tests/cases/", test_name};
+    read_case(test_name);
+  endtask
+
+  task automatic read_case(string name);
+    string folder;
+    folder = {"tests/cases/", name};
     for (int k = 0; k < MAX_FRAMES; k++) frame_table[k] = '0;
     for (int k = 0; k < MAX_STEPS; k++) script[k] = '0;
     $readmemh({folder, "/beats.hex"}, beat_table);
@@ -480,7 +504,7 @@ module rx_deaggregator_tb #(
     end
     if (frame_total == 0 && script[0][7:0] == OP_END) fail({"no case in ", folder});
     for (int t = 0; t < tlp_total; t++) tlp_state[t] = tlp_table[t][61] ? TLP_UNSENT : TLP_FORBIDDEN;
-    $display("run %s: %0d frames, %0d TLPs", test_name, frame_total, tlp_total);
+    $display("run %s: %0d frames, %0d TLPs", name, frame_total, tlp_total);
   endtask
 
   // Ordering and delivery bookkeeping
@@ -582,6 +606,8 @@ module rx_deaggregator_tb #(
     issued_total++;
     issued_by_class[c]++;
     issued_count[s][c]++;
+    last_issue[s][c] = cycle;
+    issued_since_open[s][c] = 1'b1;
     tally_tlps++;
     crossbar_consume(c);
     active_tlp = t;
@@ -1295,26 +1321,40 @@ module rx_deaggregator_tb #(
       int held;
       int total;
       int open_count;
+      int short_source;
       logic exact;
       held = int'(value[8 + 8 * c +: 8]);
       total = 0;
       open_count = 0;
+      short_source = -1;
       exact = 1'b1;
       for (int s = 0; s < SOURCES; s++) begin
         logic [7:0] unused;
+        logic       active;
         if (!ack_open[s]) continue;
         open_count++;
         unused = acked_grant[s][c] - 8'(issued_count[s][c]);
+        active = issued_since_open[s][c] && cycle - last_issue[s][c] + ISSUE_LAG < IDLE_CYCLES;
         if (ungranted[s][c]) begin
           exact = 1'b0;
-        end else if (unused > 8'd32) begin
+        end else if (unused > 8'(MOST_UNUSED)) begin
           fail($sformatf("source %0d holds %0d unused grants of class %0d", s, unused, c));
+        end else if (!issued_since_open[s][c] && unused > 8'(IDLE_UNUSED)) begin
+          fail($sformatf("source %0d holds %0d unused grants of class %0d, though it has issued none since it opened",
+                         s, unused, c));
+        end else if (unused < (active ? 8'(MOST_UNUSED) : 8'(IDLE_UNUSED))) begin
+          short_source = s;
         end
         total += int'(unused);
       end
-      if (exact && total != (held < 32 * open_count ? held : 32 * open_count))
+
+      // Grants stop when the credits held are all granted, or when every source has reached its cap
+      if (exact && total > held)
         fail($sformatf("%0d unused grants of class %0d over %0d open sources, with %0d credits held", total, c,
                        open_count, held));
+      if (exact && total < held && short_source >= 0)
+        fail($sformatf("source %0d is short of grants of class %0d while %0d of %0d credits held are free",
+                       short_source, c, held - total, held));
     end
   endtask
 
@@ -1493,8 +1533,59 @@ module rx_deaggregator_tb #(
         register_read(address, read_value);
         $display("FIGURE %s %0d", report_names[arg], read_value);
       end
+      OP_CHECK_UNUSED: begin
+        int s;
+        int c;
+        logic [7:0] unused;
+        s = int'(arg);
+        c = int'(extra[1:0]);
+        register_read(REG_SOURCE_STATUS + 16'(16 * s), read_value);
+        unused = read_value[8 + 8 * c +: 8] - 8'(issued_count[s][c]);
+        if (unused != value[7:0])
+          fail($sformatf("source %0d holds %0d unused grants of class %0d, the model gives %0d", s, unused, c,
+                         value[7:0]));
+      end
+      OP_RATE_BEGIN: begin
+        rate_cycle = cycle;
+        rate_issued = issued_count[arg][value[15:0]];
+      end
+      OP_RATE_END: begin
+        int cycles;
+        int issued;
+        cycles = cycle - rate_cycle;
+        issued = issued_count[arg][value[15:0]] - rate_issued;
+        $display("measure %s: source %0d issued %0d TLPs of class %0d in %0d cycles", rate_names[value[31:16]], arg,
+                 issued, value[15:0], cycles);
+        $display("FIGURE %s %0.3f", rate_names[value[31:16]], real'(issued) / real'(cycles));
+        if (issued * 1000 < int'(extra) * cycles)
+          fail($sformatf("%0d TLPs in %0d cycles, below the %0d per 1000 cycles that the run requires", issued, cycles,
+                         extra));
+      end
+      OP_TXF_PERIOD: txf_period_ns = real'(value) / 1000.0;
       default: fail($sformatf("unknown operation %02x", operation));
     endcase
+  endtask
+
+  task automatic run_script();
+    for (step = 0; step < MAX_STEPS; step++) begin
+      if (script[step][7:0] == OP_END) break;
+      run_step(script[step]);
+    end
+    step_what = "end of run";
+    wait_until_deadline(1000);
+    for (int t = 0; t < tlp_total; t++)
+      if (tlp_state[t] == TLP_PENDING) fail($sformatf("TLP %0d of frame %0d never issued", t, tlp_frame(t)));
+    if (frames_outstanding()) fail("frames still queued at the end of the run");
+  endtask
+
+  // A second case runs after a core reset, with the crossbar held so that no credit is returned across it
+  task automatic next_case(string name);
+    step_what = {"core reset ahead of ", name};
+    for (int c = 0; c < 3; c++) credit_mode[c] = CREDIT_HOLD;
+    core_reset(8, 250, 0, -1);
+    initialise();
+    test_name = name;
+    read_case(name);
   endtask
 
   initial begin
@@ -1511,15 +1602,11 @@ module rx_deaggregator_tb #(
     monitors_on = 1'b1;
     step_deadline = cycle + 100;
     while (credit_ready !== 1'b1) @(negedge core_clk);
-    for (step = 0; step < MAX_STEPS; step++) begin
-      if (script[step][7:0] == OP_END) break;
-      run_step(script[step]);
+    run_script();
+    if ($value$plusargs("then=%s", next_name)) begin
+      next_case(next_name);
+      run_script();
     end
-    step_what = "end of run";
-    wait_until_deadline(1000);
-    for (int t = 0; t < tlp_total; t++)
-      if (tlp_state[t] == TLP_PENDING) fail($sformatf("TLP %0d of frame %0d never issued", t, tlp_frame(t)));
-    if (frames_outstanding()) fail("frames still queued at the end of the run");
     finish_run();
   end
 
