@@ -8,15 +8,26 @@ case, its severity, the fix now in the specification, and the test or run that
 covers it. A row stays open until that test exists and passes. The status
 comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``).
 
+The planted-fault column names a patch in ``tests/faults`` that puts the row's
+failing case back into a copy of the design, and says what the bench then
+reports. The sign-off faults check applies each patch and requires a bench run
+to fail, except for row 4, where the starts-per-beat simulation script must
+report its failed run at 3 starts per beat. The results in the column come from
+that check (``signoff run ... --only lock,design,faults``), and the figures
+after "with that assertion off" from a hand run of the patched copy. Where the
+column says "none", no fault is planted because the bench cannot show it, and
+the row's fault item stays open.
+
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 7 25 20 8
+   :widths: 4 28 6 20 16 18 8
 
    * - #
      - failing case
      - severity
      - fix
      - covered by
+     - planted fault
      - status
    * - 1
      - Choosing the bank by a frame's own beat number starves reads: a stream
@@ -26,6 +37,7 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Bank from a parity that toggles on every written beat; each slot keeps
        its first-beat bank.
      - bench run of back-to-back one-beat and three-beat frames
+     - ``bank_by_beat_number``: ``short_frames`` fails, 101 beats in 200 cycles
      - closed: ``short_frames`` passes
    * - 2
      - A full non-posted queue blocks posted requests: with no non-posted
@@ -35,6 +47,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - One release cursor per class and source; a full queue stops only its
        class; posted stamps at queue entry.
      - pipeline model; bench run withholding non-posted credits
+     - ``nonposted_queue_blocks_posted``: ``nonposted_hold`` and ``review_b``
+       stall
      - closed: model and ``nonposted_hold`` pass
    * - 3
      - A frame inside the window is dropped while its slot drains, if the ack
@@ -42,6 +56,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - high
      - Window and ack advance when the slot is freed.
      - window model; bench run withholding posted credits past the ack loop
+     - ``slot_freed_at_hand_over``: nine runs fail on an ack ahead of its TLPs,
+       ``posted_hold`` among them
      - closed: model and ``posted_hold`` pass
    * - 4
      - With fewer than four starts per beat, a beat of more starts is a
@@ -50,6 +66,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Every start is found; a descriptor FIFO writes the set number per
        cycle; a frame drops only on FIFO overflow, counted.
      - own simulation script at 2 and 3 starts per beat
+     - ``full_beat_refused_below_four_starts``: the simulation script's run at
+       3 starts per beat stalls
      - closed: lanes 84.2%, 51.2%, 19.2% at 4, 3, 2
    * - 5
      - Acks after a reset are wrong or lost: the reset value is sent before a
@@ -58,6 +76,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Coalescing state in core registers; opening marks the ack; the end of
        a txf reset marks every open source; a closed source never acks.
      - bench runs of each reset alone
+     - ``txf_reset_marks_nothing``: ``resets`` stalls waiting for the acks to
+       be sent again
      - closed: ``resets`` passes
    * - 6
      - Credits returned as the reset ends can be lost, since the two reset
@@ -66,6 +86,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - ``credit_ready`` output, high one cycle after the counters leave
        reset.
      - bench run returning credits in the first cycle of ``credit_ready``
+     - ``first_ready_credits_lost``: ``credit_start`` fails on ``STATUS``, and
+       every other run too
      - closed: ``credit_start`` passes
    * - 7
      - One source at line rate overruns release: the three-cycle advance
@@ -74,6 +96,9 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Class of every TLP held in flip-flops, so a cursor moves to the next
        frame at once and the descriptor read is pipelined behind it.
      - single-source window of the workload run
+     - ``next_frame_through_descriptor_read``: every run fails on
+       ``next_frame_within_three_cycles``; with that assertion off, the
+       paired-class window of ``workload`` falls to 71.1%
      - closed: 96.88%
    * - 8
      - Issue registers cannot get an early enough clock from a south clock
@@ -83,12 +108,16 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
        and near it.
      - latency script at SS on the routed design; sign-off slack on
        ``issue_*``
+     - none. The bench cannot catch it: the fault is a pin moved in the layout,
+       which only a layout rebuild and its timing show. Open.
      - open: one issue output misses by 3.3 ps at SS
    * - 9
      - The stage budget was about 90 ps too generous.
      - medium
      - Stages sized to 790 ps; SRAM read carried as 315 ps, an estimate.
      - placed timing at SS
+     - none. The bench cannot catch it: the fault is a stage budget, which only
+       the timing of a rebuilt layout shows. Open.
      - closed: +45.9 ps placed
    * - 10
      - The throughput figure could be out of reach or too kind.
@@ -96,6 +125,9 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - The figure counts 64-byte lanes over fixed 1,984-byte frames; the
        96.9% ceiling is stated.
      - workload run's ``beat_rate_pct``
+     - ``workload_of_128_byte_tlps``: ``workload`` falls to 93.75% against its
+       95%. A figure that counts too kindly is not caught, because nothing
+       compares it with the 96.9% ceiling, so that half stays open.
      - closed: 96.75%
    * - 11
      - The block took the whole IR-drop budget, though block and top drops
@@ -103,6 +135,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - medium
      - Block designed to 2%, 1% left to the adapter top.
      - sign-off ``ir``
+     - none. The bench cannot catch it: IR drop follows from the power grid of
+       a rebuilt layout. Open.
      - closed: sign-off ``ir``, 1.32%
    * - 12
      - Write data cannot cross the macros on M5 or M7, which run north to
@@ -110,6 +144,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - low
      - Write bus on M6.
      - global-route congestion map of the first placement
+     - none. The bench cannot catch it: the write bus layer shows only in a
+       rebuilt route. Open.
      - closed: routes with no marker
    * - R1
      - A non-posted read waiting for crossbar credit keeps its slot, so the
@@ -121,6 +157,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
        crossbar credits that the block holds, so every accepted request can
        issue.
      - window model; bench case A
+     - ``grants_beyond_credits``: nine runs fail on the ``grant_within_pool``
+       assertion; ``review_a``, the row's own case, passes with it
      - closed: model and ``review_a`` pass
    * - R2
      - The posted cursor finishes frame 103 and moves to frame 104, which is
@@ -131,6 +169,8 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Each cursor holds a distance from the base and stops at 4 until the
        base advances.
      - pipeline model; bench case B
+     - ``cursor_past_distance_four``: ``review_b`` and five other runs fail on
+       a TLP issued twice
      - closed: model and ``review_b`` pass
    * - R3
      - A posted stamp that counts issued posted TLPs wraps after 256 of them
@@ -140,6 +180,10 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
        compared with the count of the oldest waiting posted entry, which it
        can never pass.
      - pipeline model; bench case C
+     - ``posted_stamp_counts_issued``: ``four_starts`` and the ``posted_hold``
+       run fail once the count wraps and a read passes a posted write;
+       ``nonposted_hold`` passes with it, so the read that waits for ever is
+       not shown
      - closed: model and ``nonposted_hold`` pass
    * - R4
      - A reset asserted asynchronously into synchronously reset flops can
@@ -150,6 +194,10 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
        any flop uses it.
      - structure of the reset synchronizers in the crossing check; bench
        case D
+     - none run. The bench cannot catch it: ``reset_asserted_at_pin`` passes
+       every bench run, because simulation has no setup window. Only the
+       crossing check on a resynthesized netlist could see the bypass, and
+       that needs a rebuild. Open.
      - closed: ``crossings`` and ``resets`` pass
    * - R5
      - Reopening a source after its far end restarts issues a stale frame
@@ -158,4 +206,6 @@ comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``
      - Closing discards unreleased frames and drains released TLPs; base
        write and open are taken only when the source is empty.
      - window model; bench case E
+     - ``closed_source_keeps_frames``: ``review_e`` and ``registers`` stall
+       waiting for the source to empty
      - closed: model and ``review_e`` pass

@@ -1,10 +1,14 @@
 include = "signoff/rx_deaggregator.limits.toml"
 design = "design.json"
 
+# The build folder; a trial build elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rx_deaggregator.v"
-def = "build/flow/final/rx_deaggregator.def"
-gds = "build/flow/final/rx_deaggregator.gds"
+synth = "$flow/synth/rx_deaggregator.v"
+def = "$flow/final/rx_deaggregator.def"
+gds = "$flow/final/rx_deaggregator.gds"
 
 [[mode]]
 name = "func"
@@ -82,4 +86,96 @@ reason = "An ack FIFO entry is read only after its write pointer has crossed thr
 # Skew schedule
 [[timing.offset]]
 name = ["u_issue_realigner.u_staging.issue_data*", "u_issue_realigner.issue_valid*", "u_issue_realigner.issue_start*", "u_issue_realigner.issue_end*", "u_issue_realigner.issue_class*", "u_ordering_engine.credit_ready*"]
-reason = "The issue bus and credit_ready leave against the clock pin, so their registers are tapped near the clock root, ahead of the other core_clk registers (flow/skew_schedule.csv)."
+reason = "The issue bus and credit_ready leave against the clock pin, so their registers get a branch of their own from the clock mux, ahead of the other core_clk registers (flow/skew_schedule.csv)."
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/start_carry_two_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/next_frame_one_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_by_beat_number.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/nonposted_queue_blocks_posted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_freed_at_hand_over.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/full_beat_refused_below_four_starts.patch"
+command = "THREADS=2 scripts/sim_starts_per_beat.sh"
+says = "STARTS_PER_BEAT=3: the run failed"
+
+[[fault]]
+patch = "tests/faults/txf_reset_marks_nothing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_ready_credits_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/next_frame_through_descriptor_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/workload_of_128_byte_tlps.patch"
+build = "python3 model/generate_cases.py"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grants_beyond_credits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cursor_past_distance_four.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/posted_stamp_counts_issued.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/closed_source_keeps_frames.patch"
+fails = "bench"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/rx_deaggregator.lef"
+built = "build/views/rx_deaggregator.lef"
+
+[[rebuilt]]
+committed = "views/rx_deaggregator_SS.lib"
+built = "build/views/rx_deaggregator_SS.lib"
+
+[[rebuilt]]
+committed = "views/rx_deaggregator_TT.lib"
+built = "build/views/rx_deaggregator_TT.lib"
+
+[[rebuilt]]
+committed = "views/rx_deaggregator_FF.lib"
+built = "build/views/rx_deaggregator_FF.lib"
+
+[[rebuilt]]
+committed = "views/rx_deaggregator_func.sdc"
+built = "build/views/rx_deaggregator_func.sdc"
+
+[[rebuilt]]
+committed = "views/rx_deaggregator_shift.sdc"
+built = "build/views/rx_deaggregator_shift.sdc"
+
+[[rebuilt]]
+committed = "views/skew_schedule.csv"
+built = "build/views/skew_schedule.csv"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built = "build/views/scan_chains.txt"
