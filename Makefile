@@ -5,7 +5,9 @@ SIGNOFF_JOBS ?= 4
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/views.mk
 include model/model.mk
+include flow/pictures.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 
