@@ -802,19 +802,30 @@ module issue_realigner
     .issue_data   (issue_data)
   );
 
-  // Issue registers
+  // Issue registers. They hold the complement, like the issue data, so that
+  // the scan flops' inverted output drives each port buffer directly.
+  logic       issue_valid_complement;
+  logic [1:0] issue_start_complement;
+  logic [1:0] issue_end_complement;
+  logic [3:0] issue_class_complement;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      issue_valid <= 1'b0;
-      issue_start <= '0;
-      issue_end <= '0;
-      issue_class <= '0;
+      issue_valid_complement <= 1'b1;
+      issue_start_complement <= '1;
+      issue_end_complement <= '1;
+      issue_class_complement <= '1;
     end else begin
-      issue_valid <= select_valid;
-      issue_start <= select_start;
-      issue_end <= select_finish;
-      issue_class <= select_class;
+      issue_valid_complement <= ~select_valid;
+      issue_start_complement <= ~select_start;
+      issue_end_complement <= ~select_finish;
+      issue_class_complement <= ~select_class;
     end
   end
+
+  assign issue_valid = ~issue_valid_complement;
+  assign issue_start = ~issue_start_complement;
+  assign issue_end = ~issue_end_complement;
+  assign issue_class = ~issue_class_complement;
 
 endmodule

@@ -143,16 +143,21 @@ module ordering_engine
     return (distance != 8'd0) && (!distance[7] || distance[6:0] == 7'd0);
   endfunction
 
-  // Credit inputs, registered at the east edge
+  // Credit inputs, registered at the east edge. credit_ready is held as its
+  // complement, so that the scan flop's inverted output drives the port buffer.
+  logic credit_ready_complement;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       credit_returned <= '0;
-      credit_ready <= 1'b0;
+      credit_ready_complement <= 1'b1;
     end else begin
       credit_returned <= credit_ready ? {credit_completion, credit_nonposted, credit_posted} : '0;
-      credit_ready <= 1'b1;
+      credit_ready_complement <= 1'b0;
     end
   end
+
+  assign credit_ready = ~credit_ready_complement;
 
   // Queue writes, with stamps that only posted words use
   assign write_word = {completion_written, nonposted_written, release_second, release_entry[1], release_entry[0]};

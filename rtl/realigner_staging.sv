@@ -59,9 +59,15 @@ module realigner_staging #(
     end
   end
 
-  // Issue data register, never gated
+  // Issue data register, never gated. It holds the complement, because the
+  // scan flops have only an inverted output, which then drives the port buffer
+  // with no inverter between them.
+  logic [1023:0] issue_data_complement;
+
   always_ff @(posedge clock) begin
-    issue_data <= issue_unit;
+    issue_data_complement <= ~issue_unit;
   end
+
+  assign issue_data = ~issue_data_complement;
 
 endmodule
