@@ -32,11 +32,12 @@ ci: model_test bench fourstate flow_ci scan_ci signoff_early
 scan_ci:
 	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
-# Every stage from a clean checkout to GDS, the whole sign-off, then the targets that the
-# sign-off command does not measure. Every part runs; any failure fails the target.
+# Every stage from a clean checkout to GDS and the hand-off views, the whole sign-off (which
+# compares the views with the committed ones), then the targets that the sign-off command does
+# not measure. Every part runs; any failure fails the target.
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \

@@ -344,7 +344,9 @@ so that the pin controls the reset. The reset synchronizers are the only
 flip-flops outside the scan chains.
 
 Clock gates are ICG cells behind ``clock_gate``, one per register bank of
-about 128 bits, with the test enable on ``scan_enable``.
+about 128 bits, with the test enable on ``scan_enable``. The layout copies
+each gate so that a copy drives at most 24 registers within 60 um (the 80
+gates of the RTL become about 770 cells).
 
 Timing budgets
 --------------
@@ -369,8 +371,8 @@ Budgets are at SS, 0.63 V, 100 C, with 5% derate early and late.
      - 1000 - 650 - 30 = 320 ps to a register at the east edge
    * - issue output
      - 1000 - 650 - 30 = 320 ps (305 ps after derate) for insertion, clock to
-       output and wire, so the issue registers sit near the clock pin and are
-       tapped early
+       output and wire, so the issue registers sit near the clock pin on a
+       branch of their own
    * - ack output
      - 1280 - 510 - 38 = 732 ps from the ``txf_clk`` pin
    * - crossings and register port
@@ -422,12 +424,20 @@ One tree per functional clock is built from its ``clock_mux``, with the
 macros' clock pins on the register tree. The clock enters at mid-height on
 the east edge, which keeps the farthest sink about 350 um of path away and the
 issue registers close to the root. The design targets at SS are 320 ps of
-insertion and 60 ps of skew, against limits of 350 and 80. The skew schedule
-starts with two offsets: the SRAM and register file clock pins run at least 40
-ps early, because their inputs need 50 ps of hold and their reads need time,
-and the issue output registers and ``credit_ready`` are tapped near the root,
-about 170 ps, to meet the pin budget. Any further offset needs a failing path
-from a report.
+insertion and 60 ps of skew, against limits of 350 and 80.
+
+The leaf level of ``core_clk`` is designed. Clock gate copies and leaf
+buffers each drive a compact group of at most 24 registers, and each macro
+clock pin has a buffer of its own. The tree builder joins these loads from a
+root buffer beside the mux. The issue output registers and ``credit_ready``
+are placed in a 30 um band along the east edge and get a branch of their own
+from the mux, three buffers deep against about eight for the rest.
+
+The skew schedule (``flow/skew_schedule.csv``) has two offsets. The SRAM and
+register file clock pins run 50 ps early, because their inputs need 50 ps of
+hold and their reads need time. The issue output registers and
+``credit_ready`` run about 120 ps early, to meet the pin budget. Any further
+offset needs a failing path from a report.
 
 Scan
 ----

@@ -44,7 +44,7 @@ $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_scan_stitch.odb $(FLOW_COMMON) flo
 place: detail_place
 
 clock_tree: $(FLOW_DIR)/6_clock_tree.odb
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_detail_place.odb $(ROUTE_COMMON) $(SKEW_SCHEDULE) flow/clock_tree.tcl
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_detail_place.odb $(ROUTE_COMMON) $(SKEW_SCHEDULE) flow/clock_tree.tcl flow/clock_gate_clones.tcl
 	$(call run_stage,clock_tree)
 
 scan_reorder: $(FLOW_DIR)/6_scan_reorder.odb

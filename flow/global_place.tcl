@@ -10,7 +10,29 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 run_hook global_place
 
+# Issue-port band
+# The issue bus and credit_ready leave 650 ps of the cycle to the crossbar, so their registers
+# must sit beside their east-edge pins. Placed freely, about 90 of them were pulled up to 110 um
+# west towards the staging rows, which put two buffer stages on their outputs and stretched the
+# clock branch that serves them. They are held in a band along the east edge of the core during
+# global placement.
+source flow/skew_schedule.tcl
+set issue_band_width 30
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band [odb::dbRegion_create $block issue_band]
+odb::dbBox_create $band [expr {[$core xMax] - [ord::microns_to_dbu $issue_band_width]}] [$core yMin] [$core xMax] [$core yMax]
+set registers [dict keys [port_registers {issue_* credit_ready}]]
+foreach name $registers {
+  $band addInst [$block findInst $name]
+}
+puts "issue band: [llength $registers] registers within $issue_band_width um of the east edge"
+
 global_placement -timing_driven -density $placement_density
+
+# The band has done its work once the registers are placed; kept, it would fence every other
+# cell (the clock mux and the port buffers among them) out of the east edge.
+odb::dbRegion_destroy $band
 
 estimate_parasitics -placement
 report_placement 3_global_place

@@ -10,7 +10,18 @@ set clock_cluster_diameter 70
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
-set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+
+# Designed leaf level of core_clk, and the issue branch
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gate_registers 24
+set clock_leaf_registers 24
+set clock_group_span 60
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_macro_buffer BUFx12f_ASAP7_75t_SL
+set clock_issue_registers 32
+set clock_issue_buffer BUFx24_ASAP7_75t_SL
 
 # The tree builder's result moves by up to 40 ps of latency with its thread count, so it runs at
 # a fixed count of its own.
@@ -18,8 +29,9 @@ set clock_tree_thread_count 5
 
 # Repair
 # The hold-buffer budget is 10% of the standard-cell area; the count limit only stops a runaway.
-# The routed repair works on extracted wires, so a small hold margin serves.
-set hold_margin 2
+# The routed repair's extraction and sign-off's differ by up to 7 ps of hold at the fast corner
+# (frame inputs, build of the designed clock tree), so hold is repaired with 10 ps in hand.
+set hold_margin 10
 set scan_enable_slew_margin 20
 set eco_setup_margin 5
 set hold_buffer_percent 15

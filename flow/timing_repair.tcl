@@ -16,14 +16,15 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook timing_repair
 
+# The scan enable tree reaches every scan flop and clock gate, and scan_mode reaches the clock
+# muxes at the east and north edges from its pin in the south, but case analysis holds both in
+# this mode, and neither the wire estimate nor repair looks at a constant net. So both are
+# estimated and repaired with the case lifted, and with room for the routed wire.
+unset_case_analysis [get_ports {scan_enable scan_mode}]
 estimate_parasitics -placement
-
-# The scan enable tree reaches every scan flop and clock gate, but case analysis holds it in
-# this mode and repair passes over a constant net, so it is repaired with the case lifted, and
-# with room for the routed wire.
-unset_case_analysis [get_ports scan_enable]
 repair_design -slew_margin $scan_enable_slew_margin
-set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement

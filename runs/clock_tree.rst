@@ -100,3 +100,112 @@ the schedule, and the latest sink fell to 385 ps.
 The insertion delay stays above the specification's 350 ps. The next step is
 a tree with fewer levels above the clock gates, or gates that drive their
 registers directly, and it is open in ``signoff/pending``.
+
+Designed leaf level and early branches
+--------------------------------------
+
+The tree was then designed rather than tuned. Tracing the latest sink of the
+routed build of ``6595b52`` (latency at SS from the final SPEF) shows where the
+376.6 ps went: two buffers padding the way to a clock gate, the gate, and two
+more levels below it to its 128 registers, which were spread over up to
+130 x 280 um.
+
+.. code-block:: text
+
+   clock mux (OA222x2)                          81.1
+   clkbuf_0 ... clkbuf_4 (trunk, 4 levels)     207.8
+   clkbuf_leaf_3, clkbuf_leaf_14 (padding)     267.4
+   clock gate (ICGx6p67DC, 128 registers)      289.8
+   clkbuf_1_1, clkbuf_leaf_11 (below gate)     373.9
+   register clock pin                          376.6
+
+Four changes, each at its cause:
+
+* Clock gate copies (``flow/clock_gate_clones.tcl``). Each gate's registers
+  are halved at the median of the longer side until a group holds at most 24
+  registers within 60 um, and each group gets its own copy of the gate at its
+  centre, sized ICGx4 in SLVT, on the same clock, enable and test enable. The
+  80 gates became 772. A gate then drives its registers directly, and
+  ``make scan_flush`` on the final netlist shifts all 16 chains through them.
+* Designed leaves for everything else (``flow/clock_distribution.tcl``). The
+  3,762 ungated registers get leaf buffers in the same compact groups, and each
+  of the 30 macro clock pins (25 fF each on the SRAM models) a buffer of its
+  own. The tree builder is left only about 1,070 loads to join from one root
+  buffer beside the mux; the macros' 50 ps lead goes to it as pin latency,
+  which it builds as skew.
+* The issue branch. The issue-port registers were held in a 30 um band along
+  the east edge during global placement (about 90 of them had been pulled up
+  to 110 um west), and get a branch of their own from the mux: a root, two taps
+  at the centres of the halves of the band and leaf buffers of 32 registers.
+  Three buffers against about eight to the other registers put them about
+  120 ps ahead, which is now their plan in ``flow/skew_schedule.csv``.
+* The clock mux. Synthesis builds it as an OA222 with the consensus term of a
+  glitch-free mux, which took 43 ps. The select is static in every mode, so
+  the clock tree stage rebuilds it as an AND-OR on the same nets (an AO22 in
+  SLVT), 18 ps faster, and sign-off's equivalence covers the change.
+
+Attempts that did not serve, on the placement of the same netlist (latest
+sink at SS on placement estimates, which read 10 to 20 ps above the routed
+figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - latest sink (ps)
+     - what limited it
+   * - builder tree with the gate copies alone
+     - 358
+     - eight levels above the gates, padded
+   * - H-tree of five levels from the core centre, taps in regions
+     - 591
+     - 25 fF macro pins and up to 282 loads on a tap
+   * - bisection tree of inverters, eight levels
+     - 437
+     - long branches back and forth; 140 ps slew at the gates
+   * - designed leaves, macro buffers moved two levels up the builder's tree
+     - 357 (routed)
+     - 18 macro buffers on one trunk buffer, 93 ps slew there
+   * - designed leaves, macro buffers hung by estimated arrival
+     - 336 (routed)
+     - macro offsets spread from -65 to +28 ps
+
+Final tree, routed build of the committed flow (``make final``), SS, from the
+final SPEF (``make check_clock_tree``); the latest sink:
+
+.. code-block:: text
+
+   clock mux (AO22x2)                           51.5
+   clock_root                                   72.9
+   clkbuf_0 ... clkbuf_5 (builder, 5 levels)   254.6
+   clkbuf_leaf_74                              299.6
+   clock gate copy (ICGx8DC after repair)      327.7
+   register clock pin                          332.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, routed)
+     - before (``6595b52``)
+     - after
+   * - insertion delay, core_clk
+     - 376.6 ps
+     - 332.0 ps
+   * - skew among sinks without offset
+     - 30.6 ps
+     - 32.2 ps
+   * - macros, mean offset (plan -50)
+     - -49.2 ps
+     - -54.9 ps
+   * - issue registers, mean offset
+     - -142.2 ps (plan -150)
+     - -120.6 ps (plan -120)
+   * - issue registers, latency
+     - 203 to 222 ps
+     - 176 to 208 ps
+   * - clock gate cells
+     - 80
+     - 772
+   * - hold buffers, share of standard-cell area
+     - 9.24%
+     - 2.94%
