@@ -30,7 +30,7 @@ $(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/sca
 	$(call run_stage,scan_swap)
 
 global_place: $(FLOW_DIR)/3_global_place.odb
-$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl
+$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl $(SKEW_SCHEDULE)
 	$(call run_stage,global_place)
 
 scan_stitch: $(FLOW_DIR)/4_scan_stitch.odb
@@ -44,7 +44,8 @@ $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_scan_stitch.odb $(FLOW_COMMON) flo
 place: detail_place
 
 clock_tree: $(FLOW_DIR)/6_clock_tree.odb
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_detail_place.odb $(ROUTE_COMMON) $(SKEW_SCHEDULE) flow/clock_tree.tcl flow/clock_gate_clones.tcl
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_detail_place.odb $(ROUTE_COMMON) $(SKEW_SCHEDULE) flow/clock_tree.tcl \
+	flow/clock_distribution.tcl flow/clock_gate_clones.tcl
 	$(call run_stage,clock_tree)
 
 scan_reorder: $(FLOW_DIR)/6_scan_reorder.odb
