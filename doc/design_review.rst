@@ -5,8 +5,10 @@ The plan was reviewed by engineers with no part in it, who worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan and the requirements added cases R1 to R5. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
-covers it. A row stays open until that test exists and passes. The status
-comes from the sign-off run of the first full pass (``runs/first_full_pass.rst``).
+covers it. A row stays open until that test exists and passes. The status of
+rows 1 to 12 and R1 to R5 comes from the sign-off run of the first full pass
+(``runs/first_full_pass.rst``), with row 8 renewed by the sign-off run of the
+designed-tree build (``runs/closure.rst``).
 
 The planted-fault column names a patch in ``tests/faults`` that puts the row's
 failing case back into a copy of the design, and says what the bench then
@@ -110,7 +112,9 @@ the row's fault item stays open.
        ``issue_*``
      - none. The bench cannot catch it: the fault is a pin moved in the layout,
        which only a layout rebuild and its timing show. Open.
-     - open: one issue output misses by 3.3 ps at SS
+     - closed by timing: the issue outputs pass at SS (worst setup at SS
+       +13.7 ps) in the sign-off run of the designed-tree build
+       (``runs/closure.rst``); the planted fault stays open
    * - 9
      - The stage budget was about 90 ps too generous.
      - medium
@@ -209,3 +213,47 @@ the row's fault item stays open.
      - ``closed_source_keeps_frames``: ``review_e`` and ``registers`` stall
        waiting for the source to empty
      - closed: model and ``review_e`` pass
+
+Closure items
+-------------
+
+The closure of the routed design added these items, each with the run or test
+that covers it. Figures come from the sign-off run of the designed-tree build
+(commit ``b3b84a0``, ``runs/signoff.csv``) and the project's checks on the
+same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - covered by
+     - status
+   * - insertion delay at most 350 ps, skew at most 80 ps, schedule within
+       15 ps
+     - ``make check_clock_tree`` (fails on ``tests/cases/skew_schedule_far.csv``)
+     - closed: 332.0 ps, 32.2 ps, macros -54.9 ps, issue -120.6 ps
+   * - issue and ``credit_ready`` outputs at SS with margin
+     - sign-off ``slack`` (output_setup)
+     - closed: worst setup at SS +13.7 ps over every endpoint
+   * - hold buffers under 10% of standard-cell area
+     - ``make check_cells`` (fails on ``tests/cases/extra_hold_buffers.tcl``)
+     - closed: 2.94%
+   * - an eligible request head behind a posted stream
+     - assertion ``request_head_loaded_in_time``; bench run
+       ``posted_stream`` (seven sources stream posted writes)
+     - closed: loaded within 64 offer loads; lane rate 96.78%
+   * - a busy requester behind idle sources' grants
+     - assertions ``idle_within_reserve`` and ``idle_after_quiet_window``;
+       bench run ``idle_grants``
+     - closed: busy source 0.48 reads a cycle with 64 credits
+   * - one-cycle start carry; next frame within three cycles
+     - assertions ``start_carried_in_one_cycle`` and
+       ``next_frame_within_three_cycles``; faults
+       ``start_carry_two_cycles`` and ``next_frame_one_cycle_late``
+     - closed: both faults fail the bench (sign-off ``faults``)
+   * - surviving mutants
+     - bench runs ``slow_framer`` and ``one_unit_stream``; sign-off
+       ``mutants``
+     - open: three survivors, listed with the reasons in the README
+

@@ -1,68 +1,480 @@
 Integration notes
 =================
 
-These notes are for the adapter top that instantiates two rx_deaggregator
-blocks, one per 800GbE port. The block is hard, flat and clocked from its own
-pins, and its ports behave as the interface document states.
+The adapter top holds two rx_deaggregator blocks, one for each 800GbE port.
+The block is hard and flat, 216.00 x 317.52 um, and is clocked from its own
+pins. Its ports behave as the interface document states. Every figure below
+comes from the routed build of 67ee83f's flow and the full sign-off run of
+that build, which passed, unless it names another run. ``make pictures``,
+``make clock_latency_report`` and ``make worst_paths`` renew them on a later
+build.
 
-Views
+Outline and pins
+----------------
+
+.. figure:: images/floorplan.png
+   :width: 70%
+
+   Floorplan of the routed build of 67ee83f's flow (``make pictures``, from
+   ``1_floorplan``). Sn.b is bank b of reorder-buffer slice n, Dn the
+   descriptor register file of lane n and Qn the ordering queue n. The dark
+   bar marks each macro's pin edge, the grey rim its 1.08 um halo, and the
+   red and blue lines are the VDD and VSS straps on M7. The coloured bars
+   outside the die show where each group of pins lies.
+
+Signal pins sit on M4 on the west and east edges and on M5 on the north and
+south edges, each 0.24 um deep from the die edge. Coordinates are in um from
+the die's south-west corner. The ``issue_data`` bits are not in bit order:
+placement hands out their slots in the order of the heights of the registers
+that drive them, so the top must take each bit's place from the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - west (M4)
+     - ``frame_data[511:0]`` from the south up, the four beat controls at
+       mid-height (``frame_valid`` at y = 158.03), ``frame_data[1023:512]``
+       above them
+     - y = 4.48 to 313.07
+   * - east (M4)
+     - 512 ``issue_data`` pins from the south up, the issue controls just
+       below mid-height, ``core_clk`` at y = 158.75, ``credit_ready`` and the
+       credit returns just above, the other 512 ``issue_data`` pins above
+       them
+     - y = 4.48 to 313.07
+   * - north (M5)
+     - the register port
+     - x = 48.35 to 105.66
+   * - north (M5)
+     - ``txf_clk`` (x = 107.00) and ``txf_reset_n`` (x = 109.02)
+     -
+   * - north (M5)
+     - the acknowledgements
+     - x = 110.51 to 147.47
+   * - south (M5)
+     - ``core_reset_n``, ``scan_clk`` (x = 8.08), ``scan_mode`` and
+       ``scan_enable``
+     - x = 5.58 to 13.07
+   * - south (M5)
+     - ``scan_in[15:0]`` and ``scan_out[15:0]``, in and out of each chain
+       side by side
+     - x = 17.24 to 198.73
+
+Clocks
+------
+
+Each functional clock has one tree, built from its ``clock_mux``, and the
+macros' clock pins are on the ``core_clk`` tree. In the ``shift`` mode the same
+muxes put ``scan_clk`` on both trees. The layout rebuilds the ``core_clk`` mux
+as an AO22, because its select is static in every mode. Each of the 80 clock
+gates of the RTL is copied by placement, one copy for every compact group of
+its registers, so 772 gate cells each drive their registers directly. The
+issue registers, ``credit_ready`` and the lockup latches behind them hang on a
+branch of their own from the ``core_clk`` mux, and reach their clock about
+120 ps before the other registers at SS, as the skew schedule plans. The
+macros are clocked about 50 ps early, which the tree builder builds as skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge and layer
+     - place (um)
+     - period
+   * - ``core_clk``
+     - east, M4
+     - (215.88, 158.75)
+     - 1.000 ns
+   * - ``txf_clk``
+     - north, M5
+     - (107.00, 317.40)
+     - 1.280 ns
+   * - ``scan_clk``
+     - south, M5
+     - (8.08, 0.12)
+     - 10.0 ns
+
+The table gives the clock arrival at the register and macro clock pins, in ps
+after the edge at the block's pin, at each corner. It was measured by
+``scripts/clock_latency.tcl`` (``make clock_latency_report``) on the final
+database of the routed build of 67ee83f's flow, with the flow's own
+extraction and without on-chip derates, so the top can apply its own. "Other
+registers" are those outside the skew schedule's offset groups. Without the
+derate the issue registers lead the other registers by 114.8 ps at SS and the
+macros by 52.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - pins
+     - SS min / mean / max
+     - TT min / mean / max
+     - FF min / mean / max
+   * - ``core_clk``
+     - all registers
+     - 13,632
+     - 167.9 / 288.6 / 316.2
+     - 130.7 / 223.4 / 248.2
+     - 111.3 / 189.8 / 213.7
+   * - ``core_clk``
+     - issue registers (offset group)
+     - 1,038
+     - 167.9 / 182.5 / 197.8
+     - 130.7 / 145.0 / 160.4
+     - 111.3 / 126.6 / 142.2
+   * - ``core_clk``
+     - other registers
+     - 12,594
+     - 285.6 / 297.3 / 316.2
+     - 220.1 / 229.9 / 248.2
+     - 186.0 / 195.0 / 213.7
+   * - ``core_clk``
+     - macro clock pins
+     - 30
+     - 236.7 / 245.0 / 260.7
+     - 181.4 / 189.4 / 202.6
+     - 152.9 / 160.5 / 171.9
+   * - ``txf_clk``
+     - all registers
+     - 57
+     - 157.9 / 167.9 / 168.4
+     - 119.6 / 127.3 / 127.8
+     - 99.2 / 106.1 / 106.6
+   * - ``scan_clk`` (``shift``)
+     - all registers and latches
+     - 13,689
+     - 466.1 / 585.6 / 613.7
+     - 338.7 / 430.8 / 455.9
+     - 272.0 / 350.1 / 374.3
+   * - ``scan_clk`` (``shift``)
+     - macro clock pins
+     - 30
+     - 534.2 / 542.5 / 558.2
+     - 389.2 / 397.2 / 410.3
+     - 313.5 / 321.1 / 332.4
+
+With the block's 5% late derate the latest ``core_clk`` register is reached at
+332.0 ps at SS, the figure of the clock tree check, and the skew among the
+registers outside the offset groups is 32.2 ps. The sign-off run measures
+the mean register arrival on its own extraction, midway between early and
+late, and gets 283.2, 220.5 and 188.1 ps for ``core_clk`` and 165.6, 125.9 and
+105.1 ps for ``txf_clk`` at SS, TT and FF. The block's input budgets count from
+that mean.
+
+.. figure:: images/clock_tree.png
+   :width: 75%
+
+   The ``core_clk`` tree of the routed build of 67ee83f's flow
+   (``make pictures``, from the final DEF). Each wire is coloured by its
+   level, the number of buffers and clock gates between it and the clock mux
+   (the square at the east edge), and the 772 clock gate cells are the black
+   squares. The tree runs 10 levels deep. The blue and teal branch along the
+   east edge is the early branch of the issue registers.
+
+Port budgets
+------------
+
+The top must meet the budgets below at every corner. They are set in
+``constraints/func.sdc``. An input delay counts from the clock at the block's
+registers: it names ``core_clk`` with the register clock pin nearest the mean
+arrival as reference pin (``at_mean_arrival`` of the sign-off command's SDC
+helper), so the MAC and the crossbar must launch on a clock that the top has
+balanced to that mean. An output delay counts from the edge at the clock pin,
+so the block's own insertion delay is spent inside its share. This is why the
+issue registers are clocked early: of the 350 ps that ``issue_data`` has at
+SS, about 190 ps is insertion delay. The crossbar's 650 ps must cover its
+wire, its setup and any lag of its capture clock behind the block's
+``core_clk`` pin.
+
+The worst slack of each group comes from the sign-off run's endpoint tables,
+in ps at SS / TT / FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - setup slack
+     - hold slack
+   * - ``frame_*`` in
+     - input delay 450 ps max, 0 min, from the mean ``core_clk`` arrival
+     - 152.3 / 260.1 / 310.3
+     - 29.6 / 16.2 / 3.0
+   * - ``credit_posted``, ``credit_nonposted``, ``credit_completion`` in
+     - input delay 650 ps max, 0 min, from the mean ``core_clk`` arrival
+     - 119.6 / 178.0 / 210.5
+     - 24.3 / 19.9 / 6.7
+   * - ``issue_*`` and ``credit_ready`` out
+     - output delay 650 ps max, 0 min, on ``core_clk``
+     - 13.7 / 81.0 / 113.5
+     - 218.3 / 167.0 / 140.5
+   * - ``ack_*`` out
+     - output delay 510 ps max, 0 min, on ``txf_clk``
+     - 313.1 / 433.0 / 498.5
+     - 290.1 / 212.0 / 168.0
+   * - register port in and out
+     - 1,000 ps from the pin, clock latency left out, no hold check
+     - 854.5 / 897.7 / 919.6 in, 772.1 / 846.2 / 887.9 out
+     -
+   * - ``core_reset_n``, ``txf_reset_n`` in
+     - 1,000 ps from the pin, no hold check
+     - 697.1 / 784.0 / 832.2
+     -
+
+The tightest ports are the issue outputs at SS, 13.7 ps on ``issue_data[663]``,
+and the frame inputs' hold at FF, 3.0 ps on ``frame_data[614]``. The ten
+worst setup and hold paths of each mode and corner of the same sign-off run
+are in ``runs/paths`` (``make worst_paths``).
+
+Register port and resets
+------------------------
+
+The register port is a four-phase handshake across clock domains, and its
+sequence is in the interface document, section Register port: the
+controller holds address, direction and data from the rise of
+``reg_request`` until ``reg_acknowledge`` rises, then lowers the request, and
+starts the next one only after the acknowledge has fallen. The block takes
+the request through a two-flop synchronizer (specification, section Register
+port), so the top needs only the 1,000 ps bound above on these wires.
+
+Each reset is synchronized into both clock domains, when it is asserted and
+when it is released, and logic sees it two to three cycles of its own clock
+after the pin changes. The interface document, section Resets, gives what
+each reset does. A ``txf_reset_n`` alone keeps the core running and resends
+the acknowledgement of every open source when it ends. After a core reset
+every source is closed, and the controller opens one by writing its base and
+then its control register (interface document, section Opening and closing a
+source).
+
+The crossbar and the transmit framer
+------------------------------------
+
+The crossbar returns credits only while ``credit_ready`` is high, and may
+return them in its first cycle. ``ack_valid`` is high for one ``txf_clk``
+cycle per acknowledgement and has no backpressure, so the transmit framer must
+take an acknowledgement in every cycle. The framer and the far adapter's
+sender must follow these rules (interface document, sections Credits and
+grants, and Acknowledgements):
+
+- A source sends at most four frames past its last acknowledged sequence
+  number (``ack_sequence``, the window base minus one).
+- Non-posted TLPs and completions are sent only against the grants in the
+  acknowledgement, which are cumulative modulo 256. The sender numbers them
+  from zero when the source is opened, and sends number n only while n is
+  below the grant. A retransmitted frame keeps its numbers.
+- An idle source holds at most 4 unused grants of a class, so the sender must
+  not hold back TLPs to fill a frame with more than 4 non-posted TLPs or more
+  than 4 completions. It sends what its grants cover.
+- The latest acknowledgement of a source replaces any older one: marks
+  coalesce, and the acknowledgement of every open source comes again after a
+  ``txf_reset_n``. A closed source sends none.
+
+A source that ignores its grants can still send, but its request then waits
+for a credit that no grant reserved, and its frames can hold the window.
+
+Test
+----
+
+The ``shift`` mode (``constraints/shift.sdc``) holds ``scan_mode`` and
+``scan_enable`` at 1, stops ``core_clk`` and ``txf_clk``, and runs
+``scan_clk`` at 10 ns. In ``func`` both controls are 0 and ``scan_clk`` is
+held low. While ``scan_mode`` is high the reset pins drive the logic directly,
+because the reset synchronizers are bypassed; they are the only flip-flops
+outside the chains. ``scan_in`` and ``scan_out`` have 2,000 ps of input and
+output delay from the mean ``scan_clk`` arrival, and every functional input
+has a 1,000 ps bound while the chains shift.
+
+There are 16 chains of 13,676 flip-flops in all, and ``scan_enable`` also
+holds the 772 clock gate cells open. ASAP7 scan flip-flops have only an
+inverted output, so a chain of an odd number of flops (0 to 8 and 12 to 14)
+returns each bit inverted, and the others (9, 10, 11 and 15) return it as it
+entered. A chain that crosses from one tree or offset group to another does
+so through a lockup latch (``DLLx1``, named ``scan_lockup_<chain>_1``), which
+holds the last bit of the first segment for half a scan clock and adds no
+shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops
+     - segments
+   * - 0 to 6, 8
+     - 851 each
+     - one
+   * - 7
+     - 853
+     - one
+   * - 9
+     - 854
+     - one
+   * - 10
+     - 904
+     - 52 and 852, one lockup latch
+   * - 11
+     - 852
+     - one
+   * - 12
+     - 851
+     - 259 and 592, one lockup latch
+   * - 13
+     - 851
+     - 264 and 587, one lockup latch
+   * - 14
+     - 851
+     - 311 and 540, one lockup latch
+   * - 15
+     - 852
+     - 200 and 652, one lockup latch
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of
+the scan-chain view of the final database of the routed build of 67ee83f's
+flow, which lists every cell in shift order (see Hand-off views).
+
+Power
 -----
+
+The sign-off run's power step gives 229.2 mW for one block on the workload
+test at TT, with ``core_clk`` at 1.0 GHz and ``txf_clk`` at 1.28 ns, from
+activity counted between 484 and 2,532 ns of the run. Glitches are not
+counted. The macros' Liberty views carry some power of their own, and the
+sign-off adds the specification's stated figure to every macro instance on
+top of it. The macro split below is the sum over the power step's instance
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - 16 SRAMs (``fakeram_256x128``), Liberty
+     - 45.5
+   * - 4 register files (``fakeregfile_128x64``), Liberty
+     - 22.1
+   * - 3 register files (``fakeregfile_64x64``), Liberty
+     - 16.5
+   * - stated macro power, 16 x 5 + 4 x 2 + 3 x 1.5
+     - 92.5
+   * - macros in all
+     - 176.6
+   * - standard cells, sequential
+     - 20.0
+   * - standard cells, combinational
+     - 17.2
+   * - standard cells, clock network
+     - 15.5
+   * - standard cells in all
+     - 52.7
+   * - total
+     - 229.2
+
+Of the 136.7 mW that Liberty gives, 109.6 mW is internal, 23.9 mW switching
+and 3.3 mW leakage. At 0.7 V the block draws about 330 mA, and two blocks
+about 655 mA. The macro figures are estimates, since their views are abstract.
+
+The supply pins are the M7 straps, 0.544 um wide and the full height of the
+die, in VSS and VDD pairs 0.704 um apart, every 10.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centres (x, um)
+     - straps
+   * - VSS
+     - 6.320 + 10.8 k, k = 0 to 19 (to 211.520)
+     - 20
+   * - VDD
+     - 7.024 + 10.8 k, k = 0 to 18 (to 201.424)
+     - 19
+
+The requirement is 3% of static IR drop (21 mV at 0.7 V) from the top's
+supply to every cell. The block is designed to 2% (14 mV) from its M7 pins
+down, and leaves 1% (7 mV) to the top. The sign-off run measures 1.47%
+(10.27 mV) on VDD, worst at the write-clock buffer of the descriptor register
+file of lane 0 (50.65, 297.27), and 1.23% (8.62 mV) on VSS, worst at the
+register file of ordering queue 1 (154.08, 279.60). It takes every M7 strap
+as an ideal source over its whole length, so the drop along M7 itself is
+counted in the top's share. The top's straps run on M8, which the block
+leaves free, and must cross the M7 straps over the whole height of the block,
+at its own grid pitch, with vias to every strap of both nets.
+
+Two blocks side by side
+-----------------------
+
+The two blocks sit one above the other, so that both frame inputs face west
+towards the MACs and both issue buses face east towards the crossbar. The
+upper block is placed R0 and the lower one MX, mirrored about the x axis, so
+their south edges face each other across a channel that carries the scan
+chains, ``scan_clk``, ``scan_mode``, ``scan_enable`` and ``core_reset_n`` of
+both. The register ports, ``txf_clk`` and the acknowledgements then face
+outwards, north and south, towards the management controller and the two
+transmit framers. The blocks do not abut, because every edge carries pins; the
+channel's width is the top's choice. Mirroring about the x axis keeps the x of
+every M7 strap, so one set of M8 straps crosses both blocks alike, and each
+``core_clk`` pin stays at mid-height on the east edge. The LEF abstract states
+no symmetry, so the top must be told that the block may be mirrored about x.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the routed database into
+``build/views``, and ``make views_commit`` copies the small text views into
+``views/``. The sign-off checks that each committed view equals a fresh build,
+so both targets are run again on the final build. Netlists, parasitics, DEF
+and GDS stay out of the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - use
-   * - GDS and LEF
-     - the layout and its abstract; supply pins are M7 straps
-   * - netlist
-     - the final netlist, with scan chains stitched
-   * - Liberty (slow and fast)
-     - written one corner per session, from an SDC without driving cells,
-       so the fast view keeps the fast clock to output
-   * - SDC, ``func`` and ``shift``
-     - the block's own constraints, which the top's budgets must match
-   * - skew schedule
-     - each offset group with its planned and measured routed latency
+     - file
+     - generator
+   * - LEF abstract, with M1 to M7 blocked over the die and the supply pins
+       on the M7 straps
+     - ``views/rx_deaggregator.lef``
+     - ``flow/views.tcl``
+   * - Liberty models of the ``func`` mode at SS, TT and FF
+     - ``views/rx_deaggregator_SS.lib`` (``_TT``, ``_FF``)
+     - ``flow/timing_views.tcl``
+   * - SDC of the ``func`` and ``shift`` modes
+     - ``views/rx_deaggregator_func.sdc``, ``views/rx_deaggregator_shift.sdc``
+     - ``flow/sdc_views.tcl``
+   * - skew schedule, planned and measured at each corner
+     - ``views/skew_schedule.csv``
+     - ``flow/timing_views.tcl``, ``scripts/skew_schedule_view.py``
+   * - scan chains, with their cells in shift order and lockup latches
+     - ``views/scan_chains.txt``
+     - ``flow/scan_chain_view.tcl``
+   * - netlist without taps, fillers and decaps, and with every cell and its
+       supplies
+     - ``build/views/rx_deaggregator.v``, ``build/views/rx_deaggregator.pg.v``
+     - ``flow/views.tcl``
+   * - DEF
+     - ``build/views/rx_deaggregator.def``
+     - ``flow/views.tcl``
+   * - SPEF at SS, TT and FF
+     - ``build/views/rx_deaggregator_SS.spef`` (``_TT``, ``_FF``)
+     - ``flow/timing_views.tcl``
+   * - GDS, a copy of the final merge
+     - ``build/views/rx_deaggregator.gds``
+     - ``flow/views.mk``
 
-Clocks and budgets
-------------------
+Each Liberty model is written in a session with its own corner alone, from the
+``func`` constraints with the driving cell left off the clock ports. Clock to
+output therefore holds the block's insertion delay but no driver. The models
+carry no on-chip derate, because the model writer leaves derates out, so the
+top derates the block like any cell. Exceptions that name their end (``-to``),
+such as the bounds on the register port's outputs, are left out too, which
+makes the models tighter than the block's own constraints on those ports.
 
-``core_clk`` enters at mid-height on the east edge, ``txf_clk`` on the north
-edge and ``scan_clk`` on the south edge. Input budgets count from the mean
-clock arrival at the block's registers, so the top must balance the MAC's and
-the crossbar's launching clocks against the block's insertion delay. Outputs
-are timed from the clock pin, so the block's own insertion delay is inside
-its 350 ps of output time on the issue bus. The issue registers and
-``credit_ready`` are clocked early for that reason.
-
-The register port is asynchronous. The controller holds address, direction
-and data stable from the rise of ``reg_request`` until ``reg_acknowledge``
-rises, and the block bounds the delay of each of them to its first register
-to 1.0 ns.
-
-Power
------
-
-The block is designed to a static IR drop of 2% at its M7 pins, with 5, 2 and
-1.5 mW on each 256x128, 128x64 and 64x64 macro. The requirement is 3% in all,
-so the adapter top's grid may drop at most 1% down to those pins.
-
-The crossbar and the sender
----------------------------
-
-The crossbar returns credits only while ``credit_ready`` is high, and may
-return them in its first cycle. The far adapter's sender must keep to the
-window (four frames past the last acknowledgement) and send non-posted TLPs
-and completions only against the grants carried in the acknowledgement. A
-source that ignores its grants can still send, but its request then waits for
-a credit that no grant reserved, and its frames can hold the window while they
-wait.
-
-Test
-----
-
-In the ``shift`` mode ``scan_mode`` and ``scan_enable`` are 1 and only
-``scan_clk`` runs. The 16 chains invert, since ASAP7 scan flip-flops have only
-an inverted output. The reset synchronizers are outside the chains, and the
-reset pins drive the logic directly while ``scan_mode`` is high.
+The SDC views are the constraints as read on the routed layout, with each port
+budget tied to the register clock pin nearest the mean arrival at all three
+corners. The kit has one set of extraction rules, so the three SPEF files hold
+the same parasitics. The offsets of the skew schedule scale with the corner,
+so the table gives them at each one.

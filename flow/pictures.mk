@@ -10,7 +10,7 @@ FINAL_DB ?= $(FLOW_DIR)/final/rx_deaggregator.odb
 FINAL_SPEF ?= $(FLOW_DIR)/final/rx_deaggregator.spef
 
 # The build that the pictures, excerpts and arrivals name; give it anew for another build.
-BUILD_NAME ?= routed build of 6595b52
+BUILD_NAME ?= routed build of 67ee83f
 
 PICTURE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

@@ -189,3 +189,60 @@ against 320 ps (the flow's own timing). The routed repair and the ECO stage
 keep no round of their own, since what they gain is too small: the register-to-pin path is a flop, one
 inverter and the port buffer, so only the registers' clock latency is left to
 move.
+
+Closure of the designed tree
+----------------------------
+
+The next builds removed the last misses at their causes rather than by
+repair. Each row below is a whole build from the clock tree on, judged by
+``make check_clock_tree`` and by sign-off's timing group (``signoff run
+--only timing`` with ``-D flow=FOLDER``); setup and output figures are the
+worst slack at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - insertion (ps)
+     - internal setup
+     - outputs
+     - what it showed
+   * - designed leaves, idle-grant RTL
+     - 341.0
+     - -18.5 ps (18 endpoints)
+     - -46.1 ps (627)
+     - issue leaves on long taps; clock nets named like their buffers had no
+       parasitics in sign-off's netlist until renamed
+   * - issue registers as complements
+     - 357.2
+     - pass
+     - -31.2 ps (478)
+     - 18 macro buffers hung on one trunk buffer (93 ps slew); about 90 issue
+       registers placed up to 110 um west of the band
+   * - issue band in global placement
+     - 335.9
+     - pass
+     - -21.1 ps (8)
+     - the band fenced the clock mux and the port buffers out of the east
+       edge until it was dropped after global placement; scan_mode slew
+       440 ps
+   * - AO22 clock mux, control registers as complements
+     - 333.4
+     - pass
+     - pass
+     - frame-input hold -6.7 ps at FF (33 endpoints); scan_mode slew still
+       446 ps, since the wire estimate skips constant nets
+   * - scan_mode estimated with its case lifted, 10 ps hold margin
+     - 332.0
+     - pass
+     - pass
+     - every timing item passes
+
+Two of these were traps worth naming. The routed repair had kept 2 ps of
+hold in hand, and sign-off's extraction of the frame inputs came out up to
+7 ps worse, so the margin is now 10 ps; the hold buffers still take only
+2.94% of the standard-cell area. And the placement estimate gives no wire to
+a net that case analysis holds constant, so ``scan_mode``, which runs from
+its pin in the south to both clock muxes, had looked clean to repair with
+the case lifted; it is now estimated after the case is lifted.
+

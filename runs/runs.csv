@@ -18,3 +18,8 @@ scan_reorder_routed,closure.rst,routed,-3.2,-18.1,11.7,-,0,10231,-
 scan_out_buffers_routed,closure.rst,routed,-5.0,-19.3,-,-,0,10157,-
 shift_eco_routed,closure.rst,routed,-4.8,-15.3,12.2,-,0,10364,-
 final_signoff,closure.rst,signoff,-3.3,-3.3,12.0,-,0,10364,54.7
+designed_leaves_routed,closure.rst,routed,-46.1,-6233.7,-,-,-,-,-
+issue_complements_routed,closure.rst,routed,-31.2,-3519.0,-,-,-,-,-
+issue_band_routed,closure.rst,routed,-21.1,-59.6,-,-,-,-,-
+ao22_mux_routed,closure.rst,routed,-,0,-6.7,-,-,10171.8,-
+designed_tree_final,closure.rst,routed,-,0,-,-,-,10173.3,-

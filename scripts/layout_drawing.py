@@ -125,7 +125,9 @@ def read_def(path, clock_routes=False):
                     name = head.split()[1]
                     pins = re.findall(r"\( (\S+) (\S+) \)", head)
                     design["nets"][name] = pins
-                    if clock_routes and "+ USE CLOCK" in text:
+                    # Every net's wires are kept, since the clock mux's output is a
+                    # signal net in the netlist.
+                    if clock_routes:
                         design["routes"][name] = routing_segments(routing)
     for key in ("dbu", "die"):
         if key not in design:
