@@ -1,0 +1,56 @@
+Release 1.0
+===========
+
+Release 1.0 of rx_deaggregator is commit ``49fdbb6`` (tag ``1.0``). Its
+routed build, made by ``make final`` from that commit's files, gives SIGNOFF
+PASS in ``signoff run signoff/rx_deaggregator.toml`` and in the same run with
+``--release``, and ``make signoff`` from a clean checkout passes. The figures
+are in the README and in ``runs/signoff.csv``.
+
+Hand-off views
+--------------
+
+Every view is rebuilt from committed files by make. The text views are kept
+in ``views/``, and sign-off's ``rebuilt`` check holds them equal to a fresh
+build. The netlists, parasitics, DEF and GDS are built into ``build/`` only,
+since the repository keeps no layout data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/flow/final/rx_deaggregator.gds`` (copy in ``build/views``)
+     - ``make final``, then ``make views``
+   * - LEF abstract
+     - ``views/rx_deaggregator.lef``
+     - ``make views views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make views views_commit``
+   * - SDC of the functional and shift modes, as signed off
+     - ``views/rx_deaggregator_func.sdc``, ``views/rx_deaggregator_shift.sdc``
+     - ``make views views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/skew_schedule.csv``
+     - ``make views views_commit``
+   * - scan chain list
+     - ``views/scan_chains.txt``
+     - ``make views views_commit``
+   * - Verilog netlist, without and with physical cells
+     - ``build/views/rx_deaggregator.v``, ``build/views/rx_deaggregator.pg.v``
+     - ``make views``
+   * - SPEF at SS, TT and FF
+     - ``build/views/rx_deaggregator_SS.spef`` and the others
+     - ``make views``
+   * - DEF
+     - ``build/views/rx_deaggregator.def``
+     - ``make views``
+
+``doc/integration.rst`` describes each view, the clock pins and their
+latencies, the port budgets, the scan hookup, the power and the IR share for
+the adapter top.
+
+What the release leaves open is listed in the README.

@@ -16,6 +16,14 @@ pass; frozen, antenna, levels and record not applicable), and the project's
 own checks pass on the same database. `signoff/pending` is empty. The
 figures below name the commit and run that made them.
 
+**Release 1.0** is commit `49fdbb6` (tag `1.0`). On it, `signoff run
+signoff/rx_deaggregator.toml --release` gives SIGNOFF PASS (31 checks pass,
+the record among them: every figure within 2% of `runs/signoff.csv`), and
+`make signoff` from a clean checkout rebuilds the same layout (the DEF is
+identical), passes the whole sign-off and the project's own checks. The
+release note, with the hand-off views and how each is rebuilt, is
+`doc/release.rst`.
+
 ![Routed layout](doc/images/routed.png)
 
 The routed design (`doc/images/routed.png`, drawn by `scripts/layout_picture.tcl`
