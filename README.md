@@ -19,8 +19,10 @@ figures below name the commit and run that made them.
 **Release 1.0** is commit `49fdbb6` (tag `1.0`). On it, `signoff run
 signoff/rx_deaggregator.toml --release` gives SIGNOFF PASS (31 checks pass,
 the record among them: every figure within 2% of `runs/signoff.csv`), and
-`make signoff` from a clean checkout rebuilds the same layout (the DEF is
-identical), passes the whole sign-off and the project's own checks. The
+`make signoff` from a clean checkout (of `b3b84a0`, whose files differ from
+`49fdbb6` only in documents and the picture scripts) rebuilds the same layout
+(the DEF is identical), passes the whole sign-off (SIGNOFF PASS, 31 checks)
+and the project's own checks. The
 release note, with the hand-off views and how each is rebuilt, is
 `doc/release.rst`.
 
