@@ -257,3 +257,113 @@ same database.
        ``mutants``
      - open: three survivors, listed with the reasons in the README
 
+
+Programmable grant caps
+-----------------------
+
+The change that adds ``GRANT_CAPS`` was reviewed in the same way, from the
+change to the requirements and the edited interface and specification only.
+Rows G1 to G9 are its findings. Rows G2 and G3 describe behaviour that the
+first release has as well; its caps are kept at reset, so the fix is in the
+text and not in the logic. The runs named in the last columns are in the
+ECO's testbench, and their results are in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 20 16 18 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - planted fault
+     - status
+   * - G1
+     - The starvation rule counted only sources that never sent a request. At
+       the reset caps with 96 credits, three sources that were active and
+       went quiet keep 32 grants each, and a busy source gets none.
+     - high
+     - The rule counts every source at the largest cap under which it was
+       granted: a busy source is never starved above seven times the larger
+       cap (224 at reset), and otherwise only while the others hold every
+       credit and send nothing.
+     - bench run ``quiet_holders``
+     - none: the case shows a stated limit, not a fault of the logic
+     - see README
+   * - G2
+     - A request sent beyond its grant while the sources hold every credit
+       stands at the head of the shared queue, the granted requests behind
+       it cannot pass, and the class stalls; a close cannot clear it.
+     - high
+     - Stated as a fault of the sender, which must never send beyond its
+       grant. Keeping a credit in reserve would change the granting at the
+       reset caps, which must be that of the first release.
+     - Murphi counterexample ``pipeline_no_grants`` (one source); no bench run
+     - none
+     - open: a sender rule, not enforced by the block
+   * - G3
+     - A request beyond its grant is taken from the unused count, which
+       stops at zero, so at caps of 1 a source can be left holding a grant
+       that its sender has used, and the sender waits for ever.
+     - medium
+     - Stated as a result of the sender's fault. Counting such a TLP as a new
+       grant would change the first release's behaviour at reset.
+     - none
+     - none
+     - open: a sender rule, not enforced by the block
+   * - G4
+     - The sender's rule still named a cap of 4, so with an idle cap of 2 a
+       sender that fills a frame with 3 reads waits for a grant that never
+       comes.
+     - medium
+     - The sender never waits for more grants than it holds; a frame needing
+       more than its source's cap is never sent.
+     - bench runs ``caps_lowered`` and ``caps_zero`` (the bench's sender
+       sends only what its grants cover)
+     - none
+     - see README
+   * - G5
+     - A write whose acknowledge is cut by a core reset may or may not have
+       been made, and the text gave only one outcome.
+     - medium
+     - Both outcomes are allowed; firmware writes ``GRANT_CAPS`` again after
+       every core reset and reads it back.
+     - bench run ``caps_reset`` (reset in mid-traffic, register read in the
+       first cycle after the reset ends)
+     - ``caps_without_reset``
+     - see README
+   * - G6
+     - "The cycle after the write" is not seen at any port, so the meeting of
+       a write and a grant could not be tested.
+     - low
+     - Grants from the cycle in which ``reg_acknowledge`` rises use the new
+       caps, and earlier ones the old caps.
+     - bench run ``caps_meet_grant`` and the bench's cap assertion
+     - ``caps_applied_late``
+     - see README
+   * - G7
+     - The zero caps were described wrongly: an idle cap of 0 also locks out
+       an active source once it pauses, and an active cap of 0 throttles a
+       source rather than starving it.
+     - low
+     - Both cases restated.
+     - bench run ``caps_zero``
+     - ``idle_cap_for_every_source``
+     - see README
+   * - G8
+     - A write of 64 to a 6-bit field keeps bit 6 off and sets the cap to 0,
+       which stops the class.
+     - low
+     - Fields of 8 bits, values above 32 stored as 32.
+     - bench run ``caps_registers`` (reads back every written value)
+     - ``caps_clamped_from_six_bits``
+     - see README
+   * - G9
+     - The new flip-flops were not said to be in the scan chains, where the
+       specification says that only the reset synchronizers are outside them.
+     - low
+     - They are scan flops, each stitched into the nearest chain.
+     - scan flush of every chain on the ECO's routed netlist
+     - none: the scan flush's own bad inputs
+     - see README

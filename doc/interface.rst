@@ -282,16 +282,61 @@ sender numbers its non-posted TLPs and completions from zero when its source
 is opened, and may send number ``n`` only while ``n`` is below the grant in
 modulo-256 order; a retransmitted frame keeps its numbers. A TLP that arrives
 beyond its grant still issues, against an ungranted credit, once one is free.
+Such a TLP is a fault of the sender. It holds its request queue until a credit
+that no source holds is free, so when the sources hold every credit of the
+class and their granted TLPs stand behind it, the class stalls. It is also
+taken from the source's unused grants, which do not go below zero, so the
+source can be left holding a grant that its sender has already used.
 
 How many unused grants a source can hold depends on whether it is busy. A
 source is idle in a class from the moment it is opened, and from 1,024 cycles
 after the cycle in which its last TLP of that class issued. It is active again
-from the cycle after one issues. An active source is granted until it holds 32
-unused grants of the class, an idle one only until it holds 4. Grants are
-never taken back, because the grant is cumulative, so a source that falls idle
-keeps what it holds until it sends TLPs against it or is closed. Seven open
-sources that send no requests thus hold at most 28 grants of a class, and a
-busy source gets the rest of the credits.
+from the cycle after one issues. An active source is granted until it holds
+the active cap of unused grants of the class, an idle one only until it holds
+the idle cap. Both caps are fields of ``GRANT_CAPS`` and are 32 and 4 after a
+core reset. Grants are never taken back, because the grant is cumulative, so a
+source that falls idle keeps what it holds until it sends TLPs against it or
+is closed. At the reset values, seven sources that have sent no requests
+since they were opened thus hold at most 28 grants of a class.
+
+Caps and starvation
+~~~~~~~~~~~~~~~~~~~
+
+The firmware trades a fast start against the protection of busy sources. A
+higher idle cap lets a sender that opens a source send frames with more
+requests at once, and leaves fewer credits to a busy source while other
+sources are quiet.
+
+A source is compared with the cap of its state in the cycle of the grant. A
+source that holds as many unused grants as that cap, or more, gets no grant.
+It keeps what it holds, and is granted again once its TLPs have brought it
+below the cap. Lowering a cap therefore frees no credit at once: sources above
+the new cap give their grants back only by using them, or when they are
+closed and empty. Raising a cap lets sources at the old cap be granted from
+the next cycle. The idle cap may be above the active cap. A source that was
+granted up to the idle cap and then issues becomes active, and gets no new
+grant until it holds fewer than the active cap.
+
+A busy source is granted whenever it is below its cap and the crossbar's
+credits of the class exceed the unused grants that all sources hold. The
+other sources can hold up to the largest cap under which they were granted,
+and a source that was active and then went quiet, or that is closing, keeps
+what it holds. With seven other sources the busy source is therefore never
+starved when the credits of the class exceed seven times the larger of the
+two caps, that is 224 at the reset values. With fewer credits it is starved
+only while the other sources hold all of them and send nothing against them.
+Seven sources that have sent no requests since they were opened hold at most
+seven times the idle cap.
+
+Caps of 0 stop or throttle a class. With an idle cap of 0 a source is granted
+nothing while it is idle: a source that was just opened can never send a
+request of the class, and an active source that uses its grants and then
+waits 1,024 cycles is locked out until it is closed. With an active cap of 0 a
+source is granted only while it is idle, up to the idle cap, so it issues at
+most the idle cap of requests in each quiet period of 1,024 cycles or more.
+The posted-first bound of the ordering engine does not depend on the caps,
+because it counts only the offer loads that find a request head eligible
+with credit.
 
 The window of 1,024 cycles assumes a link on which an acknowledgement reaches
 the sender, and the frames that it allows arrive back, within 64 cycles. That
@@ -300,10 +345,9 @@ frames, so a busy source issues again long before its TLPs in flight could let
 it fall idle. A source whose TLPs wait longer than the window for crossbar
 credit falls idle, but keeps its grants.
 
-A sender whose source may be idle must not hold back TLPs to fill a frame with
-more than 4 non-posted TLPs or more than 4 completions. It sends what its
-grants cover, and is granted more once those TLPs issue. A frame that needs
-more grants than an idle source can hold would never be sent.
+A sender never waits for more grants than it holds. It sends what its grants
+cover, and is granted more once those TLPs issue. A frame that needs more
+grants than the cap of its source would never be sent.
 
 Acknowledgements
 ----------------
@@ -350,6 +394,13 @@ listed reads as zero and ignores writes.
      - RO
      - bit 0: ``credit_ready``; bits 15:8: posted credits; bits 23:16:
        non-posted credits; bits 31:24: completion credits
+   * - ``0x0008``
+     - ``GRANT_CAPS``
+     - RW
+     - bits 7:0: active cap, reset value 32; bits 15:8: idle cap, reset value
+       4. A field written with a value above 32 takes 32. Bits 31:16 read as
+       zero and ignore writes. Grants from the cycle in which
+       ``reg_acknowledge`` rises for the write use the new caps.
    * - ``0x0100 + 16s``
      - ``SOURCE_CONTROL``
      - RW
@@ -403,6 +454,10 @@ Here ``s`` is the source, 0 to 7. The counters wrap at 2^32. A write loads a
 counter with the written value, and an event in the same cycle is added to
 it.
 
+After a core reset ``GRANT_CAPS`` reads ``0x00000420``, so the block grants
+exactly as it did with fixed caps of 32 and 4. Release 1.0 has those fixed
+caps, and reads ``0x0008`` as zero.
+
 Opening and closing a source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -437,7 +492,11 @@ reset two to three cycles of its own clock after the pin changes.
        ``reg_acknowledge`` are low, and the acknowledgement queue is emptied
        and held, so ``ack_valid`` stays low. After the reset every source is
        closed and empty, every slot is free and every counter and credit is
-       zero.
+       zero. ``GRANT_CAPS`` holds 32 and 4 from the reset's first
+       synchronized cycle. A request that the controller holds across the
+       reset is served after it ends, but a write whose acknowledge the reset
+       cuts short may have been made or not. Firmware writes ``GRANT_CAPS``
+       again after every core reset and reads it back.
    * - ``txf_reset_n`` low alone
      - The acknowledgement queue is emptied and held, and ``ack_valid`` is
        low. The core goes on receiving and issuing, and keeps each source's
@@ -474,5 +533,9 @@ Where requests meet
      - the frame is discarded
    * - a grant and a close of the same source
      - the grant is withdrawn when the source becomes empty
+   * - a ``GRANT_CAPS`` write and a grant
+     - grants before the cycle in which ``reg_acknowledge`` rises are judged
+       against the old caps, and grants from that cycle on against the new
+       ones
    * - acknowledgement marks for several sources
      - each is sent once, in a rotating order; their order is free

@@ -264,8 +264,13 @@ fetched from the queue's register file.
 Credits count TLPs per class and hold up to 255. Grants come from the part of
 the non-posted and completion credits that no source holds: each cycle one
 open source in rotating order that holds fewer unused grants of a class than
-its cap is granted one credit of that class. The cap is 32 while the source is
-active in the class and 4 while it is idle, as the interface defines. A 10-bit
+its cap is granted one credit of that class. The cap is the active cap of
+``GRANT_CAPS`` while the source is active in the class and the idle cap while
+it is idle, as the interface defines, and each source compares its unused
+grants with the cap of its own state. The caps come straight from the
+register, so a write reaches the comparison in the cycle after the access,
+which is the cycle in which ``reg_acknowledge`` rises. A
+10-bit
 saturating counter per source and class counts the cycles since the source's
 last issue of the class, and a flag that is set as the counter saturates holds
 the idle state, so the grant choice sees one registered bit. Opening a source
@@ -305,6 +310,16 @@ direction and data are held stable by the controller while the request is
 high, so they are sampled only after the synchronized request is seen. The
 access then takes one cycle, ``reg_acknowledge`` is set from a register, and it
 is cleared after the synchronized request falls.
+
+``GRANT_CAPS`` is two 6-bit registers in the register port, reset with the
+core and loaded in the access cycle of a write to ``0x0008``. Each field is
+written from 8 bits, and a value above 32 is stored as 32, so that a write of
+64 limits a class rather than stopping it, and the allocator never sees a cap
+above the 6-bit unused-grant count that it compares with. The 12 flip-flops
+are scan flops like the others, each stitched into the chain that passes
+nearest to it. The block was first released with
+the caps fixed at 32 and 4, and the register was added to that routed layout
+as a functional ECO, described in the README.
 
 Clocks, resets and modes
 ------------------------
