@@ -8,6 +8,7 @@ include flow/scan.mk
 include flow/views.mk
 include model/model.mk
 include flow/pictures.mk
+include flow/eco.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 
