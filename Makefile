@@ -26,23 +26,28 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci scan_ci signoff_early
+ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
 # synchronizer stage that takes D while shifting
 scan_ci:
 	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
-# Every stage from a clean checkout to GDS and the hand-off views, the whole sign-off (which
-# compares the views with the committed ones), then the targets that the sign-off command does
-# not measure. Every part runs; any failure fails the target.
+# Every stage from a clean checkout to GDS and the hand-off views of release 1.0, then the ECO of
+# release 1.1 on that database and its views; both sign-off configurations, and on each database
+# the targets that the sign-off command does not measure. Every part runs; any failure fails the
+# target.
+ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
-signoff: final views
+signoff: final views eco_final eco_views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k eco_checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks
+	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks build/eco build/views_1.1 \
+	  build/checks_eco build/scan_flush_eco

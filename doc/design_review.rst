@@ -266,7 +266,11 @@ change to the requirements and the edited interface and specification only.
 Rows G1 to G9 are its findings. Rows G2 and G3 describe behaviour that the
 first release has as well; its caps are kept at reset, so the fix is in the
 text and not in the logic. The runs named in the last columns are in the
-ECO's testbench, and their results are in the README.
+ECO's testbench (chained after existing runs with ``+then=``), and the
+status column comes from the ECO configuration's sign-off run. The fault
+``cap_compare_by_equality`` (a source stays eligible above a lowered cap)
+belongs to the lowered-cap rule of Caps and starvation rather than to a row,
+and fails ``caps_lowered`` and eight other runs.
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +292,11 @@ ECO's testbench, and their results are in the README.
        granted: a busy source is never starved above seven times the larger
        cap (224 at reset), and otherwise only while the others hold every
        credit and send nothing.
-     - bench run ``quiet_holders``
+     - bench run ``quiet_holders``: at 96 credits source 0 gets no grant for
+       2,000 cycles and is granted once source 1 issues; at 225 credits it
+       issues 0.033 reads a cycle
      - none: the case shows a stated limit, not a fault of the logic
-     - see README
+     - closed: ``quiet_holders`` passes
    * - G2
      - A request sent beyond its grant while the sources hold every credit
        stands at the head of the shared queue, the granted requests behind
@@ -319,51 +325,58 @@ ECO's testbench, and their results are in the README.
      - medium
      - The sender never waits for more grants than it holds; a frame needing
        more than its source's cap is never sent.
-     - bench runs ``caps_lowered`` and ``caps_zero`` (the bench's sender
-       sends only what its grants cover)
-     - none
-     - see README
+     - bench runs ``caps_lowered`` and ``caps_zero``, whose frames need no
+       more grants than the lowered caps
+     - none: the bench's sender follows the rule
+     - closed: both runs pass
    * - G5
      - A write whose acknowledge is cut by a core reset may or may not have
        been made, and the text gave only one outcome.
      - medium
      - Both outcomes are allowed; firmware writes ``GRANT_CAPS`` again after
        every core reset and reads it back.
-     - bench run ``caps_reset`` (reset in mid-traffic, register read in the
-       first cycle after the reset ends)
-     - ``caps_without_reset``
-     - see README
+     - bench run ``caps_reset`` (reset in mid-traffic, register read raised
+       during the reset and served in the first cycle after it, both reads
+       0x00000420)
+     - ``caps_without_reset``: the caps come up unknown and every run stalls
+     - open: the write that a reset cuts short has no run
    * - G6
      - "The cycle after the write" is not seen at any port, so the meeting of
        a write and a grant could not be tested.
      - low
      - Grants from the cycle in which ``reg_acknowledge`` rises use the new
        caps, and earlier ones the old caps.
-     - bench run ``caps_meet_grant`` and the bench's cap assertion
-     - ``caps_applied_late``
-     - see README
+     - bench run ``caps_meet_grant``: a cycle-exact grant predictor read at
+       13 ``SOURCE_STATUS`` reads around writes that raise and lower both
+       caps
+     - ``caps_applied_late``: the predictor reads 11 where the caps in force
+       give 12, and ``active_within_cap`` fails
+     - closed: ``caps_meet_grant`` passes
    * - G7
      - The zero caps were described wrongly: an idle cap of 0 also locks out
        an active source once it pauses, and an active cap of 0 throttles a
        source rather than starving it.
      - low
      - Both cases restated.
-     - bench run ``caps_zero``
-     - ``idle_cap_for_every_source``
-     - see README
+     - bench run ``caps_zero``: 4 reads in each quiet period with an active
+       cap of 0; no grant for 2,000 cycles with an idle cap of 0
+     - ``idle_cap_for_every_source``: every run fails, ``workload`` first
+     - closed: ``caps_zero`` passes
    * - G8
      - A write of 64 to a 6-bit field keeps bit 6 off and sets the cap to 0,
        which stops the class.
      - low
      - Fields of 8 bits, values above 32 stored as 32.
-     - bench run ``caps_registers`` (reads back every written value)
-     - ``caps_clamped_from_six_bits``
-     - see README
+     - bench run ``caps_registers`` (reads back 16 written values, 0x40 and
+       0xFF as 32)
+     - ``caps_clamped_from_six_bits``: 0x40 reads back 0
+     - closed: ``caps_registers`` passes
    * - G9
      - The new flip-flops were not said to be in the scan chains, where the
        specification says that only the reset synchronizers are outside them.
      - low
      - They are scan flops, each stitched into the nearest chain.
-     - scan flush of every chain on the ECO's routed netlist
-     - none: the scan flush's own bad inputs
-     - see README
+     - scan flush of every chain on the ECO's routed netlist (``make
+       eco_checks``)
+     - none: the scan flush has its own bad inputs
+     - closed: 16 of 16 chains shift, the 28 new flops in chains 5, 9 and 10

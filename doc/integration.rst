@@ -417,8 +417,10 @@ outwards, north and south, towards the management controller and the two
 transmit framers. The blocks do not abut, because every edge carries pins; the
 channel's width is the top's choice. Mirroring about the x axis keeps the x of
 every M7 strap, so one set of M8 straps crosses both blocks alike, and each
-``core_clk`` pin stays at mid-height on the east edge. The LEF abstract states
-no symmetry, so the top must be told that the block may be mirrored about x.
+``core_clk`` pin stays at mid-height on the east edge. The LEF abstract of
+release 1.1 declares ``SYMMETRY X``, so the top may place the block MX. The
+abstract of release 1.0 states no symmetry, and with it the top must be told
+that the block may be mirrored about x.
 
 Hand-off views
 --------------

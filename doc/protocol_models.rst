@@ -121,6 +121,22 @@ refers to, since only that difference is compared.
      - 1
      - 1
 
+Release 1.1 makes the caps programmable, and its patched copy of the model
+(``eco/grant_caps_bench.patch``, run by ``make eco_model``) makes them two
+variables. With ``CAP_WRITES`` a rule may set both to any value from 1 to
+``GRANT_LIMIT`` between two cycles, so that a cap can be lowered below the
+grants that a source holds, or raised while it is being granted. With
+``IDLE_CAP`` each source is idle in each request class from the start,
+becomes active when a request of the class issues, and may fall idle again at
+any time, which stands for the 1,024 quiet cycles. A source is granted only
+while it holds fewer unused grants than the cap of its state at the start of
+the cycle. The configuration ``pipeline_caps`` turns both on with one source,
+two slots, posted and request credits of 2 and 2, and up to two unused grants
+per class, so that the caps decide how the credits are shared. With four
+slots it had not finished after five minutes (4.4 million states). Its
+invariants and drain check hold, and no deadlock was found: 1,722,528 states
+in 92 s on four threads. The other configurations keep their state counts.
+
 Properties
 ----------
 
@@ -257,7 +273,10 @@ the two-source pipeline configuration no completions, because each of them
 ran past five minutes with them. Rotating orders are replaced by free choices,
 which covers every order for safety but says nothing about fairness. The
 models give every open source the same cap of unused grants, and leave out the
-idle cap of Credits and grants.
+idle cap of Credits and grants. The patched pipeline model of release 1.1
+changes its caps only between 1 and 2 and leaves the quiet window of 1,024
+cycles free, so a cap of 0 and the timing of the idle state are checked only
+by the testbench.
 
 What the specification leaves open
 ----------------------------------
@@ -381,8 +400,9 @@ opens and at once sends frames with several requests waits for its first ones
 to issue. In ``four_starts``, where eight sources are opened together and
 each frame holds four requests, the input figure over the measured window fell
 from 87.70% to 76.76% and the lane figure from 84.86% to 83.69% (sign-off run
-``h1_bench`` against the recorded figures). The record of the sign-off figures
-still holds the older values.
+``h1_bench`` against the figures recorded before the cap). The record of the
+sign-off figures (``runs/signoff.csv``) has held 76.76% since the sign-off run
+of the designed-tree build.
 
 Counterexamples and test cases
 ------------------------------

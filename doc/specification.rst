@@ -267,9 +267,12 @@ open source in rotating order that holds fewer unused grants of a class than
 its cap is granted one credit of that class. The cap is the active cap of
 ``GRANT_CAPS`` while the source is active in the class and the idle cap while
 it is idle, as the interface defines, and each source compares its unused
-grants with the cap of its own state. The caps come straight from the
-register, so a write reaches the comparison in the cycle after the access,
-which is the cycle in which ``reg_acknowledge`` rises. A
+grants with the cap of its own state. That comparison is registered a cycle
+ahead: from the next unused count, the next idle state and the next caps,
+with the cycle's own grant chosen last, so the grant choice reads one
+registered bit per source and class, as it did with fixed caps. A write
+therefore reaches the grants in the cycle after the access, which is the
+cycle in which ``reg_acknowledge`` rises. A
 10-bit
 saturating counter per source and class counts the cycles since the source's
 last issue of the class, and a flag that is set as the counter saturates holds
@@ -315,9 +318,9 @@ is cleared after the synchronized request falls.
 core and loaded in the access cycle of a write to ``0x0008``. Each field is
 written from 8 bits, and a value above 32 is stored as 32, so that a write of
 64 limits a class rather than stopping it, and the allocator never sees a cap
-above the 6-bit unused-grant count that it compares with. The 12 flip-flops
-are scan flops like the others, each stitched into the chain that passes
-nearest to it. The block was first released with
+above the 6-bit unused-grant count that it compares with. Its 12 flip-flops
+and the allocator's 16 comparison flip-flops are scan flops like the others,
+each stitched into the chain that passes nearest to it. The block was first released with
 the caps fixed at 32 and 4, and the register was added to that routed layout
 as a functional ECO, described in the README.
 

@@ -24,8 +24,16 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scrip
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SOURCE) $@
 
+# Reference model's tests, then testbench, coverage and mutants on the patched copy
+eco_bench: $(ECO_DIR)/design.json
+	python3 -m unittest discover -s $(ECO_SOURCE)/model
+	signoff run signoff/rx_deaggregator_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))" 2>/dev/null)
 
+# The views below call make again with the ECO's folder as the flow's, where these rules stay out.
+ifneq ($(ECO_DIR),$(FLOW_DIR))
 eco_synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_DIR)/design.json $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
 	mkdir -p $(ECO_DIR)/synth
@@ -41,8 +49,6 @@ $(ECO_DIR)/eco_netlist.v: $(ECO_NETLIST) $(ECO_DIR)/structure.txt scripts/eco_sc
 	python3 scripts/eco_scan_netlist.py $(ECO_NETLIST) $(ECO_DIR)/structure.txt $@
 
 # Layout stages
-# The views below call make again with the ECO's folder as the flow's, where these stay out.
-ifneq ($(ECO_DIR),$(FLOW_DIR))
 $(ECO_DIR)/12_functional_eco.odb: $(ECO_START) $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/eco_netlist.v $(ROUTE_COMMON) flow/functional_eco.tcl
 	$(call eco_stage,functional_eco)
 
@@ -113,3 +119,8 @@ eco_check_cells: $(ECO_FINAL)/rx_deaggregator.odb
 eco_scan_flush: $(ECO_FINAL)/rx_deaggregator.v $(ECO_DIR)/scan_chains.txt
 	$(MAKE) scan_flush SCAN_NETLIST=$(ECO_FINAL)/rx_deaggregator.v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt \
 	  SCAN_DIR=$(ECO_SCAN_DIR)
+
+# Murphi models of the patched copy, outside CI like make model
+.PHONY: eco_model
+eco_model: $(ECO_DIR)/design.json
+	$(MAKE) -f $(ECO_SOURCE)/model/model.mk model MODEL_BUILD=build/murphi_eco

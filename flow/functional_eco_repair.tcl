@@ -13,7 +13,15 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
+# Hold
+# Every endpoint of the release already meets hold with the routed repair's margin. A margin just
+# under zero keeps the repair from padding those again, and still mends any new endpoint that
+# fails; the check after it holds every endpoint to the usual margin.
+set eco_hold_margin -0.001
 run_hook functional_eco_repair
 report_placement 13_functional_eco_repair
+if {[worst_slack -min] < $hold_margin} {
+  error [format "functional ECO: hold slack %.1f ps after repair, under the %s ps margin" [worst_slack -min] $hold_margin]
+}
 
 write_db $::env(ECO_DIR)/13_functional_eco_repair.odb
