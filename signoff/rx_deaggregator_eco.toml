@@ -12,7 +12,7 @@ def = "$flow/final/rx_deaggregator.def"
 gds = "$flow/final/rx_deaggregator.gds"
 
 [power]
-workload = "test=workload,cases=build/eco/source/tests/cases/"
+workload = "test=workload,cases="
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
