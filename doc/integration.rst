@@ -251,6 +251,14 @@ every source is closed, and the controller opens one by writing its base and
 then its control register (interface document, section Opening and closing a
 source).
 
+From release 1.1 the firmware also sets the grant caps in ``GRANT_CAPS``
+(interface document, sections Registers and Caps and starvation). They are
+32 and 4 after every core reset, so the firmware writes them again after each
+one and reads them back. A deployment that raises the idle cap to let senders
+start with full frames must give each request class more crossbar credits
+than seven times the larger cap, or accept that a busy source can wait while
+quiet sources hold every credit.
+
 The crossbar and the transmit framer
 ------------------------------------
 
@@ -421,6 +429,39 @@ every M7 strap, so one set of M8 straps crosses both blocks alike, and each
 release 1.1 declares ``SYMMETRY X``, so the top may place the block MX. The
 abstract of release 1.0 states no symmetry, and with it the top must be told
 that the block may be mirrored about x.
+
+Release 1.1
+-----------
+
+Release 1.1 is the same layout with the ``GRANT_CAPS`` ECO: ports, pins,
+outline, macros, the clock tree and the place of every cell of release 1.0
+are unchanged, and the figures above hold for it except where this section
+says otherwise. Its views are in ``views/1.1``, and its LEF abstract declares
+``SYMMETRY X``. The ECO added 28 scan flops to chains 5, 9 and 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+   * - 5
+     - 851, inverted
+     - 875, inverted
+   * - 9
+     - 854, as entered
+     - 857, inverted
+   * - 10
+     - 904 (52 and 852), as entered
+     - 905 (52 and 853), inverted
+
+Timing, clocks and power move little. From the sign-off run of the ECO
+build (``runs/functional_eco.rst``): setup at SS +13.7 ps and hold at FF
++2.9 ps in the functional mode, ``core_clk`` insertion 332.2 ps with 31.8 ps
+of skew, the macros' offset -55.0 ps and the issue registers' -120.8 ps, and
+229.3 mW on the workload with 1.47% of static drop. In the shift mode the
+reset pin's path into the allocator's new comparison registers is the worst
+setup path, at +84.0 ps against its 1,000 ps bound.
 
 Hand-off views
 --------------

@@ -135,7 +135,8 @@ two slots, posted and request credits of 2 and 2, and up to two unused grants
 per class, so that the caps decide how the credits are shared. With four
 slots it had not finished after five minutes (4.4 million states). Its
 invariants and drain check hold, and no deadlock was found: 1,722,528 states
-in 92 s on four threads. The other configurations keep their state counts.
+in 104 s on four threads (``make eco_model``). The other configurations keep
+their state counts and expected results in that run.
 
 Properties
 ----------

@@ -54,3 +54,52 @@ latencies, the port budgets, the scan hookup, the power and the IR share for
 the adapter top.
 
 What the release leaves open is listed in the README.
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``GRANT_CAPS`` register (rx_deaggregator interface,
+Registers and Caps and starvation) as a functional ECO on the routed database
+of release 1.0. Its RTL, testbench, case and model changes are the patches in
+``eco/``, which make applies to a copy under ``build/eco``, and its layout is
+the ECO stages of ``flow/eco.mk`` on 1.0's database. Ports, pins, outline,
+the placement of every cell of 1.0 and the clock tree are kept, as the
+``[frozen]`` table of ``signoff/rx_deaggregator_eco.toml`` checks. The
+record of the ECO is ``runs/functional_eco.rst``.
+
+At its reset values ``GRANT_CAPS`` holds 32 and 4, and the block grants as
+release 1.0 does. Three scan chains are longer (5, 9 and 10: 875, 857 and 905
+flops), so chains 9 and 10 now return each bit inverted; the longest chain is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/eco/final/rx_deaggregator.gds`` (copy in ``build/views_1.1``)
+     - ``make eco_final``, then ``make eco_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/1.1/rx_deaggregator.lef``
+     - ``make eco_views eco_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/1.1/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make eco_views eco_views_commit``
+   * - SDC of the functional and shift modes
+     - ``views/1.1/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make eco_views eco_views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/1.1/skew_schedule.csv``
+     - ``make eco_views eco_views_commit``
+   * - scan chain list
+     - ``views/1.1/scan_chains.txt``
+     - ``make eco_views eco_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_1.1/``
+     - ``make eco_views``
+
+``make signoff`` from a clean checkout builds release 1.0, then the ECO, and
+runs both sign-off configurations and the project's own checks on both
+databases.

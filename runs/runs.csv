@@ -23,3 +23,5 @@ issue_complements_routed,closure.rst,routed,-31.2,-3519.0,-,-,-,-,-
 issue_band_routed,closure.rst,routed,-21.1,-59.6,-,-,-,-,-
 ao22_mux_routed,closure.rst,routed,-,0,-6.7,-,-,10171.8,-
 designed_tree_final,closure.rst,routed,-,0,-,-,-,10173.3,-
+release_1.0_signoff,closure.rst,signoff,13.7,0,3.0,94,0,10173.3,54.4
+functional_eco_1.1,functional_eco.rst,signoff,13.7,0,2.9,3,0,10261.9,54.6

@@ -10,21 +10,27 @@ the ports and registers in `doc/interface.rst`, the review table in
 `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst` and
 the notes for the adapter top in `doc/integration.rst`.
 
-The design is **signed off**: `signoff run signoff/rx_deaggregator.toml`
-gives SIGNOFF PASS on the routed build of commit `67ee83f`'s flow (30 checks
-pass; frozen, antenna, levels and record not applicable), and the project's
-own checks pass on the same database. `signoff/pending` is empty. The
-figures below name the commit and run that made them.
+Two releases are built from this repository, and both are **signed off**.
 
-**Release 1.0** is commit `49fdbb6` (tag `1.0`). On it, `signoff run
-signoff/rx_deaggregator.toml --release` gives SIGNOFF PASS (31 checks pass,
-the record among them: every figure within 2% of `runs/signoff.csv`), and
-`make signoff` from a clean checkout (of `b3b84a0`, whose files differ from
-`49fdbb6` only in documents and the picture scripts) rebuilds the same layout
-(the DEF is identical), passes the whole sign-off (SIGNOFF PASS, 31 checks)
-and the project's own checks. The
-release note, with the hand-off views and how each is rebuilt, is
-`doc/release.rst`.
+**Release 1.0** is commit `49fdbb6` (tag `1.0`), the routed build of
+`67ee83f`'s flow. `signoff run signoff/rx_deaggregator.toml` gives SIGNOFF
+PASS on it (also with `--release`), and the project's own checks pass on the
+same database. Its release note, with the hand-off views and how each is
+rebuilt, is `doc/release.rst`.
+
+**Release 1.1** adds the `GRANT_CAPS` register, which makes the grant
+allocator's two caps programmable (`doc/interface.rst`, Registers and Caps
+and starvation), as a functional ECO on release 1.0's routed database. The
+RTL, testbench, case and model changes are patches in `eco/` that make
+applies to a copy under `build/eco`; `flow/eco.mk` synthesizes the copy and
+brings the changed logic into 1.0's database with its cells locked (890
+cells in, 80 dead gates out, 28 new scan flops, 1,395 nets routed again).
+`signoff run signoff/rx_deaggregator_eco.toml` gives SIGNOFF PASS on the ECO
+database, with a `[frozen]` table against 1.0's routed DEF; the record of the
+ECO is `runs/functional_eco.rst` and its views are in `views/1.1`.
+
+`signoff/pending` is empty. The figures below name the commit and run that
+made them.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -57,46 +63,49 @@ unchanged.
 
 ## Targets and results
 
-Layout figures come from `make final` at commit `67ee83f` (flow and RTL;
-later commits add views, records and documents) and the sign-off run on that
-build, `signoff run signoff/rx_deaggregator.toml -j 8 --record`, whose
-figures are in `runs/signoff.csv` (commit `b3b84a0`). The project's own checks
-ran on the same database. The records are `runs/clock_tree.rst` (the
-designed tree), `runs/closure.rst` (the builds and their misses),
+Release 1.1's figures come from the ECO build of commit `6a9f4eb`
+(`make eco_final` on the routed database of release 1.0) and its sign-off
+run, `signoff run signoff/rx_deaggregator_eco.toml -j 8 --record`, whose
+figures are in `runs/signoff.csv` under `rx_deaggregator_eco`; `make
+eco_checks` ran the project's own checks on the same database. Release 1.0's
+come from `make final` at commit `67ee83f` and its sign-off run with
+`--record` (`runs/signoff.csv`, `rx_deaggregator`). The records
+are `runs/functional_eco.rst` (the ECO), `runs/clock_tree.rst` (the designed
+tree), `runs/closure.rst` (the builds and their misses),
 `runs/offset_hold.rst` and `runs/paths/` (the ten worst paths of each mode
-and corner).
+and corner of 1.0).
 
-| target | limit | result | run |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass | `signoff run --record` |
-| lane rate, workload (`beat_rate_pct`) | at least 95 | 96.75 | sign-off `bench`, `test=workload` |
-| lane rate, single source | at least 95 (specification) | 96.88 | sign-off `bench`, `test=workload` |
-| request head behind a posted stream | within 64 offer loads, rate at least 95 | asserted; 96.78 | sign-off `bench`, `then=posted_stream` |
-| busy source beside seven idle ones | at least 0.35 reads a cycle | 0.48 | sign-off `bench`, `then=idle_grants` |
-| bench runs | all pass, RTL and netlists | 12 of 12; gate-level runs pass | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | 100% lines, 99.41% branches | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 96.7% / 90% (3 survivors, below) | sign-off `mutants` |
-| planted faults | each caught | 14 of 14 | sign-off `faults` |
-| synthesized cells | 96,000 ceiling, 48,000 planned | 45,369 logic cells (`STARTS_PER_BEAT` 4) | sign-off `size` |
-| setup WNS, func, SS / TT / FF | 0 | +13.7 / +81.0 / +113.5 ps | sign-off `slack` |
-| hold WNS, func, SS / TT / FF | 0 | +24.3 / +16.2 / +3.0 ps | sign-off `slack` |
-| setup / hold WNS, shift, SS | 0 | +226.6 / +29.7 ps (hold +10.1 ps at FF) | sign-off `slack` |
-| clock tree, port registers, clock slew | sign-off `clocks` | pass; clock slew 33.0 ps; issue registers listed as an offset | sign-off `clocks` |
-| insertion delay at SS | 350 ps at every sink | 332.0 ps (core_clk), 176.8 ps (txf_clk) | `make check_clock_tree` |
-| skew at SS, sinks without offset | 80 ps | 32.2 ps (core_clk), 11.1 ps (txf_clk) | `make check_clock_tree` |
-| skew schedule at SS | each group within 15 ps of plan | macros -54.9 ps (plan -50), issue registers -120.6 ps (plan -120) | `make check_clock_tree` |
-| hold buffers | under 10% of standard-cell area | 2.94% (4,407 cells, 299.3 of 10,173.3 um2) | `make check_cells` |
-| SLVT share | at most 28% | 16.84% of 59,656 standard cells | `make check_cells` |
-| starting utilization | 52% | 52.5% at scan stitching (54.4% routed) | `make check_floorplan`, sign-off `placement` |
-| outline | about 3:2, long edges west and east; die at most 69,000 um2 | core 207.36 x 308.88 um, die 216.00 x 317.52 um (68,584 um2) | `make check_floorplan`, sign-off `goals` |
-| pins, macros, chains, layers (floorplan) | as specified | pass | `make check_floorplan` |
-| scan chains | 16, every chain shifts | 16 of 16 on the routed netlist | `make scan_flush` |
-| electrical (slew, capacitance, port buffers) | no violation | pass | sign-off `electrical` |
-| routing on M1 to M7, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
-| power at the workload | reported | 229.2 mW: macros 176.6 mW (their Liberty power and the stated 92.5 mW, an estimate), standard cells 52.7 mW (sequential 20.0, combinational 17.2, clock network 15.5) | sign-off `power` |
-| static IR drop | 3% (2% design target) | 1.47% (10.3 mV) | sign-off `ir` |
-| equivalence, RTL match, crossings, structure | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
-| hand-off views | equal to the committed `views/` | 8 of 8 | sign-off `rebuilt` |
+| target | limit | release 1.1 (ECO) | release 1.0 | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, and power and ir in a second run with the workload named right (`runs/functional_eco.rst`) | SIGNOFF PASS: 30 checks pass | `signoff run --record` |
+| ECO size | goals set from the patched netlist: added at most 2,000, moved 0, rerouted at most 4,000 | 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted | - | sign-off `frozen`, `goals` |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass (80 removed gates and 28 new flops listed) | - | sign-off `frozen` |
+| lane rate, workload (`beat_rate_pct`) | at least 95 | 96.75 | 96.75 | sign-off `bench`, `test=workload` |
+| four starts after an open, idle cap 32 | input figure at least 87 | 87.70 (84.86 lanes) | - | sign-off `bench`, `then=four_starts_open` |
+| four starts after an open, reset caps | reported | 76.76 | 76.76 | sign-off `bench`, `test=four_starts` |
+| busy source beside seven idle ones | at least 0.35 reads a cycle | 0.48 | 0.48 | sign-off `bench`, `then=idle_grants` |
+| request head behind a posted stream | within 64 offer loads, rate at least 95 | asserted; 96.78 | asserted; 96.78 | sign-off `bench`, `then=posted_stream` |
+| bench runs | all pass, RTL and netlists | 12 of 12 (19 cases); gate-level runs pass | 12 of 12; gate-level runs pass | sign-off `bench`, `gatesim` |
+| coverage, lines and branches | 90% | 100% lines (1,433), 99.43% branches | 100% lines, 99.41% branches | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 96.7% / 90% (3 survivors, below) | 96.7% / 90% | sign-off `mutants` |
+| planted faults | each caught | 5 of 5 (rows G5 to G8 and the lowered cap) | 14 of 14 | sign-off `faults` |
+| setup WNS, func, SS / TT / FF | 0 | +13.7 / +81.0 / +113.5 ps | +13.7 / +81.0 / +113.5 ps | sign-off `slack` |
+| hold WNS, func, SS / TT / FF | 0 | +24.7 / +15.7 / +2.9 ps | +24.3 / +16.2 / +3.0 ps | sign-off `slack` |
+| setup / hold WNS, shift, SS | 0 | +84.0 / +29.7 ps (hold +10.1 ps at FF) | +226.6 / +29.7 ps (hold +10.1 ps at FF) | sign-off `slack` |
+| insertion delay at SS | 350 ps at every sink | 332.2 ps (core_clk), 176.8 ps (txf_clk) | 332.0 ps, 176.8 ps | `make eco_checks`, `make check_clock_tree` |
+| skew at SS, sinks without offset | 80 ps | 31.8 ps (core_clk), 11.1 ps (txf_clk) | 32.2 ps, 11.1 ps | same |
+| skew schedule at SS | each group within 15 ps of plan | macros -55.0 ps (plan -50), issue registers -120.8 ps (plan -120) | -54.9 ps, -120.6 ps | same |
+| hold buffers | under 10% of standard-cell area | 2.92% (4,407 cells, 299.3 of 10,261.9 um2) | 2.94% | `make eco_checks`, `make check_cells` |
+| SLVT share | at most 28% | 16.78% of 60,494 standard cells | 16.84% of 59,656 | same |
+| starting utilization | 52% | the floorplan of 1.0 (`frozen`) | 52.5% at scan stitching (54.4% routed) | `make check_floorplan`, sign-off `placement` |
+| outline | about 3:2; die at most 69,000 um2 | core 207.36 x 308.88 um, die 216.00 x 317.52 um (68,584 um2) | same | floorplan checks, sign-off `goals` |
+| pins, macros, keep-outs, layers (floorplan) | as specified | pass | pass | `make eco_checks`, `make check_floorplan` |
+| scan chains | 16, every chain shifts | 16 of 16 on the routed netlist (28 new flops in chains 5, 9 and 10) | 16 of 16 | `make eco_checks`, `make scan_flush` |
+| electrical, routing, DRC, LVS | no violation, no marker | pass | pass | sign-off `electrical`, `routing`, `drc`, `lvs` |
+| power at the workload | reported | 229.3 mW | 229.2 mW (macros 176.6 mW, an estimate; standard cells 52.7 mW) | sign-off `power` |
+| static IR drop | 3% (2% design target) | 1.47% (10.3 mV) | 1.47% | sign-off `ir` |
+| equivalence, RTL match, crossings, structure | pass | pass (against the patched RTL) | pass | sign-off `equiv`, `rtl`, `crossings`, `structure` |
+| hand-off views | equal to the committed views | 8 of 8 (`views/1.1`; LEF with `SYMMETRY X`) | 8 of 8 (`views/`) | sign-off `rebuilt` |
 
 The cell count stays near 46,000 at synthesis: `STARTS_PER_BEAT` at 3 and 2
 gave 51,136 and 51,026 cells, since the descriptor FIFO that they need
@@ -106,47 +115,64 @@ cut to reach a size.
 
 ## Open
 
-- Mutants that survive the sign-off run: the realigner's tail-lane append
-  (`issue_realigner.sv:172`), the register port's capture enable
-  (`register_port.sv:91`) and the release engine's second descriptor read
-  enable (`release_engine.sv:535`). No bench run that keeps to the interface
-  has caught them. The append takes lane 1 from the second TLP only when the
-  newest row holds fewer than two lanes, which a model checker showed
-  unreachable on the realigner alone for TLPs of 1 to 63 units. The capture
-  differs only when the controller changes its data before `reg_acknowledge`
-  rises, which the interface forbids. The extra descriptor read changes only
-  the unused second entry of a one-TLP release, which the ordering queues
-  store but never read (an argument from the code, not a proof). None is
-  kept, because a keep entry takes its whole module out of the draw.
+- Mutants that survive the sign-off runs of both releases: the realigner's
+  tail-lane append (`issue_realigner.sv:172`), the register port's capture
+  enable (`register_port.sv:91`, line 99 in the ECO's copy) and the release
+  engine's second descriptor read enable (`release_engine.sv:535`). No bench
+  run that keeps to the interface has caught them. The append takes lane 1
+  from the second TLP only when the newest row holds fewer than two lanes,
+  which a model checker showed unreachable on the realigner alone for TLPs of
+  1 to 63 units. The capture differs only when the controller changes its
+  data before `reg_acknowledge` rises, which the interface forbids. The extra
+  descriptor read changes only the unused second entry of a one-TLP release,
+  which the ordering queues store but never read (an argument from the code,
+  not a proof). None is kept, because a keep entry takes its whole module out
+  of the draw. No mutant of the ECO's draw falls on a changed line; a second
+  draw with another seed, run on the bench's own checkout, caught both that
+  did.
 - Review rows 8, 9, 11 and 12 have no planted fault, since only a layout
   rebuild would show theirs; R4's fault (an asynchronous reset into the
   setup window) passes every bench run, and the "too kind" half of row 10 is
-  not caught (`doc/design_review.rst`).
-- Hold at FF keeps +3.0 ps in the functional mode, thinner than the 10 ps the
-  routed repair aims at, because sign-off's extraction differs from the
-  flow's. The scan hops within the issue group sit at 12.0 ps by the flow's
-  own timing (`runs/offset_hold.rst`).
+  not caught. Of the caps' review, rows G2 and G3 (a sender that sends beyond
+  its grant) are sender rules that the block does not enforce and no run
+  shows, and the `GRANT_CAPS` write that a core reset cuts short (G5) has no
+  run (`doc/design_review.rst`).
+- Hold at FF keeps +2.9 ps in the functional mode (+3.0 ps in 1.0), on the
+  frame inputs, thinner than the 10 ps the routed repair aims at, because
+  sign-off's extraction differs from the flow's. The ECO's repair runs with a
+  margin just under zero so as not to pad 1.0's endpoints, and checks 10 ps
+  on every endpoint by the flow's own extraction afterwards.
 - The shift-mode repair still pads the chain heads and the hops between the
-  txf and core trees with delay cells (917 in the shift-mode ECO). Their
-  share fits the budget (all hold buffers 2.94%), so the lockup latch at each
-  chain head and a balanced `scan_clk` path were not built.
-- Sources now start idle, with 4 grants of each class, so the four-starts
-  run's input figure fell from 87.7% to 76.8% (`runs/signoff.csv`). The
-  Murphi models leave the idle cap out (`doc/protocol_models.rst`).
+  txf and core trees with delay cells (917 in the shift-mode ECO of 1.0).
+  Their share fits the budget (all hold buffers 2.92%), so the lockup latch
+  at each chain head and a balanced `scan_clk` path were not built.
+- At the reset caps sources start idle with 4 grants of each class, so the
+  four-starts run's input figure stays at 76.76%; with the idle cap raised to
+  32 it is 87.70%, and the trade is the firmware's (`doc/integration.rst`).
+  The window model gives every source one cap; the ECO's pipeline model
+  changes its caps only between 1 and 2, so caps of 0 and the timing of the
+  idle state rest on the bench (`doc/protocol_models.rst`).
+- The ECO's floorplan check leaves out the two items of the stitched
+  placement (utilization against 52% and the pin-to-pin chain trace); the
+  frozen check and the scan flush cover them. The layout tool's netlist update
+  gave up on one net, which its own gates mended; sign-off's `equiv` proves
+  the result.
 - The SRAM and register-file models are abstract: their timing views are
   typical only and their power is the Liberty figure plus the stated one, so
   paths through them, the power and the IR drop are estimates.
-- The LEF abstract declares no symmetry, which a top that mirrors the second
-  copy would want (`doc/integration.rst`).
+- Release 1.0's LEF abstract declares no symmetry; release 1.1's declares
+  `SYMMETRY X`.
 
 ## Use
 
-`make ci` runs the landing checks; `make final` builds through the routed GDS;
-`make views` builds the hand-off views and `make views_commit` copies the
-text ones to `views/`; `make signoff` builds from a clean checkout to the GDS
-and the views, runs the whole sign-off and then the project's own checks
-(floorplan, clock tree, cells, scan flush); `make model` runs the Murphi
-models (outside CI). The project needs the machine's `signoff` command, which
-is the sign-off (only its SIGNOFF PASS is signed off), and the synthesis,
-layout, simulation and equivalence tools listed with their versions in
-`tools/README.rst`.
+`make ci` runs the landing checks, the ECO copy's bench among them; `make
+final` builds release 1.0 through the routed GDS and `make eco_final` the ECO
+of release 1.1 on it; `make views` and `make eco_views` build the hand-off
+views, and `make views_commit` and `make eco_views_commit` copy the text ones
+to `views/` and `views/1.1`; `make signoff` builds both releases from a clean
+checkout, runs both sign-off configurations and then the project's own checks
+on each database (floorplan, clock tree, cells, scan flush); `make model` and
+`make eco_model` run the Murphi models (outside CI). The project needs the
+machine's `signoff` command, which is the sign-off (only its SIGNOFF PASS is
+signed off), and the synthesis, layout, simulation and equivalence tools
+listed with their versions in `tools/README.rst`.
