@@ -95,3 +95,11 @@ clock_latency_report: $(FLOW_DIR)/final/rx_deaggregator.def scripts/clock_latenc
 	  head -1 $(LATENCY_DIR)/func_SS.csv; \
 	  for run in $(LATENCY_RUNS); do tail -n +2 $(LATENCY_DIR)/$$run.csv; done; } > $(LATENCY_DIR)/clock_latency.csv
 	tail -n +2 $(LATENCY_DIR)/clock_latency.csv | column -s, -t
+
+# Cells that the ECO of release 1.1 added and removed, over the routed block
+$(IMAGES_DIR)/eco.png: build/eco/final/rx_deaggregator.def $(FLOW_DIR)/final/rx_deaggregator.def scripts/layout_drawing.py
+	$(call run_picture,$(DRAW) eco $< $(PICTURES_DIR)/eco.png --start $(FLOW_DIR)/final/rx_deaggregator.def \
+	  --lef $(PICTURE_LEF) --width 600 --title "ECO of release 1.1",eco)
+
+.PHONY: eco_picture
+eco_picture: $(IMAGES_DIR)/eco.png

@@ -42,6 +42,11 @@ release are locked while the new ones are legalized (0.1 s, largest move
 3.4 um), and only the 1,395 nets whose pins changed lose their wires and are
 routed again.
 
+.. figure:: ../doc/images/eco.png
+
+   Cells that the ECO added (890 gates and buffers, 28 scan flops) and the 80
+   gates that it removed, over the routed block (``make eco_picture``).
+
 Size of the ECO
 ---------------
 

@@ -1,4 +1,4 @@
-"""Floorplan, clock-tree and heat-map pictures of a DEF, drawn with KLayout"""
+"""Floorplan, clock-tree, heat-map and ECO pictures of a DEF, drawn with KLayout"""
 
 import argparse
 import colorsys
@@ -515,9 +515,69 @@ def heatmap(args, masters):
           f"highest bin {max(values):.1f}%, {sum(value > 100 for value in values)} bins over 100%, from {args.values}")
 
 
+def eco(args, masters):
+    design = read_def(args.def_file)
+    start = read_def(args.start)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    um = lambda value: round(value * dbu)
+
+    def is_cell(name, master):
+        return not name.startswith(("FILLER", "TAP", "PHY_EDGE")) and master not in MACRO_COLOURS
+
+    added = [name for name, (master, _, _, _) in design["components"].items()
+             if name not in start["components"] and is_cell(name, master)]
+    removed = [name for name, (master, _, _, _) in start["components"].items()
+               if name not in design["components"] and is_cell(name, master)]
+    if not added:
+        raise Failure(f"{args.def_file} adds no cell to {args.start}")
+
+    drawing = Drawing(dbu)
+    die = drawing.layer("#ffffff", "#000000", 2, 1)
+    macros = drawing.layer("#e8e8e8", "#808080", 1, 0)
+    logic = drawing.layer("#1f77b4")
+    registers = drawing.layer("#d62728")
+    gone = drawing.layer("#2ca02c")
+    text = drawing.layer("#000000")
+    drawing.box(die, x0, y0, x1, y1)
+    for name, (master, _, _, _) in design["components"].items():
+        if master in MACRO_COLOURS:
+            drawing.box(macros, *macro_box(design, masters, name)[2])
+
+    # Cells are drawn larger than they are, so that single cells show at the picture's scale.
+    mark = um(args.mark) // 2
+    counts = {"logic": 0, "registers": 0}
+    for name in added:
+        master, x, y, _ = design["components"][name]
+        width, height = (um(value) for value in masters[master]["size"])
+        cx, cy = x + width // 2, y + height // 2
+        layer = registers if master.startswith("SDFH") else logic
+        counts["registers" if layer is registers else "logic"] += 1
+        drawing.box(layer, cx - mark, cy - mark, cx + mark, cy + mark)
+    for name in removed:
+        master, x, y, _ = start["components"][name]
+        width, height = (um(value) for value in masters[master]["size"])
+        cx, cy = x + width // 2, y + height // 2
+        drawing.box(gone, cx - mark, cy - mark, cx + mark, cy + mark)
+
+    # Legend east of the die
+    lx = x1 + um(8)
+    ly = y1 - um(6)
+    drawing.label(text, args.title, lx, ly, 4.5, anchor="left")
+    for layer, label in ((logic, f"{counts['logic']} cells added"), (registers, f"{counts['registers']} registers added"),
+                         (gone, f"{len(removed)} cells removed")):
+        ly -= um(10)
+        drawing.box(layer, lx, ly - um(4), lx + um(8), ly + um(4))
+        drawing.label(text, label, lx + um(11), ly, 4, anchor="left")
+
+    drawing.save(args.output, args.width, (x0 - um(4), y0 - um(4), x1 + um(70), y1 + um(4)))
+    print(f"ECO picture: {counts['logic']} cells and {counts['registers']} registers added, {len(removed)} cells removed, "
+          f"from {args.start} to {args.def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap"])
+    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco"])
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -529,10 +589,11 @@ def main():
     parser.add_argument("--values", help="heat map dump, x0,y0,x1,y1,value in um and percent")
     parser.add_argument("--bin", type=float, default=2.0)
     parser.add_argument("--title", default="")
+    parser.add_argument("--start", help="the DEF that an ECO started from")
     args = parser.parse_args()
     try:
         masters = read_lef(args.lef)
-        {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap}[args.picture](args, masters)
+        {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap, "eco": eco}[args.picture](args, masters)
     except (Failure, OSError, KeyError) as error:
         sys.exit(f"layout_drawing: {error}")
 

@@ -50,6 +50,15 @@ congestion (`doc/images/congestion.png`, from the routes stored in
 `8_global_route`, 2.28 um bins) is OpenROAD's heat map of the layout tool's
 routes.
 
+![ECO of release 1.1](doc/images/eco.png)
+
+The ECO of release 1.1 (`doc/images/eco.png`, drawn by `make eco_picture` from
+`build/eco/final/rx_deaggregator.def` against release 1.0's DEF): the 890
+cells and 28 scan flops that it added, most of them beside the grant
+allocator between the first SRAM row and the register files, and the 80 gates
+that it removed there. The few cells at the register files are buffers that
+the repair put behind the new tie cells.
+
 ## RTL freeze
 
 The RTL was frozen at commit `2fba881` with a die of 216.00 x 317.52 um
@@ -59,7 +68,7 @@ allocator caps the grants of idle sources (`77a8a81`, a defect that let idle
 sources starve a busy one), and the issue-port registers hold complements
 (`7fd7506`, from the sign-off timing report of the issue outputs). The RTL is
 unchanged since `7fd7506` apart from simulation-only checks; the outline is
-unchanged.
+unchanged. Release 1.1's RTL is that RTL with `eco/grant_caps_rtl.patch`.
 
 ## Targets and results
 
