@@ -313,7 +313,7 @@ It keeps what it holds, and is granted again once its TLPs have brought it
 below the cap. Lowering a cap therefore frees no credit at once: sources above
 the new cap give their grants back only by using them, or when they are
 closed and empty. Raising a cap lets sources at the old cap be granted from
-the next cycle. The idle cap may be above the active cap. A source that was
+the cycle in which ``reg_acknowledge`` rises for the write. The idle cap may be above the active cap. A source that was
 granted up to the idle cap and then issues becomes active, and gets no new
 grant until it holds fewer than the active cap.
 
@@ -322,8 +322,8 @@ credits of the class exceed the unused grants that all sources hold. The
 other sources can hold up to the largest cap under which they were granted,
 and a source that was active and then went quiet, or that is closing, keeps
 what it holds. With seven other sources the busy source is therefore never
-starved when the credits of the class exceed seven times the larger of the
-two caps, that is 224 at the reset values. With fewer credits it is starved
+starved when the credits of the class exceed seven times the largest cap in
+force since the other sources were granted, that is 224 at the reset values. With fewer credits it is starved
 only while the other sources hold all of them and send nothing against them.
 Seven sources that have sent no requests since they were opened hold at most
 seven times the idle cap.
