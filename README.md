@@ -23,11 +23,21 @@ allocator's two caps programmable (`doc/interface.rst`, Registers and Caps
 and starvation), as a functional ECO on release 1.0's routed database. The
 RTL, testbench, case and model changes are patches in `eco/` that make
 applies to a copy under `build/eco`; `flow/eco.mk` synthesizes the copy and
-brings the changed logic into 1.0's database with its cells locked (890
-cells in, 80 dead gates out, 28 new scan flops, 1,395 nets routed again).
+brings the changed logic into 1.0's database with its cells locked: 918
+cells added (28 of them new scan flops), 80 dead gates removed, no cell of 1.0
+moved, and 1,607 nets routed again.
 `signoff run signoff/rx_deaggregator_eco.toml` gives SIGNOFF PASS on the ECO
 database, with a `[frozen]` table against 1.0's routed DEF; the record of the
 ECO is `runs/functional_eco.rst` and its views are in `views/1.1`.
+
+`make signoff` from a clean checkout of `ccecfe9` (later commits change
+documents, the picture scripts and `tools/README.rst` only) rebuilt both
+releases, with DEFs identical to those of the recorded runs (1.0
+`2d60fe17...`, 1.1 `93ab230c...`), and exited 0 after 84 minutes: SIGNOFF PASS
+for `rx_deaggregator` (31 checks pass, the record among them) and for
+`rx_deaggregator_eco` (32 checks pass, frozen and record among them; antenna
+and levels not applicable), and every own check passed on both databases
+(floorplan, clock tree, cells, scan flush of 16 chains).
 
 `signoff/pending` is empty. The figures below name the commit and run that
 made them.
@@ -78,7 +88,8 @@ run, `signoff run signoff/rx_deaggregator_eco.toml -j 8 --record`, whose
 figures are in `runs/signoff.csv` under `rx_deaggregator_eco`; `make
 eco_checks` ran the project's own checks on the same database. Release 1.0's
 come from `make final` at commit `67ee83f` and its sign-off run with
-`--record` (`runs/signoff.csv`, `rx_deaggregator`). The records
+`--record` (`runs/signoff.csv`, `rx_deaggregator`). The clean `make signoff`
+above gave the same figures for both (its record checks pass). The records
 are `runs/functional_eco.rst` (the ECO), `runs/clock_tree.rst` (the designed
 tree), `runs/closure.rst` (the builds and their misses),
 `runs/offset_hold.rst` and `runs/paths/` (the ten worst paths of each mode
@@ -86,7 +97,7 @@ and corner of 1.0).
 
 | target | limit | release 1.1 (ECO) | release 1.0 | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, and power and ir in a second run with the workload named right (`runs/functional_eco.rst`) | SIGNOFF PASS: 30 checks pass | `signoff run --record` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 32 checks pass | SIGNOFF PASS: 31 checks pass | clean `make signoff` |
 | ECO size | goals set from the patched netlist: added at most 2,000, moved 0, rerouted at most 4,000 | 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted | - | sign-off `frozen`, `goals` |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass (80 removed gates and 28 new flops listed) | - | sign-off `frozen` |
 | lane rate, workload (`beat_rate_pct`) | at least 95 | 96.75 | 96.75 | sign-off `bench`, `test=workload` |
