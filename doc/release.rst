@@ -58,7 +58,9 @@ What the release leaves open is listed in the README.
 Release 1.1
 ===========
 
-Release 1.1 adds the ``GRANT_CAPS`` register (rx_deaggregator interface,
+Release 1.1 is the ECO build of commit ``ccecfe9``, on which ``make signoff``
+from a clean checkout gave SIGNOFF PASS for both configurations and passed
+every own check on both databases (README). It adds the ``GRANT_CAPS`` register (rx_deaggregator interface,
 Registers and Caps and starvation) as a functional ECO on the routed database
 of release 1.0. Its RTL, testbench, case and model changes are the patches in
 ``eco/``, which make applies to a copy under ``build/eco``, and its layout is
