@@ -42,8 +42,9 @@ $(VIEWS_DIR)/rx_deaggregator_%.lib $(VIEWS_DIR)/rx_deaggregator_%.spef $(VIEWS_D
 	$(call run_view,timing_views,timing_$*,CORNER=$*)
 	grep -E "^$* |^skew schedule" $(VIEWS_DIR)/logs/timing_$*.log
 
+# A release may give a mode constraints of its own (SDC_shift, say).
 $(VIEWS_DIR)/rx_deaggregator_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(VIEWS_COMMON) $(CONSTRAINTS) flow/sdc_views.tcl
-	$(call run_view,sdc_views,sdc_$*,MODE=$*)
+	$(call run_view,sdc_views,sdc_$*,MODE=$* MODE_SDC=$(SDC_$*))
 	grep -E "^$* at " $(VIEWS_DIR)/logs/sdc_$*.log
 
 $(VIEWS_DIR)/skew_schedule.csv: $(MEASURED_SCHEDULES) scripts/skew_schedule_view.py

@@ -6,7 +6,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$shift_constraints"]
 
 [[macro]]
 name = "fakeram_256x128"
