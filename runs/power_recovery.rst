@@ -1,0 +1,270 @@
+Power and area recovery (release 1.2)
+=====================================
+
+Release 1.2 spends less power and area than release 1.1 for the same function
+and timing. It is built as a set of stages on 1.1's routed database, so 1.0
+and 1.1 rebuild unchanged. This record starts with the analysis of release 1.1
+that set the steps and the goals, before any recovery run was judged.
+
+Unless a row names another run, the figures of release 1.1 come from the
+clean ``make signoff`` of commit ``ccecfe9`` (final DEF sha256
+``93ab230c...``, sign-off folder ``build/signoff/rx_deaggregator_eco``), and
+the analysis tables from ``make recovery_analysis`` on that database
+(``scripts/recovery_analysis.tcl``, one session for each mode and corner, as
+sign-off times them, with the flow's own extraction).
+
+Analysis of release 1.1
+-----------------------
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives 229.3 mW at the workload. Of that, 92.5 mW is the macro power
+that the specification assumes over the macros' Liberty figures (5 mW for each
+256x128, 2 mW for each 128x64 and 1.5 mW for each 64x64 macro), and 136.8 mW
+comes from the netlist with its parasitics. The standard cells take 52.7 mW.
+``scripts/power_breakdown.py`` splits sign-off's ``power/instances.tsv`` by
+group and by unit (a gate takes the unit of the registers that it feeds):
+
+.. table:: Release 1.1 at the workload, TT, by group
+
+   =============  ======  ========  ===========  ============  ==========  ========
+   group           cells  area um2  internal mW  switching mW  leakage mW  total mW
+   =============  ======  ========  ===========  ============  ==========  ========
+   macros             23       0.0       80.941         0.177       2.965    84.083
+   clock network    1420     712.8        7.946         7.458       0.093    15.497
+   registers       13717    5081.3       16.732         3.223       0.096    20.051
+   scan path        1276      76.6        0.067         0.068       0.001     0.136
+   hold buffers     3304     233.6        0.392         0.311       0.001     0.704
+   combinational   40777    4157.6        3.567        12.644       0.126    16.337
+   total           60517   10261.9      109.645        23.880       3.281   136.806
+   =============  ======  ========  ===========  ============  ==========  ========
+
+The clock network is the clock buffers, the clock muxes and the 772 clock
+gates; the scan path is every buffer or delay cell whose output reaches only
+scan inputs, lockup latches or scan outputs. Fill, tap and decap cells draw
+nothing in the model and are left out.
+
+.. table:: Release 1.1 at the workload, TT, by unit
+
+   =====================  ======  ========  ===========  ============  ==========  ========
+   unit                    cells  area um2  internal mW  switching mW  leakage mW  total mW
+   =====================  ======  ========  ===========  ============  ==========  ========
+   u_reorder_buffer         4040     690.6       46.464         6.214       2.075    54.753
+   u_issue_realigner       21058    3905.5       13.130        11.671       0.156    24.958
+   u_descriptor_store        336      22.2       21.626         0.195       0.516    22.337
+   u_ordering_engine        7606    1016.9       18.292         0.820       0.404    19.517
+   u_frame_input            8669    1381.2        5.800         2.847       0.023     8.671
+   u_release_engine        13216    2408.8        2.202         1.293       0.091     3.586
+   u_boundary_tracker       1513     219.2        0.698         0.427       0.004     1.129
+   u_ack_crossing           1454     260.2        0.716         0.238       0.005     0.960
+   u_register_port          2613     354.4        0.700         0.172       0.006     0.877
+   reset synchronizers        12       2.6        0.016         0.002       0.000     0.019
+   =====================  ======  ========  ===========  ============  ==========  ========
+
+Standard-cell leakage is only 0.32 mW at TT (sign-off's power corner); SLVT
+logic cells leak 0.157 mW of it. An LVT twin leaks 9.6% of its SLVT cell and
+draws about 8% less internal power per transition (BUFx2, TT tables), and an
+RVT cell leaks another ten times less. What a step can save is therefore
+tenths of a milliwatt, against 229.3 mW, most of which is the macros.
+
+Scan-path delay cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The chains were traced from each ``scan_in`` through every flop and lockup
+latch to its ``scan_out``, and each hop's padding (the cells whose output
+reaches only the next scan element) was timed in both modes at FF and SS.
+``scripts/recovery_tables.py`` sorts the hops by where they sit, by the clock
+groups of sign-off's clock sinks (the txf tree, the core tree, and the issue
+registers, which run about 120 ps ahead of the core tree):
+
+.. table:: Scan padding of release 1.1 by place; power at the workload (TT)
+
+   =========================  ======  ======  =====  ========  ========  ==========  ================
+   place                      hops    padded  cells  area um2  power uW  median pad  under 20 ps
+                                                                         ps (FF)     without the pad
+   =========================  ======  ======  =====  ========  ========  ==========  ================
+   chain head                 16      16      66     5.2       0.1       115.6       0
+   chain tail                 16      16      72     4.5       16.9      118.9       3
+   issue into a lockup latch  4       1       2      0.1       1.2       31.4        1
+   lockup latch into core     5       4       5      0.3       7.6       36.3        0
+   txf into a lockup latch    1       0       0      0.0       0.0       0.0         0
+   within core                12,602  658     810    48.0      48.0      14.5        643
+   within issue               1,030   253     321    18.3      62.0      13.7        249
+   within txf                 51      0       0      0.0       0.0       0.0         0
+   =========================  ======  ======  =====  ========  ========  ==========  ================
+
+The last column counts the padded hops whose hold would fall under the
+recovery's 20 ps margin in some mode or corner without their padding, with
+``scan_in`` timed from the falling edge as release 1.2 does (below).
+
+- Chain heads carry 115 ps of padding each. With ``scan_in`` timed from the
+  rising edge against the mean clock arrival and a minimum delay of 0, the
+  first flop of a chain is held only by the path from the pin, so the repair
+  padded every head up to the lateness of that flop's leaf. The cells draw
+  nothing in the functional mode, since ``scan_in`` is held there.
+- Chain tails carry 119 ps each for the mirror case: ``scan_out`` with a
+  minimum output delay of 0 against the mean arrival, from a last flop whose
+  leaf is early. These cells toggle with the last flop in the functional
+  mode (16.9 uW).
+- Every hop between the trees or between the issue registers and the core
+  tree already passes through one of release 1.0's five lockup latches, so
+  no padding sits at a clock-group boundary.
+- The rest, 1,131 cells on 911 hops, sits within one tree, where consecutive
+  flops hang on different leaf buffers. The shift mode's hold there is the
+  local skew at FF (up to 120 ps between the late capture and the early
+  launch arrival, before common-path pessimism is removed) against a clock-to-output of about 30 ps. The median
+  pad is 14.5 ps, and 892 of the 911 hops need it. A lockup latch (DLLx1,
+  0.219 um2) takes the room of 3.75 HB1xp67 delay cells and adds a clock pin
+  that toggles with the functional clock (the five latches of release 1.0
+  draw 0.7 to 2.0 uW each at the workload, against about 0.1 uW for a
+  delay cell), so a latch at one of these hops would cost more than the one
+  or two cells that it replaces.
+
+Functional-mode hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3,304 functional hold buffers take 233.6 um2 and 0.704 mW. For each one
+the analysis has its delay and the hold slack at its output in both modes at
+FF and SS; ``scripts/recovery_plan.py`` removes a buffer only where every
+endpoint behind it keeps the margin in all four analyses, with the delay of
+every buffer already removed above or below it on the same tree counted
+against it.
+
+.. table:: Delay cells that can go, by hold margin (release 1.1 analysis)
+
+   ==========  ===============  ===============  ===========  ===========
+   margin ps   hold buffers     scan padding     area um2     power uW
+   ==========  ===============  ===============  ===========  ===========
+   10          786              742              (not used)   (not used)
+   15          390              319              (not used)   (not used)
+   20          181              138              20.5         38.0
+   ==========  ===============  ===============  ===========  ===========
+
+The scan padding at 20 ps is the 39 head cells, the 40 tail cells that the
+tail latches make needless, and 59 cells within the trees. Most functional
+hold buffers guard frame inputs and flop-to-flop paths that sit between 10
+and 20 ps at FF, where the repair's 10 ps margin put them.
+
+Slack by endpoint
+~~~~~~~~~~~~~~~~~
+
+``scripts/slack_histogram.py`` reads sign-off's per-endpoint slack. Functional
+setup at SS has nothing within 10 ps of failing (worst 13.7 ps, 81 endpoints
+between 10 and 20 ps); functional hold at FF has 205 endpoints under 10 ps
+(worst 2.9 ps, the frame inputs) and 6,930 between 10 and 20 ps, the wall that
+hold repair leaves at its margin.
+
+.. table:: Release 1.1, sign-off slack by endpoint
+
+   ============  ============  ===========  ============  ===========
+   slack         setup, func   hold, func   setup, shift  hold, shift
+                 SS            FF           SS            FF
+   ============  ============  ===========  ============  ===========
+   under 0 ps    0             0            0             0
+   0 to 10 ps    0             205          0             0
+   10 to 20 ps   81            6,930        0             6,274
+   20 to 30 ps   428           8,407        0             8,227
+   30 to 50 ps   551           6,238        0             6,226
+   50 to 100 ps  253           5,085        7             5,029
+   100 to 200    1,789         4,903        31            3,824
+   200 to 500    5,818         306          2,993         307
+   500 and over  23,238        0            29,077        5
+   endpoints     32,158        32,074       32,108        29,892
+   worst, ps     13.7          2.9          84.0          10.1
+   ============  ============  ===========  ============  ===========
+
+SLVT cells
+~~~~~~~~~~
+
+Of 10,153 SLVT cells, 1,420 are on the clock network (tree, muxes, gates)
+and stay, and 8,733 are logic. By the worst setup slack through them at SS:
+
+.. table:: SLVT logic cells of release 1.1 by setup slack at SS
+
+   ==========  ======  =============
+   slack ps    cells   leakage uW
+   ==========  ======  =============
+   under 30    884     20
+   30 to 60    2,234   57
+   60 to 100   2,590   38
+   100 to 200  2,473   36
+   200 and up  552     7
+   ==========  ======  =============
+
+Cells that can take one drive less, at 80 ps of setup slack or more and
+outside the clock network, registers, delay cells and port cells: 5,781, for
+136.9 um2 and 1.145 mW of internal power.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The margins come from comparing the flow's extraction with sign-off's on
+release 1.1, endpoint by endpoint (flow minus sign-off, in ps):
+
+.. table:: Release 1.1, flow slack minus sign-off slack by endpoint
+
+   ============  =========  ===============  ===============
+   check         endpoints  all, min to max  under 50 ps
+   ============  =========  ===============  ===============
+   setup, SS     32,158     -41.6 to +17.2   -32.2 to +7.2
+   hold, FF      32,074     -13.7 to +16.7   -7.6 to +9.2
+   hold, SS      32,074     -20.6 to +32.1   -3.2 to +6.5
+   hold shift FF 29,892     -19.1 to +16.7   -7.6 to +9.2
+   ============  =========  ===============  ===============
+
+Near-critical endpoints read up to 7.2 ps better in the flow at SS setup and
+9.2 ps better at FF hold. A swap keeps 30 ps of setup and a removal 20 ps of
+hold on the flow's figures, so each ends at least 10 ps from failing in
+sign-off even where the flow is most optimistic.
+
+The plan
+--------
+
+1. Shift mode. ``scan_in`` is timed from the falling edge of ``scan_clk``
+   (``constraints/release_1.2/shift.sdc``), as the tester and the adapter top
+   drive it, and each chain ends on a lockup latch that is open while the
+   clock of its last flop is low, so ``scan_out`` changes half a period after
+   that flop's edge. The head and tail padding then goes, and the padding
+   within the trees goes only where the hop keeps the margin. No latch is put
+   within a tree, for the cost given above; the five latches of release 1.0
+   already cover every hop between clock groups.
+2. Thresholds and sizes. Each SLVT logic cell becomes its LVT twin, of the
+   same footprint, where every path through it keeps 30 ps of setup and the
+   other loads of its input nets lose no hold below 20 ps; then each logic
+   cell with 80 ps or more tries one drive less under the same test. Registers,
+   clock gates, clock-network cells, delay cells and port cells keep theirs.
+   RVT is not used: LVT logic leaks 0.067 mW in all, and an RVT cell is about
+   twice as slow.
+3. Hold buffers. The plan's functional hold buffers go, with the margins
+   above.
+
+Then the usual ECO steps follow: legalizing the latches with every other
+cell locked, routing the nets whose pins changed or moved, a repair round in
+each mode that pads only what fails, fill and GDS.
+
+Goals
+-----
+
+Set from the analysis above before the first sign-off run of the recovery:
+
+.. table:: Estimated gains and the goals of release 1.2
+
+   ===============  ========================================  ===========
+   figure           estimate                                  goal
+   ===============  ========================================  ===========
+   power_mw         229.306 less 0.268: thresholds 0.100 (two  229.03
+                    thirds of 0.150), sizes 0.150 (a fifth of
+                    the candidates' 1.145 mW internal power,
+                    two thirds kept), hold buffers 0.026,
+                    scan path -0.008 (138 cells 0.012, 16
+                    latches about 0.020)
+   cell_area_um2    10,261.9 less 107: sizes 90 (two thirds   10,154
+                    of 136.9), hold buffers 11.8, scan path
+                    5.2 (8.7 less 16 latches at 0.219)
+   cells_added      16 latches and a few repair cells         100
+   cells_removed    319 delay cells in the plan               400
+   cells_resized    6,945 threshold and 5,781 size candidates 13,000
+   cells_moved      every cell of release 1.1 is locked       0
+   nets_rerouted    three nets for each resized candidate     25,000
+   ===============  ========================================  ===========
