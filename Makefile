@@ -9,6 +9,7 @@ include flow/views.mk
 include model/model.mk
 include flow/pictures.mk
 include flow/eco.mk
+include flow/recovery.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 
@@ -34,20 +35,23 @@ scan_ci:
 	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
 # Every stage from a clean checkout to GDS and the hand-off views of release 1.0, then the ECO of
-# release 1.1 on that database and its views; both sign-off configurations, and on each database
-# the targets that the sign-off command does not measure. Every part runs; any failure fails the
-# target.
+# release 1.1 on that database and the recovery of release 1.2 on 1.1's, with their views; the
+# three sign-off configurations, and on each database the targets that the sign-off command does
+# not measure. Every part runs; any failure fails the target.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
+RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
-signoff: final views eco_final eco_views
+signoff: final views eco_final eco_views recovery_final recovery_views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
+	signoff run $(RECOVERY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k recovery_checks || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks build/eco build/views_1.1 \
-	  build/checks_eco build/scan_flush_eco
+	  build/checks_eco build/scan_flush_eco build/recovery build/views_1.2 build/checks_recovery build/scan_flush_recovery

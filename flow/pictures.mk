@@ -103,3 +103,11 @@ $(IMAGES_DIR)/eco.png: build/eco/final/rx_deaggregator.def $(FLOW_DIR)/final/rx_
 
 .PHONY: eco_picture
 eco_picture: $(IMAGES_DIR)/eco.png
+
+# Cells that the recovery of release 1.2 swapped, resized, removed and added, over the routed block
+$(IMAGES_DIR)/recovery.png: build/recovery/final/rx_deaggregator.def build/eco/final/rx_deaggregator.def scripts/layout_drawing.py
+	$(call run_picture,$(DRAW) recovery $< $(PICTURES_DIR)/recovery.png --start build/eco/final/rx_deaggregator.def \
+	  --lef $(PICTURE_LEF) --width 600 --title "Recovery of release 1.2",recovery)
+
+.PHONY: recovery_picture
+recovery_picture: $(IMAGES_DIR)/recovery.png

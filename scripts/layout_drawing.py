@@ -575,9 +575,72 @@ def eco(args, masters):
           f"from {args.start} to {args.def_file}")
 
 
+def recovery(args, masters):
+    design = read_def(args.def_file)
+    start = read_def(args.start)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    um = lambda value: round(value * dbu)
+
+    def is_cell(name, master):
+        return not name.startswith(("FILLER", "TAP", "PHY_EDGE")) and master not in MACRO_COLOURS
+
+    def flavourless(master):
+        return re.sub(r"_ASAP7_75t_(SL|L|R)$", "", master)
+
+    kinds = {"swapped": [], "resized": [], "removed": [], "added": []}
+    for name, (master, x, y, _) in start["components"].items():
+        if not is_cell(name, master):
+            continue
+        if name not in design["components"]:
+            kinds["removed"].append((master, x, y))
+        elif design["components"][name][0] != master:
+            new = design["components"][name][0]
+            kinds["swapped" if flavourless(new) == flavourless(master) else "resized"].append((new, x, y))
+    for name, (master, x, y, _) in design["components"].items():
+        if name not in start["components"] and is_cell(name, master):
+            kinds["added"].append((master, x, y))
+    if not any(kinds.values()):
+        raise Failure(f"{args.def_file} changes no cell of {args.start}")
+
+    drawing = Drawing(dbu)
+    die = drawing.layer("#ffffff", "#000000", 2, 1)
+    macros = drawing.layer("#e8e8e8", "#808080", 1, 0)
+    colours = {"swapped": "#9ecae1", "resized": "#1f77b4", "removed": "#2ca02c", "added": "#d62728"}
+    layers = {kind: drawing.layer(colour) for kind, colour in colours.items()}
+    text = drawing.layer("#000000")
+    drawing.box(die, x0, y0, x1, y1)
+    for name, (master, _, _, _) in design["components"].items():
+        if master in MACRO_COLOURS:
+            drawing.box(macros, *macro_box(design, masters, name)[2])
+
+    # Swaps first, so that the fewer and larger changes stay visible on top.
+    mark = um(args.mark) // 2
+    for kind in ("swapped", "resized", "removed", "added"):
+        size = mark if kind in ("swapped", "resized") else 2 * mark
+        for master, x, y in kinds[kind]:
+            width, height = (um(value) for value in masters[master]["size"])
+            cx, cy = x + width // 2, y + height // 2
+            drawing.box(layers[kind], cx - size, cy - size, cx + size, cy + size)
+
+    # Legend east of the die
+    lx = x1 + um(8)
+    ly = y1 - um(6)
+    drawing.label(text, args.title, lx, ly, 4.5, anchor="left")
+    labels = {"swapped": "to LVT", "resized": "resized", "removed": "removed", "added": "added"}
+    for kind in ("swapped", "resized", "removed", "added"):
+        ly -= um(10)
+        drawing.box(layers[kind], lx, ly - um(4), lx + um(8), ly + um(4))
+        drawing.label(text, f"{len(kinds[kind])} {labels[kind]}", lx + um(11), ly, 4, anchor="left")
+
+    drawing.save(args.output, args.width, (x0 - um(4), y0 - um(4), x1 + um(70), y1 + um(4)))
+    print("recovery picture: " + ", ".join(f"{len(cells)} {kind}" for kind, cells in kinds.items())
+          + f", from {args.start} to {args.def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco"])
+    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco", "recovery"])
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -589,11 +652,12 @@ def main():
     parser.add_argument("--values", help="heat map dump, x0,y0,x1,y1,value in um and percent")
     parser.add_argument("--bin", type=float, default=2.0)
     parser.add_argument("--title", default="")
-    parser.add_argument("--start", help="the DEF that an ECO started from")
+    parser.add_argument("--start", help="the DEF that an ECO or the recovery started from")
     args = parser.parse_args()
     try:
         masters = read_lef(args.lef)
-        {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap, "eco": eco}[args.picture](args, masters)
+        {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap, "eco": eco,
+         "recovery": recovery}[args.picture](args, masters)
     except (Failure, OSError, KeyError) as error:
         sys.exit(f"layout_drawing: {error}")
 
