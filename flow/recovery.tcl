@@ -62,9 +62,10 @@ set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
 puts [format "recovery: start setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
 
-# Cells that keep their master: registers, clock gates, every cell on a clock net, cells on a
-# port's net, and cells that the functional mode does not time, such as the scan_clk feed and
-# the scan_enable tree
+# Cells that keep their master: the lockup latches, the synchronizers' flops, clock gates, every
+# other cell on a clock net, cells on a port's net, and cells that the functional mode does not
+# time, such as the scan_clk feed and the scan_enable tree. Scan flops may change, since a
+# smaller or slower flop leaves the tree's cells as they are and only loads its leaf less.
 set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -77,7 +78,7 @@ foreach net [$block getNets] {
 proc worst_setup {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {([$iterm isOutputSignal] || [$iterm isInputSignal]) && [$iterm getNet] ne "NULL"} {
       set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
       if {[string is double -strict $slack] && $slack < $worst} {
         set worst $slack
@@ -130,8 +131,9 @@ close $channel
 
 proc keeps_master {inst} {
   set name [$inst getName]
-  if {[dict exists $::clock_cells $name] || [on_port $inst] || ![dict exists $::start_place $name]
-      || [regexp {^(SDF|DFF|DLL|DHL|ICG|HB|TIE|TAPCELL|FILLER|DECAP)} [master_of $inst]]} {
+  if {([dict exists $::clock_cells $name] && ![string match SDFH* [master_of $inst]]) || [on_port $inst]
+      || ![dict exists $::start_place $name]
+      || [regexp {^(DFF|DLL|DHL|ICG|HB|TIE|TAPCELL|FILLER|DECAP)} [master_of $inst]]} {
     return 1
   }
   if {![dict exists $::shift_slack $name]} {
@@ -294,6 +296,7 @@ puts "recovery: $latches lockup latches"
 # Threshold swaps
 # An SLVT cell becomes its LVT twin, of the same footprint, where every path through it keeps
 # the setup margin and the other loads of its input nets lose no hold below the hold margin.
+# For a flop, the paths through it are those that its output launches.
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match *_ASAP7_75t_SL [master_of $inst]] || [keeps_master $inst]} {
@@ -356,31 +359,125 @@ dict for {family entries} $sizes {
   }
 }
 
-set candidates {}
+# A smaller drive must also keep its output's slew within bounds, or the routed repair would
+# buffer the net again.
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Each pass takes every cell one drive down where it keeps the margins, so a cell with slack to
+# spare can go down further in the next pass.
+set resized {}
+set tried 0
+for {set pass 1} {$pass <= $recovery_downsize_passes} {incr pass} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $smaller [master_of $inst]] || [keeps_master $inst]} {
+      continue
+    }
+    set slack [worst_setup $inst]
+    if {$slack >= $recovery_downsize_slack && $slack < 1e29} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+  set count 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set location [$inst getLocation]
+    set hold_before [worst_hold_beside $inst]
+    # A swap keeps the cell's origin, which a mirrored cell has on its right edge, so the placed
+    # corner is set back to keep the cell where release 1.1 placed it.
+    $inst swapMaster [dict get $smaller [$master getName]]
+    $inst setLocation {*}$location
+    set hold_after [worst_hold_beside $inst]
+    if {[worst_setup $inst] < $recovery_setup_margin || ($hold_after < $hold_before && $hold_after < $recovery_hold_margin)
+        || [output_slew $inst] > $recovery_downsize_slew} {
+      $inst swapMaster $master
+      $inst setLocation {*}$location
+    } else {
+      lappend resized [$inst getName]
+      incr count
+    }
+  }
+  incr tried [llength $candidates]
+  puts "recovery: pass $pass down-sized $count of [llength $candidates] logic cells"
+  if {!$count} {
+    break
+  }
+}
+set resized [lsort -unique $resized]
+
+# Hold buffer sizes
+# A hold buffer takes the next shorter delay cell where the endpoints behind it keep the hold
+# margin at both corners. The shift mode is not timed here, so only a buffer that the shift
+# mode would not need at all (its slack there above the margin by its whole delay, or no shift
+# path) is shortened.
+set shift_room {}
+foreach corner {FF SS} {
+  set channel [open $::env(ANALYSIS_DIR)/shift_$corner/padding.tsv]
+  set header [split [gets $channel] \t]
+  set name_at [lsearch $header name]
+  set delay_at [lsearch $header delay_ps]
+  set slack_at [lsearch $header hold_slack_ps]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    set slack [lindex $fields $slack_at]
+    set delay [lindex $fields $delay_at]
+    set room [expr {$slack eq "NA" ? 1e30 : ($delay eq "NA" ? -1e30 : $slack - $delay)}]
+    set name [lindex $fields $name_at]
+    if {![dict exists $shift_room $name] || $room < [dict get $shift_room $name]} {
+      dict set shift_room $name $room
+    }
+  }
+  close $channel
+}
+set shorter {}
+foreach {from to} {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67} {
+  foreach vt {L SL} {
+    set master [[ord::get_db] findMaster ${to}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} {
+      dict set shorter ${from}_ASAP7_75t_$vt $master
+    }
+  }
+}
+set shortened {}
 foreach inst [$block getInsts] {
-  if {![dict exists $smaller [master_of $inst]] || [keeps_master $inst]} {
+  set name [$inst getName]
+  if {![regexp {^hold[0-9]+$} $name] || ![dict exists $shorter [master_of $inst]]
+      || ![dict exists $shift_room $name] || [dict get $shift_room $name] < $recovery_hold_margin} {
     continue
   }
-  set slack [worst_setup $inst]
-  if {$slack >= $recovery_downsize_slack && $slack < 1e29} {
-    lappend candidates [list $slack $inst]
-  }
-}
-set resized {}
-foreach entry [lsort -real -decreasing -index 0 $candidates] {
-  set inst [lindex $entry 1]
   set master [$inst getMaster]
+  set location [$inst getLocation]
   set hold_before [worst_hold_beside $inst]
-  $inst swapMaster [dict get $smaller [$master getName]]
+  $inst swapMaster [dict get $shorter [$master getName]]
+  $inst setLocation {*}$location
+  set output [get_pins "$name/[[[output_iterm $inst] getMTerm] getName]"]
+  set own [get_property $output slack_min]
   set hold_after [worst_hold_beside $inst]
-  if {[worst_setup $inst] < $recovery_setup_margin || ($hold_after < $hold_before && $hold_after < $recovery_hold_margin)} {
+  if {![string is double -strict $own] || $own < $recovery_hold_margin
+      || ($hold_after < $hold_before && $hold_after < $recovery_hold_margin)} {
     $inst swapMaster $master
+    $inst setLocation {*}$location
   } else {
-    lappend resized [$inst getName]
+    lappend shortened $name
   }
 }
-puts [format "recovery: %d of %d logic cells down-sized, setup %.1f ps, hold %.1f ps" \
-  [llength $resized] [llength $candidates] [worst_slack -max] [worst_slack -min]]
+puts [format "recovery: %d hold buffers shortened, setup %.1f ps, hold %.1f ps" \
+  [llength $shortened] [worst_slack -max] [worst_slack -min]]
+set resized [lsort -unique [concat $resized $shortened]]
+puts [format "recovery: %d logic cells down-sized, setup %.1f ps, hold %.1f ps" \
+  [llength $resized] [worst_slack -max] [worst_slack -min]]
 
 # Placement
 # Every cell of release 1.1 is locked while the latches are legalized around them.

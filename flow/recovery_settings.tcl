@@ -5,10 +5,17 @@
 set recovery_setup_margin 30
 set recovery_hold_margin 20
 
-# A cell is tried one drive smaller only where its paths have this much setup slack, so that
-# the smaller drive and the rerouted wires of its nets can still leave the setup margin.
-set recovery_downsize_slack 80
+# Every cell whose paths have the setup margin is tried one drive smaller, and each pass can take
+# a cell one drive further, until a pass changes nothing; the live timing holds each step to the
+# margins.
+set recovery_downsize_slack 30
+set recovery_downsize_passes 8
 
 # The shift mode's slowest paths, the reset pins into the logic against their 1,000 ps bound,
 # had 84 ps at SS in release 1.1; a cell with less than this shift-mode setup slack is left alone.
 set recovery_shift_slack 200
+
+# Slew at a down-sized cell's output, three quarters of the kit's 320 ps limit, so that the
+# rerouted wire stays under it: above the limit the routed repair buffers the net again, which
+# costs more than the smaller drive saves.
+set recovery_downsize_slew 240
