@@ -48,7 +48,10 @@ $(RECOVERY_DIR)/15_recovery.odb: $(RECOVERY_START) $(RECOVERY_DIR)/plan/remove.t
 $(RECOVERY_DIR)/16_recovery_repair.odb: $(RECOVERY_DIR)/15_recovery.odb $(ROUTE_COMMON) flow/recovery_repair.tcl
 	$(call recovery_stage,recovery_repair)
 
-$(RECOVERY_DIR)/17_recovery_shift.odb: $(RECOVERY_DIR)/16_recovery_repair.odb $(ROUTE_COMMON) $(RECOVERY_SHIFT_SDC) \
+$(RECOVERY_DIR)/16_recovery_inputs.odb: $(RECOVERY_DIR)/16_recovery_repair.odb $(ROUTE_COMMON) flow/recovery_inputs.tcl
+	$(call recovery_stage,recovery_inputs)
+
+$(RECOVERY_DIR)/17_recovery_shift.odb: $(RECOVERY_DIR)/16_recovery_inputs.odb $(ROUTE_COMMON) $(RECOVERY_SHIFT_SDC) \
 		flow/recovery_shift.tcl
 	$(call recovery_stage,recovery_shift)
 

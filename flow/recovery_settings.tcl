@@ -19,3 +19,7 @@ set recovery_shift_slack 200
 # rerouted wire stays under it: above the limit the routed repair buffers the net again, which
 # costs more than the smaller drive saves.
 set recovery_downsize_slew 240
+
+# Hold at FF that a frame input must keep by the flow's extraction: release 1.1's sign-off figure
+# of 2.88 ps and the 2.8 ps by which the flow reads these endpoints better than sign-off.
+set recovery_input_hold 5.7

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/reports.tcl
 set_thread_count $thread_count
-read_db $::env(RECOVERY_DIR)/16_recovery_repair.odb
+read_db $::env(RECOVERY_DIR)/16_recovery_inputs.odb
 source flow/corner_libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/release_1.2/shift.sdc
