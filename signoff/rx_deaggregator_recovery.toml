@@ -24,8 +24,9 @@ to_ns = "workload_end_ns"
 start = "build/eco/final/rx_deaggregator.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 except = [
-  # Lockup latches at the chain tails: new latches on the clock leaf of each chain's last flop
-  "scan_lockup_tail_*",
+  # Lockup latches at the chain tails: new latches on the clock leaf of each chain's last flop,
+  # which now drive the scan outputs
+  "scan_lockup_tail_*", "scan_out*",
   # Delay cells that the recovery removed, as listed in build/recovery/reports/removed_cells.txt
   # (scripts/recovery_frozen.py writes the names below from it)
   # removed cells begin
