@@ -380,3 +380,115 @@ and fails ``caps_lowered`` and eight other runs.
        eco_checks``)
      - none: the scan flush has its own bad inputs
      - closed: 16 of 16 chains shift, the 28 new flops in chains 5, 9 and 10
+
+Power and area recovery
+-----------------------
+
+The analysis of release 1.1 and the plan of the recovery
+(``runs/power_recovery.rst``) were reviewed in the same way before the first
+recovery run that sign-off judged, from the record, the stage scripts and the
+constraints.
+Rows P1 to P8 are its findings. None of them changes the function, so no
+fault is planted, and the status comes from the recovery's sign-off run and
+the project's own checks on its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - Two hold buffers stacked around an inverter pair (``hold21154``, then
+       ``_072542_``, then ``hold21155``) were judged one at a time, since the
+       plan linked a delay cell only to the cells that it drives directly.
+       Removing both left 6.7 ps at FF on
+       ``u_issue_realigner.u_staging.g_row[2].g_bank[2].data[17]`` by the
+       flow's extraction, and ten endpoints under the 20 ps margin.
+     - high
+     - The analysis links delay cells through buffers and inverters, and the
+       stage checks each removal again on the live timing of both corners,
+       with every earlier removal in place, and puts the cell back where a
+       load would fall under the margin.
+     - sign-off ``slack`` of the recovery; the stage's count of cells put
+       back (``build/recovery/reports/kept_delay_cells.txt``)
+     - closed: the plan removes 228 cells and the live check puts 3 back; hold at FF +3.0 ps, at SS +19.9 ps
+   * - P2
+     - The ``scan_clk`` feed (``load_slew20269``, ``load_slew20270``, into
+       both clock muxes) is a signal net that the functional mode holds at 0,
+       so its buffers read as having endless slack and were down-sized.
+     - high
+     - A cell that the functional mode does not time keeps its master, as do
+       the clock network, registers, clock gates, delay cells and port cells.
+     - sign-off ``slack``, ``electrical`` and ``clocks`` in the shift mode;
+       ``build/recovery/reports/resized_cells.txt``
+     - closed: neither feed buffer nor any scan-enable buffer is in the swapped or resized lists; shift-mode slack and electrical pass
+   * - P3
+     - The ``scan_enable`` tree is constant in the functional mode, so its 380
+       BUFx12f cells would be halved with no slew check; ``rebuffer61`` drives
+       63 scan-enable pins and its slew at SS would rise from 102 to 186 ps.
+     - medium
+     - As P2: untimed cells keep their master.
+     - sign-off ``electrical`` in the shift mode
+     - closed: as P2
+   * - P4
+     - ``scan_in`` moved to the falling edge while the integration notes still
+       gave the rising-edge budget; under that budget the head flops of chains
+       0 and 8 would miss hold at FF by about 40 ps once their padding goes.
+     - medium
+     - The integration notes (Release 1.2) give the rule for the top:
+       ``scan_in`` changes only after the falling edge, ``scan_out`` changes
+       after the falling edge; the shift SDC view of release 1.2 carries it.
+       The testbench drives ``scan_in`` and samples ``scan_out`` in the low
+       phase already.
+     - scan flush of every chain on the recovery's netlist (``make
+       recovery_checks``); sign-off ``slack`` and ``sdc`` in the shift mode
+     - closed: 16 of 16 chains flush; shift-mode hold at FF +10.5 ps, ``scan_in`` hold +4.90 ns at SS
+   * - P5
+     - 71 of the planned removals were slew buffers that repair had made from
+       delay cells (``load_slew*``, ``rebuffer*``), not hold padding; the
+       repair put six buffers back.
+     - medium
+     - Only cells that hold repair put in (``holdN``) are removed.
+     - the plan's list (``build/recovery/plan/remove.txt``); sign-off
+       ``electrical``
+     - closed: 225 removed cells, all named ``holdN``; electrical passes
+   * - P6
+     - The tail latches cost more than the tail cells that they free (about
+       21 uW and 3.50 um2 against 5.5 uW and 2.33 um2), and each one reroutes
+       its clock leaf, one of which clocks frame-input flops with 7.5 ps of
+       hold at FF.
+     - low
+     - Kept: with a latch at each tail, ``scan_out`` changes after the falling
+       edge, so one block's ``scan_out`` can feed the other block's
+       ``scan_in`` with no latch at the top. The cost stands in the record.
+     - sign-off ``slack`` at FF (frame inputs) and the clock tree check of the
+       recovery
+     - open by choice: the latches stay for the interface; hold at FF +3.0 ps, the tree checks pass
+   * - P7
+     - No stage checked the margins after the edits, and setup after routing
+       was guarded only by the repair's 5 ps, below the 7.2 ps by which the
+       flow reads optimistic.
+     - medium
+     - The removals come first and the swaps and sizes are timed on their
+       result; the repair stage requires 10 ps of setup and hold in the
+       functional mode and the shift stage in the shift mode, by the flow's
+       extraction. Cells on shift-mode paths with under 200 ps keep their
+       master, since the functional session does not see those paths.
+     - the stages' own checks; sign-off ``slack``
+     - closed: both stage checks pass; sign-off setup at SS +14.2 ps
+   * - P8
+     - Port buffers were swapped although the plan keeps port cells; sizes
+       changed before the router's incremental session began; the frozen
+       table's reason left out the sizes; the window in which ``scan_out`` is
+       valid was not stated.
+     - low
+     - Port cells keep their master; every edit is made inside the
+       incremental session; the reason names the sizes; the integration notes
+       give the window.
+     - sign-off ``frozen``; ``doc/integration.rst``
+     - closed: no port cell is swapped or resized; frozen passes

@@ -463,6 +463,49 @@ of skew, the macros' offset -55.0 ps and the issue registers' -120.8 ps, and
 reset pin's path into the allocator's new comparison registers is the worst
 setup path, at +84.0 ps against its 1,000 ps bound.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with less power and area at the same function and
+timing (``runs/power_recovery.rst``). Ports, pins, outline, the clock tree and
+the place of every cell of release 1.1 are kept. Logic cells have taken their
+LVT twin or a smaller drive, delay cells that hold no longer needs are gone,
+and each chain ends on a lockup latch. Its views are in ``views/1.2``, and its
+LEF abstract declares ``SYMMETRY X``. The chains keep release 1.1's lengths
+and polarities, since a lockup latch adds no shift cycle and does not invert.
+
+The scan interface changes, and the top must drive it as follows. Both chain
+ends now work on the falling edge of ``scan_clk``, half a period away from the
+rising edge at which the flops shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.2
+     - releases 1.0 and 1.1
+   * - ``scan_in[15:0]``
+     - may change only after the falling edge; must be stable from 2.0 ns
+       after the falling edge (as seen at the mean register clock arrival)
+       until the next falling edge
+     - may change right after the rising edge; stable from 2.0 ns after it
+   * - ``scan_out[15:0]``
+     - changes after the falling edge, when the tail latch opens, and holds
+       until the next falling edge; at SS it is valid 0.8 ns after the falling
+       edge (as seen at the mean register clock arrival)
+     - changes after the rising edge; valid 2.0 ns before the next rising edge
+
+A tester that changes ``scan_in`` on the falling edge and strobes ``scan_out``
+late in the low phase drives the block as the scan shift simulation does. The
+adapter top may chain the two blocks by wiring one block's ``scan_out`` to the
+other's ``scan_in`` with no lockup latch between them, as long as both get
+``scan_clk`` from one balanced net, because the first changes exactly where
+the second expects it. The shift SDC view of release 1.2 states the input
+delays on the falling edge and carries the reason. In the sign-off run of the
+recovery build at SS, ``scan_in`` has 2.31 ns of setup and 4.90 ns of hold to
+spare, and ``scan_out`` 2.20 ns of setup against its 2.0 ns budget before the
+rising edge and 5.08 ns of hold.
+
 Hand-off views
 --------------
 

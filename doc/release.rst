@@ -105,3 +105,55 @@ unchanged.
 ``make signoff`` from a clean checkout builds release 1.0, then the ECO, and
 runs both sign-off configurations and the project's own checks on both
 databases.
+
+Release 1.2
+===========
+
+Release 1.2 is the recovery build of commit ``301bf71``, whose sign-off run
+gave SIGNOFF PASS and on which every own check passed (README). It has release 1.1's
+function, RTL and testbench, and spends less power and area: logic cells have
+taken their LVT twin or a smaller drive where timing keeps its margins, hold
+and scan-path delay cells that hold no longer needs are removed, and each scan
+chain ends on a lockup latch. Ports, pins, outline, the place of every cell of
+release 1.1 and the clock tree are kept, as the ``[frozen]`` table of
+``signoff/rx_deaggregator_recovery.toml`` checks. The record, with the
+analysis that set the goals, is ``runs/power_recovery.rst``.
+
+The scan interface changes: ``scan_in`` may change only after the falling edge
+of ``scan_clk``, and ``scan_out`` changes after the falling edge
+(``doc/integration.rst``, Release 1.2). The chains keep release 1.1's lengths
+and polarities.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/recovery/final/rx_deaggregator.gds`` (copy in
+       ``build/views_1.2``)
+     - ``make recovery_final``, then ``make recovery_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/1.2/rx_deaggregator.lef``
+     - ``make recovery_views recovery_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/1.2/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make recovery_views recovery_views_commit``
+   * - SDC of the functional and shift modes, the shift mode from
+       ``constraints/release_1.2/shift.sdc``
+     - ``views/1.2/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make recovery_views recovery_views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/1.2/skew_schedule.csv``
+     - ``make recovery_views recovery_views_commit``
+   * - scan chain list, with the tail latches
+     - ``views/1.2/scan_chains.txt``
+     - ``make recovery_views recovery_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_1.2/``
+     - ``make recovery_views``
+
+``make signoff`` from a clean checkout builds release 1.0, the ECO of release
+1.1 and the recovery of release 1.2, and runs the three sign-off
+configurations and the project's own checks on each database.

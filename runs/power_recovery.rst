@@ -204,14 +204,14 @@ release 1.1, endpoint by endpoint (flow minus sign-off, in ps):
 
 .. table:: Release 1.1, flow slack minus sign-off slack by endpoint
 
-   ============  =========  ===============  ===============
-   check         endpoints  all, min to max  under 50 ps
-   ============  =========  ===============  ===============
-   setup, SS     32,158     -41.6 to +17.2   -32.2 to +7.2
-   hold, FF      32,074     -13.7 to +16.7   -7.6 to +9.2
-   hold, SS      32,074     -20.6 to +32.1   -3.2 to +6.5
-   hold shift FF 29,892     -19.1 to +16.7   -7.6 to +9.2
-   ============  =========  ===============  ===============
+   ==============  =========  ===============  ===============
+   check           endpoints  all, min to max  under 50 ps
+   ==============  =========  ===============  ===============
+   setup, SS       32,158     -41.6 to +17.2   -32.2 to +7.2
+   hold, FF        32,074     -13.7 to +16.7   -7.6 to +9.2
+   hold, SS        32,074     -20.6 to +32.1   -3.2 to +6.5
+   hold, shift FF  29,892     -19.1 to +16.7   -7.6 to +9.2
+   ==============  =========  ===============  ===============
 
 Near-critical endpoints read up to 7.2 ps better in the flow at SS setup and
 9.2 ps better at FF hold. A swap keeps 30 ps of setup and a removal 20 ps of
@@ -248,23 +248,152 @@ Goals
 
 Set from the analysis above before the first sign-off run of the recovery:
 
-.. table:: Estimated gains and the goals of release 1.2
+.. list-table:: Estimated gains and the goals of release 1.2
+   :header-rows: 1
 
-   ===============  ========================================  ===========
-   figure           estimate                                  goal
-   ===============  ========================================  ===========
-   power_mw         229.306 less 0.268: thresholds 0.100 (two  229.03
-                    thirds of 0.150), sizes 0.150 (a fifth of
-                    the candidates' 1.145 mW internal power,
-                    two thirds kept), hold buffers 0.026,
-                    scan path -0.008 (138 cells 0.012, 16
-                    latches about 0.020)
-   cell_area_um2    10,261.9 less 107: sizes 90 (two thirds   10,154
-                    of 136.9), hold buffers 11.8, scan path
-                    5.2 (8.7 less 16 latches at 0.219)
-   cells_added      16 latches and a few repair cells         100
-   cells_removed    319 delay cells in the plan               400
-   cells_resized    6,945 threshold and 5,781 size candidates 13,000
-   cells_moved      every cell of release 1.1 is locked       0
-   nets_rerouted    three nets for each resized candidate     25,000
-   ===============  ========================================  ===========
+   * - figure
+     - estimate
+     - goal
+   * - ``power_mw``
+     - 229.306 less 0.268: thresholds 0.100 (two thirds of 0.150), sizes
+       0.150 (a fifth of the candidates' 1.145 mW of internal power, two
+       thirds kept), hold buffers 0.026, scan path -0.008 (138 cells 0.012, 16
+       latches about 0.020)
+     - at most 229.03
+   * - ``cell_area_um2``
+     - 10,261.9 less 107: sizes 90 (two thirds of 136.9), hold buffers 11.8,
+       scan path 5.2 (8.7 less 16 latches at 0.219)
+     - at most 10,154
+   * - ``cells_added``
+     - 16 latches and a few repair cells
+     - at most 100
+   * - ``cells_removed``
+     - 319 delay cells in the plan
+     - at most 400
+   * - ``cells_resized``
+     - 6,945 threshold and 5,781 size candidates
+     - at most 13,000
+   * - ``cells_moved``
+     - every cell of release 1.1 is locked
+     - 0
+   * - ``nets_rerouted``
+     - three nets for each resized candidate
+     - at most 25,000
+
+Review
+------
+
+One reviewer with no part in the plan worked the cases of the brief through
+the record and the stage scripts before the first sign-off run of the
+recovery, and found eight faults, rows P1 to P8 of the design review. Two of
+them changed the plan: stacked hold buffers around an inverter pair passed
+one at a time (now linked through buffers and inverters, and every removal is
+checked again on the live timing), and cells that the functional mode does
+not time, the ``scan_clk`` feed and the ``scan_enable`` tree, read as having
+endless slack and were down-sized (they now keep their master). Only cells
+that hold repair put in are removed, so the 71 slew buffers in the first plan
+stay, and the plan removes 228 cells: 16 at chain heads, 51 within the trees,
+161 functional hold buffers.
+
+The steps as built
+------------------
+
+``make recovery_final`` runs, on release 1.1's routed database:
+
+#. ``flow/recovery.tcl``, in one session with both corners and 1.1's
+   parasitics, inside the router's incremental session:
+
+   - the plan's 228 delay cells go; three of them are put back because the
+     live timing reads a load under 20 ps once the earlier removals are in;
+   - a lockup latch (``scan_lockup_tail_<chain>``, DLLx1) ends each chain,
+     where the path to ``scan_out`` leaves every functional load behind, on
+     the clock leaf of the chain's last flop;
+   - 4,747 of 7,025 SLVT cells with 30 ps of setup take their LVT twin;
+   - down-sizing in passes: every cell with 30 ps of setup tries the next
+     smaller drive, kept where setup keeps 30 ps, no load of its input nets
+     loses hold below 20 ps and its output stays under 240 ps of slew;
+     4,532, 742, 289, 101, 44, 6 and 4 cells in seven passes, 4,580 cells in
+     all, and 4 hold buffers take a shorter delay cell;
+   - cells that keep their master: the clock network, clock gates, lockup
+     latches and synchronizer flops, port cells, cells that the functional
+     mode does not time, and cells with under 200 ps of shift-mode setup at
+     SS (the reset pins' paths while ``scan_mode`` is high);
+   - the latches are legalized with every other cell locked, and the 10,692
+     nets whose pins changed or moved are routed again.
+#. ``flow/recovery_repair.tcl``: one repair round on extracted wires in the
+   functional mode, with a hold margin just under zero; it must leave 10 ps of
+   setup and hold by the flow's extraction.
+#. ``flow/recovery_inputs.tcl``: the frame inputs' hold at FF, timed as
+   sign-off times it (below).
+#. ``flow/recovery_shift.tcl``: the same in the shift mode with release 1.2's
+   shift constraints; then fill and ``flow/recovery_final.tcl`` (cells freed,
+   removed cells listed, DEF, netlist, parasitics) and the GDS merge.
+
+``scripts/recovery_frozen.py`` writes the removed cells into the ``[frozen]``
+table of ``signoff/rx_deaggregator_recovery.toml``.
+
+Attempts at the area goal
+-------------------------
+
+The first sign-off run of the recovery passed every check but the area goal.
+Each later attempt was judged at the layout's own cell area (the same figure
+as sign-off's ``cell_area_um2``) before the next sign-off run:
+
+.. list-table:: Attempts, cell area against the goal of at most 10,154 um2
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - um2
+     - outcome
+   * - A
+     - one drive down from 80 ps, threshold swaps, removals
+     - 10,188.9
+     - first sign-off run: area goal missed; 228.58 mW, every other check
+       passes
+   * - B
+     - passes from 50 ps, no slew bound
+     - 10,180.5
+     - 355 slew and 27 capacitance misses, 303 buffers put in by repair
+   * - C
+     - passes with a 240 ps slew bound, shorter hold buffers
+     - 10,169.3
+     - no limit miss
+   * - D
+     - passes from 30 ps
+     - 10,163.6
+     - no limit miss
+   * - E
+     - scan flops too, passes until none changes
+     - 10,153.3
+     - sign-off: frame-input hold at FF 2.79 ps, under release 1.1's 2.88 ps
+   * - F
+     - E, and one delay cell at six frame inputs
+     - 10,153.7
+     - release 1.2
+
+In E the smaller scan flops load their leaves less, so the mean clock
+arrival, from which the frame inputs' budget counts, came about 0.1 ps
+earlier, and every frame input lost 0.1 ps of hold. ``flow/recovery_inputs.tcl``
+therefore times the fast corner with the parasitics read before the
+constraints, as sign-off does, and puts an HB1xp67 at each flop that the
+flow reads under 5.7 ps (1.1's 2.88 ps and the 2.8 ps by which the flow reads
+these endpoints better than sign-off). A first version extracted without
+annotating the timer, read 1,271 endpoints as short and padded them all; the
+stage now refuses more than 50.
+
+What failed on the way
+----------------------
+
+- The first frozen check reported 568 moved cells: a swap keeps a cell's
+  origin, which a mirrored cell has on its right edge, so a smaller mirrored
+  cell's placed corner moved by the width that it lost. The stage sets the
+  corner back after each swap. The same run reported the scan outputs' logic
+  as changed by the tail latches; ``scan_out*`` is now listed.
+- In a trial build the shift stage read -13.1 ps of setup: the functional
+  session had swapped and down-sized cells on the reset pins' shift-mode
+  paths, which it does not time. Cells with under 200 ps of shift-mode setup
+  keep their master since. The same round padded 87 endpoints that met hold
+  narrowly, which the shift stage's margin just under zero now leaves alone.
+- Without ``FLOW_HOOKS`` a hand run of the repair stage skipped the repair
+  and read -31 ps of hold on estimated wires; the stages run from make only.

@@ -25,3 +25,5 @@ ao22_mux_routed,closure.rst,routed,-,0,-6.7,-,-,10171.8,-
 designed_tree_final,closure.rst,routed,-,0,-,-,-,10173.3,-
 release_1.0_signoff,closure.rst,signoff,13.7,0,3.0,94,0,10173.3,54.4
 functional_eco_1.1,functional_eco.rst,signoff,13.7,0,2.9,3,0,10261.9,54.6
+recovery_attempt_a,power_recovery.rst,signoff,15.3,0,3.0,-,0,10188.9,54.4
+power_recovery_1.2,power_recovery.rst,signoff,14.2,0,3.0,39,0,10153.7,54.4

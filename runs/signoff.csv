@@ -74,3 +74,42 @@ rx_deaggregator_eco,setup_slack_ns,0.013737
 rx_deaggregator_eco,synth_cells,46833
 rx_deaggregator_eco,timed_endpoints,64266
 rx_deaggregator_eco,wire_length_um,964826
+rx_deaggregator_recovery,bench_beat_rate_pct,96.75
+rx_deaggregator_recovery,bench_busy_source_read_rate,0.48
+rx_deaggregator_recovery,bench_cycles,5534
+rx_deaggregator_recovery,bench_four_starts_input_pct,76.76
+rx_deaggregator_recovery,bench_four_starts_lane_pct,83.69
+rx_deaggregator_recovery,bench_four_starts_open_input_pct,87.7
+rx_deaggregator_recovery,bench_four_starts_open_lane_pct,84.86
+rx_deaggregator_recovery,bench_frames_overflow,0
+rx_deaggregator_recovery,bench_mixed_input_pct,100
+rx_deaggregator_recovery,bench_mixed_lane_pct,85.75
+rx_deaggregator_recovery,bench_one_beat_input_pct,88.5
+rx_deaggregator_recovery,bench_one_beat_lane_pct,74.25
+rx_deaggregator_recovery,bench_one_unit_input_pct,52.73
+rx_deaggregator_recovery,bench_one_unit_lane_pct,94.14
+rx_deaggregator_recovery,bench_paired_classes_input_pct,100
+rx_deaggregator_recovery,bench_paired_classes_lane_pct,96.88
+rx_deaggregator_recovery,bench_posted_stream_input_pct,100
+rx_deaggregator_recovery,bench_posted_stream_lane_pct,96.78
+rx_deaggregator_recovery,bench_quiet_holders_busy_read_rate,0.033
+rx_deaggregator_recovery,bench_single_source_beat_rate_pct,96.88
+rx_deaggregator_recovery,bench_single_source_input_pct,100
+rx_deaggregator_recovery,bench_three_beat_input_pct,100
+rx_deaggregator_recovery,bench_three_beat_lane_pct,83.4
+rx_deaggregator_recovery,bench_workload_begin_ns,484
+rx_deaggregator_recovery,bench_workload_end_ns,2532
+rx_deaggregator_recovery,bench_workload_input_pct,100
+rx_deaggregator_recovery,cell_area_um2,10153.7
+rx_deaggregator_recovery,core_area_um2,64049.4
+rx_deaggregator_recovery,die_area_um2,68584.3
+rx_deaggregator_recovery,excepted_endpoints,11188
+rx_deaggregator_recovery,exceptions,25
+rx_deaggregator_recovery,hold_slack_ns,0.003005
+rx_deaggregator_recovery,max_delays_ns,1
+rx_deaggregator_recovery,period_ns,1
+rx_deaggregator_recovery,power_mw,228.442
+rx_deaggregator_recovery,setup_slack_ns,0.014248
+rx_deaggregator_recovery,synth_cells,46833
+rx_deaggregator_recovery,timed_endpoints,64298
+rx_deaggregator_recovery,wire_length_um,966736
