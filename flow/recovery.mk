@@ -109,3 +109,14 @@ recovery_scan_flush: $(RECOVERY_FINAL)/rx_deaggregator.v $(ECO_DIR)/scan_chains.
 # Tables of the record: release 1.1 against 1.2
 .PHONY: recovery_tables
 recovery_tables: recovery_analysis $(foreach run,$(RECOVERY_ANALYSES),$(RECOVERY_DIR)/analysis_after/$(run)/padding.tsv)
+
+# Endpoints behind the functional hold buffers of release 1.1, at FF and SS
+.PHONY: recovery_hold_endpoints
+recovery_hold_endpoints: $(RECOVERY_START) $(RECOVERY_START_SPEF) scripts/hold_buffer_endpoints.tcl
+	mkdir -p $(RECOVERY_DIR)/hold_endpoints
+	for corner in FF SS; do \
+	  DATABASE=$(RECOVERY_START) SPEF=$(RECOVERY_START_SPEF) CORNER=$$corner \
+	    OUTPUT=$(RECOVERY_DIR)/hold_endpoints/func_$$corner.tsv $(LAYOUT) scripts/hold_buffer_endpoints.tcl \
+	    > $(RECOVERY_DIR)/hold_endpoints/func_$$corner.log 2>&1 || { tail -5 $(RECOVERY_DIR)/hold_endpoints/func_$$corner.log; exit 1; }; \
+	  tail -1 $(RECOVERY_DIR)/hold_endpoints/func_$$corner.log; \
+	done

@@ -142,7 +142,14 @@ against it.
    ==========  ===============  ===============  ===========  ===========
 
 The scan padding at 20 ps is the 39 head cells, the 40 tail cells that the
-tail latches make needless, and 59 cells within the trees. Most functional
+tail latches make needless, and 59 cells within the trees.
+
+By endpoint (``make recovery_hold_endpoints``, ``scripts/hold_buffer_endpoints.tcl``:
+each endpoint's worst hold path in the functional mode at FF and at SS, and
+the delay of the cells named ``holdN`` on it, functional and scan-path ones
+alike), 2,715 of 32,074 endpoints have hold buffers on their worst path. Without them, 1,642 would still meet hold at both
+corners, 1,080 with 10 ps to spare, and 99 with the recovery's 20 ps; the rest
+need their padding. Most functional
 hold buffers guard frame inputs and flop-to-flop paths that sit between 10
 and 20 ps at FF, where the repair's 10 ps margin put them.
 
