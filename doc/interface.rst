@@ -159,11 +159,13 @@ Ports
    * - ``scan_in[15:0]``
      - in
      - scan_clk
-     - chain inputs
+     - chain inputs; in release 1.2 they may change only after the falling
+       edge of ``scan_clk`` (integration notes, Release 1.2)
    * - ``scan_out[15:0]``
      - out
      - scan_clk
-     - chain outputs; low in the RTL, driven by the chains after insertion
+     - chain outputs; low in the RTL, driven by the chains after insertion;
+       in release 1.2 they change after the falling edge
 
 Frames
 ------

@@ -211,13 +211,16 @@ cut to reach a size.
 ## Use
 
 `make ci` runs the landing checks, the ECO copy's bench among them; `make
-final` builds release 1.0 through the routed GDS and `make eco_final` the ECO
-of release 1.1 on it; `make views` and `make eco_views` build the hand-off
-views, and `make views_commit` and `make eco_views_commit` copy the text ones
-to `views/` and `views/1.1`; `make signoff` builds both releases from a clean
-checkout, runs both sign-off configurations and then the project's own checks
-on each database (floorplan, clock tree, cells, scan flush); `make model` and
-`make eco_model` run the Murphi models (outside CI). The project needs the
-machine's `signoff` command, which is the sign-off (only its SIGNOFF PASS is
-signed off), and the synthesis, layout, simulation and equivalence tools
-listed with their versions in `tools/README.rst`.
+final` builds release 1.0 through the routed GDS, `make eco_final` the ECO
+of release 1.1 on it and `make recovery_final` the recovery of release 1.2 on
+that; `make views`, `make eco_views` and `make recovery_views` build the
+hand-off views, and the matching `_commit` targets copy the text ones to
+`views/`, `views/1.1` and `views/1.2`; `make recovery_analysis`,
+`make recovery_tables` and `make recovery_hold_endpoints` write the tables of
+`runs/power_recovery.rst`; `make signoff` builds all three releases from a
+clean checkout, runs the three sign-off configurations and then the
+project's own checks on each database (floorplan, clock tree, cells, scan
+flush); `make model` and `make eco_model` run the Murphi models (outside CI).
+The project needs the machine's `signoff` command, which is the sign-off (only
+its SIGNOFF PASS is signed off), and the synthesis, layout, simulation and
+equivalence tools listed with their versions in `tools/README.rst`.
