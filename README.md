@@ -82,6 +82,16 @@ allocator between the first SRAM row and the register files, and the 80 gates
 that it removed there. The few cells at the register files are buffers that
 the repair put behind the new tie cells.
 
+![Recovery of release 1.2](doc/images/recovery.png)
+
+The recovery of release 1.2 (`doc/images/recovery.png`, drawn by `make
+recovery_picture` from `build/recovery/final/rx_deaggregator.def` against
+release 1.1's DEF): the 3,669 cells swapped to LVT (light blue) lie mostly in
+the north band and around the register files, the 4,580 smaller drives
+(blue) along the channels between the SRAM columns, and the 225 removed
+delay cells (green) beside the SRAM write paths and the frame input; the 22
+added cells (red) are the tail latches and the frame-input delay cells.
+
 ## RTL freeze
 
 The RTL was frozen at commit `2fba881` with a die of 216.00 x 317.52 um
