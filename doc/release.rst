@@ -109,8 +109,10 @@ databases.
 Release 1.2
 ===========
 
-Release 1.2 is the recovery build of commit ``301bf71``, whose sign-off run
-gave SIGNOFF PASS and on which every own check passed (README). It has release 1.1's
+Release 1.2 is the recovery build of commit ``301bf71``. ``make signoff`` from a
+clean checkout of ``e6ce5c0`` rebuilt it with the same DEF and gave SIGNOFF
+PASS for all three configurations, with every own check passing on each
+database (README). It has release 1.1's
 function, RTL and testbench, and spends less power and area: logic cells have
 taken their LVT twin or a smaller drive where timing keeps its margins, hold
 and scan-path delay cells that hold no longer needs are removed, and each scan

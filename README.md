@@ -47,10 +47,15 @@ after it, which the adapter top must follow (`doc/integration.rst`, Release
 1.2). The record with the analysis that set the goals is
 `runs/power_recovery.rst`, and the views are in `views/1.2`.
 
-The sign-off runs named below passed for each release; a clean `make
-signoff` that rebuilds all three releases in one run has not yet been run on
-this commit, so the figures of release 1.2 rest on the recovery build and its
-own sign-off run.
+`make signoff` from a clean checkout of `e6ce5c0` (later commits change
+documents, the README, an analysis-only make target and its script), with an
+empty HOME, rebuilt all three releases with DEFs identical to those of the
+recorded runs (1.0 `2d60fe17...`, 1.1 `93ab230c...`, 1.2 `7ce4c8e9...`) and
+exited 0 after 123 minutes: SIGNOFF PASS for `rx_deaggregator` (31 checks),
+`rx_deaggregator_eco` (32 checks) and `rx_deaggregator_recovery` (32 checks,
+frozen, goals and record among them; antenna and levels not applicable), and
+every own check passed on each database (floorplan, clock tree, cells, scan
+flush of 16 chains).
 
 `signoff/pending` is empty. The figures below name the commit and run that
 made them.
@@ -111,7 +116,7 @@ Release 1.2's figures come from the recovery build of commit `301bf71`
 sha256 `7ce4c8e9...`) and its sign-off run, `signoff run
 signoff/rx_deaggregator_recovery.toml -j 10 --record`, whose figures are in
 `runs/signoff.csv` under `rx_deaggregator_recovery`; `make recovery_checks`
-ran the project's own checks on the same database. Release 1.1's come from the
+ran the project's own checks on the same database, and the clean run above gave the same figures for all three releases. Release 1.1's come from the
 ECO build of commit `6a9f4eb` and its sign-off run with `--record`
 (`rx_deaggregator_eco`), release 1.0's from `make final` at commit `67ee83f`
 and its sign-off run with `--record` (`rx_deaggregator`). The
@@ -122,7 +127,7 @@ worst paths of each mode and corner of 1.0).
 
 | target | limit | release 1.2 (recovery) | release 1.1 (ECO) | release 1.0 | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass | SIGNOFF PASS: 32 checks pass | SIGNOFF PASS: 31 checks pass | clean `make signoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 32 checks pass (31 in the run that wrote the record) | SIGNOFF PASS: 32 checks pass | SIGNOFF PASS: 31 checks pass | clean `make signoff` |
 | power at the workload | goal of 1.2 at most 229.03 mW (1.1 less the estimated gains) | 228.44 mW (-0.86 mW) | 229.31 mW | 229.2 mW | sign-off `power`, `goals` |
 | standard-cell area | goal of 1.2 at most 10,154 um2 | 10,153.7 um2 (-108.2 um2) | 10,261.9 um2 | 10,173.3 um2 | sign-off `placement`, `goals` |
 | size of the change | goals: added at most 100 (1.2) / 2,000 (1.1), moved 0 | 22 added (16 tail latches, 6 frame-input delay cells), 225 removed, 8,249 resized (swapped or down-sized), 0 moved, 16,543 nets rerouted | 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted | - | sign-off `frozen`, `goals` |
@@ -141,7 +146,7 @@ worst paths of each mode and corner of 1.0).
 | insertion delay at SS | 350 ps at every sink | 333.4 ps (core_clk), 176.2 ps (txf_clk) | 332.2 ps, 176.8 ps | 332.0 ps, 176.8 ps | own clock tree check |
 | skew at SS, sinks without offset | 80 ps | 33.3 ps (core_clk), 10.9 ps (txf_clk) | 31.8 ps, 11.1 ps | 32.2 ps, 11.1 ps | same |
 | skew schedule at SS | each group within 15 ps of plan | macros -55.1 ps (plan -50), issue registers -121.0 ps (plan -120) | -55.0 ps, -120.8 ps | -54.9 ps, -120.6 ps | same |
-| hold buffers | under 10% of standard-cell area | 2.80% (4,182 cells) | 2.92% (4,407) | 2.94% | own cell check |
+| hold buffers | under 10% of standard-cell area | 2.80% (4,188 cells) | 2.92% (4,407) | 2.94% | own cell check |
 | SLVT share | at most 28% | 8.97% of 60,291 standard cells | 16.78% of 60,494 | 16.84% of 59,656 | same |
 | starting utilization, outline | 52%; about 3:2, die at most 69,000 um2 | the floorplan of 1.0 (`frozen`) | same | 52.5% at scan stitching; die 216.00 x 317.52 um (68,584 um2) | floorplan checks, sign-off `goals` |
 | scan chains | 16, every chain shifts | 16 of 16 on the routed netlist, tail latches included | 16 of 16 | 16 of 16 | own scan flush |
