@@ -404,3 +404,104 @@ What failed on the way
   narrowly, which the shift stage's margin just under zero now leaves alone.
 - Without ``FLOW_HOOKS`` a hand run of the repair stage skipped the repair
   and read -31 ps of hold on estimated wires; the stages run from make only.
+
+Results
+-------
+
+The figures of release 1.2 come from the recovery build of commit
+``301bf71`` (final DEF sha256 ``7ce4c8e961521c21...``) and its sign-off run
+``signoff run signoff/rx_deaggregator_recovery.toml -j 10 --record``
+(``runs/signoff.csv``, ``rx_deaggregator_recovery``), the tables from ``make
+recovery_tables`` on that build, and release 1.1's from the clean run named
+at the top. A clean ``make signoff`` of commit ``e6ce5c0`` rebuilt the same
+DEF and gave SIGNOFF PASS with 32 checks, record among them, and every own
+check passed.
+
+.. table:: Release 1.1 against release 1.2
+
+   ================================  ==========  ==========  ==========
+   figure                            1.1         1.2         change
+   ================================  ==========  ==========  ==========
+   power at the workload, mW         229.306     228.442     -0.864
+   internal, mW                      109.645     109.225     -0.420
+   switching, mW                     23.880      23.498      -0.382
+   leakage, mW                       3.281       3.219       -0.062
+   standard-cell area, um2           10,261.9    10,153.7    -108.2
+   standard cells                    60,494      60,291      -203
+   SLVT share of cells               16.78%      8.97%
+   LVT share of cells                83.22%      91.03%
+   RVT share of cells                0           0
+   hold buffers, share of area       2.92%       2.80%
+   hold buffers                      4,407       4,188       -219
+   ================================  ==========  ==========  ==========
+
+Against the estimates: the threshold swaps and sizes gave about 0.8 mW where
+the analysis expected 0.25 mW, since smaller cells also load their drivers
+less (switching fell by 0.38 mW), and 97.1 um2 of area where it expected 90.
+The removed hold buffers gave 14.9 um2 (11.8 expected); the scan path lost
+0.004 mW and the clock network gained 0.034 mW, the sixteen tail latches'
+clock pins. The goals hold: 228.442 mW against at most 229.03, and 10,153.7
+um2 against at most 10,154, which only attempt F reached.
+
+.. table:: Release 1.2 at the workload, TT, by group
+
+   =============  ======  ========  ===========  ============  ==========  ========
+   group           cells  area um2  internal mW  switching mW  leakage mW  total mW
+   =============  ======  ========  ===========  ============  ==========  ========
+   macros             23       0.0       80.941         0.177       2.965    84.083
+   clock network    1420     712.8        7.962         7.476       0.093    15.531
+   registers       13733    5074.7       16.707         3.174       0.092    19.972
+   scan path        1211      71.4        0.064         0.068       0.000     0.132
+   hold buffers     3150     223.4        0.380         0.301       0.001     0.681
+   combinational   40777    4071.5        3.172        12.302       0.069    15.543
+   total           60314   10153.7      109.225        23.498       3.219   135.942
+   =============  ======  ========  ===========  ============  ==========  ========
+
+.. table:: Sign-off worst slack, ps, release 1.1 / release 1.2
+
+   =========  ==============  ==============  ==============  ==============
+   corner     setup func      hold func       setup shift     hold shift
+   =========  ==============  ==============  ==============  ==============
+   SS         13.7 / 14.2     24.7 / 19.9     84.0 / 93.6     29.7 / 29.7
+   TT         81.0 / 82.1     15.7 / 14.9     338.0 / 346.4   17.2 / 17.3
+   FF         113.5 / 114.5   2.9 / 3.0       477.3 / 483.0   10.1 / 10.5
+   =========  ==============  ==============  ==============  ==============
+
+No figure falls under release 1.1's or 10 ps, whichever is lower. Endpoints
+within 10 ps of failing: none at SS setup before or after, 205 before and 195
+after at FF hold. The histograms show no new wall:
+
+.. table:: Sign-off slack by endpoint, release 1.1 / release 1.2
+
+   ============  ===============  ===============  ===============  ===============
+   slack         setup func SS    hold func FF     setup shift SS   hold shift FF
+   ============  ===============  ===============  ===============  ===============
+   under 0 ps    0 / 0            0 / 0            0 / 0            0 / 0
+   0 to 10 ps    0 / 0            205 / 195        0 / 0            0 / 0
+   10 to 20 ps   81 / 57          6,930 / 6,901    0 / 0            6,274 / 6,229
+   20 to 30 ps   428 / 445        8,407 / 8,219    0 / 0            8,227 / 8,046
+   30 to 50 ps   551 / 804        6,238 / 5,994    0 / 0            6,226 / 5,973
+   50 to 100 ps  253 / 1,504      5,085 / 5,056    7 / 7            5,029 / 5,008
+   100 to 200    1,789 / 1,745    4,903 / 5,244    31 / 952         3,824 / 4,139
+   200 to 500    5,818 / 4,983    306 / 481        2,993 / 2,129    307 / 476
+   500 and over  23,238 / 22,636  0 / 0            29,077 / 29,036  5 / 37
+   ============  ===============  ===============  ===============  ===============
+
+Setup slack moved from the far bins into 30 to 100 ps, as spare slack was
+spent on power; nothing new sits under 30 ps. The flow read near-critical
+hold at FF up to 11.3 ps better than sign-off on release 1.2 (9.2 ps on 1.1),
+which the 20 ps margin still covers.
+
+Within the trees, 1,082 scan-path delay cells stay on 904 hops (median 14 ps
+each); the heads keep only their port buffers and slew buffers, and the tail
+cells are the slew buffers between the last flop and the ``scan_out`` pin,
+now behind the latch. Clock tree (``make recovery_checks``): ``core_clk``
+insertion 333.4 ps with 33.3 ps of skew, the macros' offset -55.1 ps and the
+issue registers' -121.0 ps, ``txf_clk`` 176.2 ps and 10.9 ps; every chain
+flushes on the routed netlist. Static IR drop is 1.46% (10.2 mV), against
+1.47% for release 1.1.
+
+Size of the recovery (sign-off ``frozen``): 22 cells added (the 16 tail
+latches and the 6 frame-input delay cells), 225 removed, 8,249 resized (a
+threshold swap and a smaller drive count alike), 0 moved and 16,543 nets
+rerouted, within the goals of 100, 400, 13,000, 0 and 25,000.
