@@ -17,7 +17,7 @@ foreach query {get_ports get_pins get_cells get_clocks get_nets get_lib_cells} {
     return $found
   }]
 }
-read_sdc constraints/$mode.sdc
+read_sdc [set ${mode}_sdc]
 foreach query {get_ports get_pins get_cells get_clocks get_nets get_lib_cells} {
   rename ::$query {}
   rename ::unchecked_$query ::$query

@@ -9,7 +9,7 @@ source flow/clock_gate_clones.tcl
 set_thread_count $clock_tree_thread_count
 read_db $::env(RESULTS_DIR)/5_detail_place.odb
 source flow/corner_libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 

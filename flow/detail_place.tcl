@@ -5,7 +5,7 @@ source flow/reports.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/4_scan_stitch.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 run_hook detail_place

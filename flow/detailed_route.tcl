@@ -7,7 +7,7 @@ set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/8_global_route.odb
 source flow/corner_libraries.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

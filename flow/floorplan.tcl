@@ -13,7 +13,7 @@ source flow/libraries.tcl
 
 read_verilog $::env(NETLIST)
 link_design rx_deaggregator
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 run_hook floorplan
 
 # Outline

@@ -5,8 +5,9 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 NETLIST := $(FLOW_DIR)/synth/rx_deaggregator.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl $(CONSTRAINTS)
-ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/corner_libraries.tcl flow/reports.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/reports.tcl $(CONSTRAINTS) $(GRADE_INPUTS)
+ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/corner_libraries.tcl flow/reports.tcl $(CONSTRAINTS) \
+	$(GRADE_INPUTS)
 SKEW_SCHEDULE := flow/skew_schedule.tcl flow/skew_schedule.csv
 
 include $(dir $(FLOW_MAKEFILE))../tools/tools.mk
@@ -17,7 +18,7 @@ run_stage = mkdir -p $(FLOW_DIR)/logs && NETLIST=$(NETLIST) RESULTS_DIR=$(FLOW_D
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place clock_tree scan_reorder timing_repair shift_repair global_route detailed_route route eco shift_eco final ir_drop congestion check_constraints check_floorplan check_floorplan_bad signoff_early flow_ci
 
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
+$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(GRADE_INPUTS) tools/synth.tcl flow/libraries.tcl flow/settings.tcl
 	mkdir -p $(FLOW_DIR)/synth
 	$(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
 

@@ -5,7 +5,7 @@ source flow/reports.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/2_scan_swap.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 run_hook global_place

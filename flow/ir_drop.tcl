@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/5_detail_place.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # The macros draw the specification's power, the cells their power at the default activity, and

@@ -13,7 +13,7 @@ read_corner_liberty $corner
 read_db $database
 read_final_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
 puts [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 

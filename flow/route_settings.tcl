@@ -47,3 +47,6 @@ foreach vt {L SL} {
     lappend filler_cells ${master}_ASAP7_75t_$vt
   }
 }
+
+# A speed grade's own settings come last (flow/settings.tcl).
+source_grade_settings

@@ -10,7 +10,7 @@ source flow/route_settings.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/6_clock_tree.odb
 source flow/corner_libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 run_hook scan_reorder
 
 set block [ord::get_db_block]

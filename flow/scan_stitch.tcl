@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/3_global_place.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source flow/skew_schedule.tcl
 run_hook scan_stitch
 

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/1_floorplan.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 run_hook scan_swap
 
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/views_common.tcl
 set mode $::env(MODE)
-set constraints [expr {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne "" ? $::env(MODE_SDC) : "constraints/$mode.sdc"}]
+set constraints [expr {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne "" ? $::env(MODE_SDC) : [set ${mode}_sdc]}]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 

@@ -6,6 +6,11 @@ set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 set thread_count 8
 
+# Constraints by mode, and the skew schedule
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set skew_schedule_file flow/skew_schedule.csv
+
 # Tool hooks
 # A hook holds commands that only one tool knows, and lies in the folder that FLOW_HOOKS names.
 proc run_hook {name} {
@@ -69,6 +74,21 @@ set clock_routing_layers M4-M7
 set scan_chains 16
 set lockup_latch DLLx1_ASAP7_75t_L
 
+# A lockup latch at each chain's tail (release 1.2's scan interface), and chains rebuilt from
+# whole clock leaves after the tree; release 1.0 has neither, and a grade's settings turn them on.
+set scan_tail_latches 0
+set scan_leaf_chains 0
+
 # Repair and detailed placement
 set setup_margin 0
 set max_displacement {20 4}
+
+# Speed grade
+# A grade of the block (release 2.0 runs at 1.1 GHz) keeps these stage scripts and changes only
+# settings: its own file, which GRADE_SETTINGS names, comes last here and in route_settings.tcl.
+proc source_grade_settings {} {
+  if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(GRADE_SETTINGS)]
+  }
+}
+source_grade_settings

@@ -9,7 +9,7 @@ set_thread_count $thread_count
 read_db $::env(RESULTS_DIR)/10_eco.odb
 source flow/corner_libraries.tcl
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

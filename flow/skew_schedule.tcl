@@ -1,10 +1,12 @@
 # The skew schedule: groups of clock sinks that the tree clocks ahead of (or behind) the rest
-# of their clock, read from flow/skew_schedule.csv. Each row names a group, its clock, its
-# members, the planned offset from the mean latency of that clock's other registers, and the
-# reason. Members are "macro:PATTERN" (macros by master) or "port:PATTERNS" (the scan flops
+# of their clock, read from the table that skew_schedule_file names (flow/settings.tcl, or a
+# grade's settings). Each row names a group, its clock, its members, the planned offset from the
+# mean latency of that clock's other registers, and the reason. Members are "macro:PATTERN" (macros by master) or "port:PATTERNS" (the scan flops
 # whose paths end at these output ports).
 
-set skew_schedule_file flow/skew_schedule.csv
+if {![info exists skew_schedule_file]} {
+  set skew_schedule_file flow/skew_schedule.csv
+}
 
 # Splits one line of the table; fields may be quoted and hold commas.
 proc split_csv_line {line} {

@@ -9,7 +9,7 @@ source flow/corner_libraries.tcl
 
 # The port budgets count from the registers' mean clock arrival, which the tree has now set.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

@@ -43,7 +43,7 @@ proc set_driving_cell {args} {
   }
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 rename set_driving_cell {}
 rename set_driving_cell_constraints set_driving_cell
 set_propagated_clock [all_clocks]

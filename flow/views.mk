@@ -8,7 +8,7 @@ VIEW_MODES := func shift
 FINAL_DB := $(FLOW_DIR)/final/rx_deaggregator.odb
 FINAL_SPEF := $(FLOW_DIR)/final/rx_deaggregator.spef
 FINAL_GDS := $(FLOW_DIR)/final/rx_deaggregator.gds
-VIEWS_COMMON := flow/settings.tcl flow/route_settings.tcl flow/views_common.tcl
+VIEWS_COMMON := flow/settings.tcl flow/route_settings.tcl flow/views_common.tcl $(GRADE_INPUTS)
 
 # The final stage writes the database and the parasitics beside the DEF.
 $(FINAL_DB) $(FINAL_SPEF): $(FLOW_DIR)/final/rx_deaggregator.def

@@ -34,7 +34,7 @@ set schedule [read_skew_schedule]
 set_thread_count 4
 read_db $database
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 source $platform/setRC.tcl

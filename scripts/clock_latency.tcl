@@ -10,13 +10,12 @@ set mode $::env(MODE)
 if {$corner ni {SS TT FF}} {
   error "clock_latency: CORNER is $corner, not SS, TT or FF"
 }
-foreach file [list $::env(DATABASE) $::env(SPEF) constraints/$mode.sdc] {
+source flow/settings.tcl
+foreach file [list $::env(DATABASE) $::env(SPEF) [set ${mode}_sdc]] {
   if {![file readable $file]} {
     error "clock_latency: cannot read $file"
   }
 }
-
-source flow/settings.tcl
 source flow/skew_schedule.tcl
 
 # Liberty of the corner
@@ -34,7 +33,7 @@ foreach macro $macro_masters {
 # Routed design
 set_thread_count 2
 read_db $::env(DATABASE)
-read_sdc constraints/$mode.sdc
+read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

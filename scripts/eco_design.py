@@ -15,6 +15,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("source", help="the patched copy")
     parser.add_argument("output", help="design description to write")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns, for a speed grade")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.source, "design.json")) as text:
@@ -36,6 +38,14 @@ def main():
     for key in ("spec", "model"):
         if os.path.exists(os.path.join(arguments.source, design[key])):
             design[key] = rooted(design[key])
+
+    for setting in arguments.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco_design: --clock {setting} names no single clock of the design")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
 
     with open(arguments.output, "w") as text:
         json.dump(design, text, indent=2)

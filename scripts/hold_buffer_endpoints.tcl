@@ -28,7 +28,7 @@ foreach macro $macro_masters {
 source $platform/setRC.tcl
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Each endpoint's worst hold path, and the delay that hold buffers add on it. The path lists

@@ -3,6 +3,7 @@ design = "design.json"
 
 # The build folder; a trial build elsewhere is judged with -D flow=FOLDER
 [vars]
+func_constraints = "constraints/func.sdc"
 shift_constraints = "constraints/shift.sdc"
 flow = "build/flow"
 

@@ -1,8 +1,8 @@
-# Modes, macros, scan, crossings and the skew schedule, shared by release 1.0 and its ECO
+# Modes, macros, scan, crossings and the skew schedule, shared by every release and grade
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$func_constraints"]
 
 [[mode]]
 name = "shift"

@@ -4,6 +4,7 @@ design = "build/eco/design.json"
 # Release 1.1: the functional ECO that adds GRANT_CAPS to the routed database of release 1.0.
 # make eco_source writes the patched copy and its design description under build/eco.
 [vars]
+func_constraints = "constraints/func.sdc"
 shift_constraints = "constraints/shift.sdc"
 flow = "build/eco"
 

@@ -4,6 +4,7 @@ design = "build/eco/design.json"
 # Release 1.2: power and area recovery on the routed database of release 1.1, with release 1.1's
 # function. make eco_source writes the patched copy and its design description under build/eco.
 [vars]
+func_constraints = "constraints/func.sdc"
 shift_constraints = "constraints/release_1.2/shift.sdc"
 flow = "build/recovery"
 
