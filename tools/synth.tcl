@@ -28,7 +28,7 @@ if {[info exists env(STARTS_PER_BEAT)]} {
 read_rtl -top rx_deaggregator {*}$parameters $sources
 link_design rx_deaggregator
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Clock gates are instantiated in clock_gate, and each must stay even where its enable folds.
 set_dont_touch [get_cells *u_icg]
