@@ -99,9 +99,9 @@ clone_clock_gates $block $clock_gate_registers $clock_group_span [[ord::get_db] 
 # which keeps the pin's load off the tree.
 # The tree builder then joins these few loads from the root buffer. The issue-port registers
 # and their lockup latches get a branch of their own from the mux, a root, taps and leaf
-# buffers, so they are clocked ahead of the main tree by its depth. Its two taps sit at the
-# centres of the north and south halves of the east band, and its leaves drive 32 registers
-# each, so every issue register is three buffers from the mux.
+# buffers, so they are clocked ahead of the main tree by its depth. Its taps sit at the centres
+# of equal stretches of the east band (two of them in release 1.0), and its leaves drive
+# clock_issue_registers registers each, so every issue register is three buffers from the mux.
 proc mux_output {block port} {
   set port_net [[[$block findInst clock_port_$port] findITerm Y] getNet]
   foreach iterm [$port_net getITerms] {
@@ -119,7 +119,7 @@ proc mux_output {block port} {
 set schedule [read_skew_schedule]
 set issue_pins {}
 foreach row $schedule {
-  if {[dict get $row group] eq "issue_ports"} {
+  if {[dict get $row group] in $clock_issue_groups} {
     foreach name [schedule_members $row] {
       lappend issue_pins {*}[clock_iterms $name]
     }
@@ -161,7 +161,8 @@ foreach iterm [concat $leaves $gate_pins $macro_buffers] {
 
 set issue_net [root_buffer $block $clock_issue_buffer clock_issue_root $mux_output]
 set issue_leaves [clock_level $block $issue_pins $clock_issue_registers $clock_issue_buffer clock_issue_leaf $clock_group_span]
-foreach iterm [clock_level $block $issue_leaves [expr {([llength $issue_leaves] + 1) / 2}] $clock_issue_buffer clock_issue_tap] {
+set issue_tap_leaves [expr {([llength $issue_leaves] + $clock_issue_taps - 1) / $clock_issue_taps}]
+foreach iterm [clock_level $block $issue_leaves $issue_tap_leaves $clock_issue_buffer clock_issue_tap] {
   $iterm connect $issue_net
 }
 detailed_placement -max_displacement $max_displacement

@@ -39,6 +39,18 @@ foreach port {scan_mode scan_enable} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# A grade with a shorter east budget gives the issue ports a stronger buffer.
+if {$issue_port_buffer ne ""} {
+  set master [[ord::get_db] findMaster $issue_port_buffer]
+  foreach port [get_ports {issue_* credit_ready}] {
+    foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster $master
+      }
+    }
+  }
+}
+
 # Later repair may rebuild an input's buffer into the logic behind it, which leaves the port
 # without its buffer, so every input net outside the clocks is kept as it is.
 foreach bterm [[ord::get_db_block] getBTerms] {

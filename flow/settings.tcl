@@ -79,6 +79,9 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set scan_tail_latches 0
 set scan_leaf_chains 0
 
+# Port buffers
+set issue_port_buffer ""
+
 # Repair and detailed placement
 set setup_margin 0
 set max_displacement {20 4}

@@ -113,8 +113,17 @@ proc schedule_members {row} {
     set registers [port_registers $patterns]
     set names [dict keys $registers]
     lappend names {*}[lockup_latches_after $registers]
+  } elseif {[regexp {^cell:(.*)$} $members -> patterns]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend names [$inst getName]
+          break
+        }
+      }
+    }
   } else {
-    error "skew schedule: members must be macro:PATTERN or port:PATTERNS, not $members"
+    error "skew schedule: members must be macro:PATTERN, port:PATTERNS or cell:PATTERNS, not $members"
   }
   if {![llength $names]} {
     error "skew schedule: group [dict get $row group] matches nothing"
