@@ -10,6 +10,7 @@ include model/model.mk
 include flow/pictures.mk
 include flow/eco.mk
 include flow/recovery.mk
+include flow/grade.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 

@@ -1,0 +1,89 @@
+# Release 2.0: the 1.1 GHz grade of the block
+# The grade is built from synthesis by the stages of release 1.0, from release 1.1's patched RTL,
+# with its own settings file, constraints and skew schedule. It needs nothing of the 1.x builds.
+
+GRADE_DIR := build/grade
+GRADE_SETTINGS_FILE := flow/grade_1100.tcl
+GRADE_SKEW_SCHEDULE := flow/grade_1100_skew_schedule.csv
+GRADE_CONSTRAINTS := constraints/environment.sdc $(wildcard constraints/release_2.0/*.sdc)
+GRADE_SHIFT_SDC := constraints/release_2.0/shift.sdc
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_FINAL := $(GRADE_DIR)/final
+GRADE_PERIOD_NS := 0.909
+GRADE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))" 2>/dev/null)
+
+# The stages of flow/flow.mk in the grade's folder, with its settings
+grade_make = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) $(MAKE) FLOW_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
+	CONSTRAINTS="$(GRADE_CONSTRAINTS)" GRADE_INPUTS="$(GRADE_SETTINGS_FILE) $(GRADE_SKEW_SCHEDULE)" \
+	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+
+.PHONY: grade_source grade_synth grade_place grade_clock_tree grade_global_route grade_final grade_views \
+	grade_views_commit grade_checks grade_analysis
+
+# Release 1.1's patched copy, with the grade's core_clk period in its design description
+grade_source: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_COPIED) $(GRADE_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(GRADE_SOURCE) $@ --clock core_clk=$(GRADE_PERIOD_NS)
+
+grade_synth: $(GRADE_DESIGN)
+	$(grade_make) synth
+
+grade_place: $(GRADE_DESIGN)
+	$(grade_make) detail_place
+
+grade_clock_tree: $(GRADE_DESIGN)
+	$(grade_make) scan_reorder
+
+grade_global_route: $(GRADE_DESIGN)
+	$(grade_make) global_route
+
+grade_final: $(GRADE_DESIGN)
+	$(grade_make) final
+
+# Hand-off views of release 2.0
+GRADE_VIEWS_DIR := build/views_2.0
+GRADE_VIEWS_COMMITTED := views/2.0
+
+grade_views: grade_final
+	$(grade_make) views VIEWS_DIR=$(GRADE_VIEWS_DIR) SDC_shift=$(GRADE_SHIFT_SDC)
+	python3 scripts/lef_symmetry.py $(GRADE_VIEWS_DIR)/rx_deaggregator.lef X
+
+grade_views_commit: grade_views
+	mkdir -p $(GRADE_VIEWS_COMMITTED)
+	cp $(addprefix $(GRADE_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(GRADE_VIEWS_COMMITTED)/
+
+# The project's own checks on the grade's database: floorplan, clock tree, cells and scan flush
+grade_checks: grade_final
+	status=0; \
+	$(grade_make) -k check_floorplan || status=1; \
+	$(grade_make) -k check_clock_tree check_cells CHECKS_DIR=build/checks_grade ROUTED_DB=$(GRADE_FINAL)/rx_deaggregator.odb \
+	  || status=1; \
+	$(grade_make) -k scan_flush SCAN_NETLIST=$(GRADE_FINAL)/rx_deaggregator.v SCAN_DIR=build/scan_flush_grade || status=1; \
+	exit $$status
+
+# Release 1.2's routed database timed with the grade's constraints, one session a mode and
+# corner, and its failing endpoints by class
+GRADE_ANALYSIS_DIR := $(GRADE_DIR)/analysis_1.2
+GRADE_ANALYSIS_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+$(GRADE_ANALYSIS_DIR)/%.tsv: $(RECOVERY_FINAL)/rx_deaggregator.def scripts/grade_analysis.tcl $(GRADE_CONSTRAINTS)
+	mkdir -p $(GRADE_ANALYSIS_DIR)
+	DATABASE=$(RECOVERY_FINAL)/rx_deaggregator.odb SPEF=$(RECOVERY_FINAL)/rx_deaggregator.spef \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/release_2.0/$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ \
+	  $(LAYOUT) scripts/grade_analysis.tcl > $(GRADE_ANALYSIS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(GRADE_ANALYSIS_DIR)/$*.log; exit 1; }
+	tail -1 $(GRADE_ANALYSIS_DIR)/$*.log
+
+grade_analysis: $(foreach run,$(GRADE_ANALYSIS_RUNS),$(GRADE_ANALYSIS_DIR)/$(run).tsv) scripts/grade_classes.py
+	python3 scripts/grade_classes.py $(GRADE_ANALYSIS_DIR) $(GRADE_ANALYSIS_RUNS) | tee $(GRADE_ANALYSIS_DIR)/classes.txt
+
+# Constraints and taps of the grade's stitched placement against its limits, for CI
+.PHONY: grade_early
+grade_early: $(GRADE_DESIGN)
+	$(grade_make) scan_stitch
+	signoff run signoff/rx_deaggregator_1100mhz.toml --early $(GRADE_DIR)/4_scan_stitch.def --out build/signoff/grade_early
