@@ -13,22 +13,25 @@ run_hook detail_place
 # Issue pins
 # Each issue data register sits between the staging bits that it selects from, which lie in
 # several SRAM slices, so the pins take the east-edge slots of the issue data bus in the
-# order of their registers' heights rather than in bit order.
+# order of their registers' heights rather than in bit order. A grade that keeps another
+# release's pins has them from the floorplan (flow/pin_place.tcl).
 set block [ord::get_db_block]
-set slots {}
-set bits {}
-foreach port [get_ports issue_data*] {
-  set box [[$block findBTerm [get_name $port]] getBBox]
-  lappend slots [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
-  if {[llength $registers] != 1} {
-    error "[get_name $port] is driven by [llength $registers] registers"
+if {$issue_pin_abstract eq ""} {
+  set slots {}
+  set bits {}
+  foreach port [get_ports issue_data*] {
+    set box [[$block findBTerm [get_name $port]] getBBox]
+    lappend slots [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
+    if {[llength $registers] != 1} {
+      error "[get_name $port] is driven by [llength $registers] registers"
+    }
+    lappend bits [list [get_name $port] [lindex [[sta::sta_to_db_inst [lindex $registers 0]] getLocation] 1]]
   }
-  lappend bits [list [get_name $port] [lindex [[sta::sta_to_db_inst [lindex $registers 0]] getLocation] 1]]
-}
-foreach bit [lsort -integer -index 1 $bits] slot [lsort -real -index 1 $slots] {
-  place_pin -pin_name [lindex $bit 0] -layer $pin_layer_we -location $slot -pin_size {0.240 0.024}
+  foreach bit [lsort -integer -index 1 $bits] slot [lsort -real -index 1 $slots] {
+    place_pin -pin_name [lindex $bit 0] -layer $pin_layer_we -location $slot -pin_size {0.240 0.024}
+  }
 }
 
 # Port buffers
@@ -57,6 +60,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni {core_clk txf_clk scan_clk}} {
     [$bterm getNet] setDoNotTouch 1
   }
+}
+
+# The skew schedule's offsets as ideal latency, where the settings ask for them
+source flow/skew_schedule.tcl
+if {$ideal_schedule_latency} {
+  apply_planned_latency
 }
 
 # Electrical repair, scan_enable's tree included

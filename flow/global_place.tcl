@@ -22,13 +22,47 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band [odb::dbRegion_create $block issue_band]
 odb::dbBox_create $band [expr {[$core xMax] - [ord::microns_to_dbu $issue_band_width]}] [$core yMin] [$core xMax] [$core yMax]
-set registers [dict keys [port_registers {issue_* credit_ready}]]
+set registers {}
+foreach row [read_skew_schedule] {
+  if {[dict get $row group] in $clock_issue_groups} {
+    lappend registers {*}[schedule_members $row]
+  }
+}
+if {$ideal_schedule_latency} {
+  apply_planned_latency
+}
 foreach name $registers {
   $band addInst [$block findInst $name]
 }
 puts "issue band: [llength $registers] registers within $issue_band_width um of the east edge"
 
+# A grade that keeps another release's issue pins puts each issue data register at its pin's
+# height in the band, fixed while the rest is placed around it, since the pin order no longer
+# follows this placement.
+set seeded {}
+if {$issue_registers_at_pins} {
+  set band_x [expr {[$core xMax] - [ord::microns_to_dbu [expr {$issue_band_width / 2.0}]]}]
+  foreach port [get_ports issue_data*] {
+    set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
+    if {[llength $registers] != 1} {
+      error "[get_name $port] is driven by [llength $registers] registers"
+    }
+    set register [sta::sta_to_db_inst [lindex $registers 0]]
+    set box [[$block findBTerm [get_name $port]] getBBox]
+    set row_height [[$register getMaster] getHeight]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height * $row_height + [$core yMin]}]
+    set x [expr {$band_x - ([llength $seeded] % 4 + 1) * [[$register getMaster] getWidth]}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend seeded $register
+  }
+  puts "issue band: [llength $seeded] issue data registers seeded at their pins' heights"
+}
+
 global_placement -timing_driven -density $placement_density
+foreach register $seeded {
+  $register setPlacementStatus PLACED
+}
 
 # The band has done its work once the registers are placed; kept, it would fence every other
 # cell (the clock mux and the port buffers among them) out of the east edge.

@@ -1,10 +1,12 @@
 # Release 2.0: the 1.1 GHz grade of the block
 # The grade is built from synthesis by the stages of release 1.0, from release 1.1's patched RTL,
-# with its own settings file, constraints and skew schedule. It needs nothing of the 1.x builds.
+# with its own settings file, constraints and skew schedule. Its build needs nothing of the 1.x
+# builds; its sign-off compares its outline and pins with release 1.2's routed DEF.
 
 GRADE_DIR := build/grade
 GRADE_SETTINGS_FILE := flow/grade_1100.tcl
 GRADE_SKEW_SCHEDULE := flow/grade_1100_skew_schedule.csv
+GRADE_PINS := views/1.2/rx_deaggregator.lef
 GRADE_CONSTRAINTS := constraints/environment.sdc $(wildcard constraints/release_2.0/*.sdc)
 GRADE_SHIFT_SDC := constraints/release_2.0/shift.sdc
 GRADE_SOURCE := $(GRADE_DIR)/source
@@ -15,11 +17,11 @@ GRADE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GR
 
 # The stages of flow/flow.mk in the grade's folder, with its settings
 grade_make = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) $(MAKE) FLOW_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
-	CONSTRAINTS="$(GRADE_CONSTRAINTS)" GRADE_INPUTS="$(GRADE_SETTINGS_FILE) $(GRADE_SKEW_SCHEDULE)" \
+	CONSTRAINTS="$(GRADE_CONSTRAINTS)" GRADE_INPUTS="$(GRADE_SETTINGS_FILE) $(GRADE_SKEW_SCHEDULE) $(GRADE_PINS)" \
 	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
 
 .PHONY: grade_source grade_synth grade_place grade_clock_tree grade_global_route grade_final grade_views \
-	grade_views_commit grade_checks grade_analysis
+	grade_views_commit grade_checks grade_analysis grade_analysis_final grade_classes_bad
 
 # Release 1.1's patched copy, with the grade's core_clk period in its design description
 grade_source: $(GRADE_DESIGN)
@@ -65,22 +67,38 @@ grade_checks: grade_final
 	$(grade_make) -k scan_flush SCAN_NETLIST=$(GRADE_FINAL)/rx_deaggregator.v SCAN_DIR=build/scan_flush_grade || status=1; \
 	exit $$status
 
-# Release 1.2's routed database timed with the grade's constraints, one session a mode and
-# corner, and its failing endpoints by class
-GRADE_ANALYSIS_DIR := $(GRADE_DIR)/analysis_1.2
+# A routed database timed with the grade's constraints, one session a mode and corner, and its
+# failing endpoints by class: release 1.2's (the analysis before the grade's first run) and the
+# grade's own
 GRADE_ANALYSIS_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
-$(GRADE_ANALYSIS_DIR)/%.tsv: $(RECOVERY_FINAL)/rx_deaggregator.def scripts/grade_analysis.tcl $(GRADE_CONSTRAINTS)
-	mkdir -p $(GRADE_ANALYSIS_DIR)
-	DATABASE=$(RECOVERY_FINAL)/rx_deaggregator.odb SPEF=$(RECOVERY_FINAL)/rx_deaggregator.spef \
-	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  SDC=constraints/release_2.0/$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ \
-	  $(LAYOUT) scripts/grade_analysis.tcl > $(GRADE_ANALYSIS_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(GRADE_ANALYSIS_DIR)/$*.log; exit 1; }
-	tail -1 $(GRADE_ANALYSIS_DIR)/$*.log
+grade_analysis_run = mkdir -p $(1) && DATABASE=$(2)/rx_deaggregator.odb SPEF=$(2)/rx_deaggregator.spef \
+	MODE=$(word 1,$(subst _, ,$(3))) CORNER=$(word 2,$(subst _, ,$(3))) \
+	SDC=constraints/release_2.0/$(word 1,$(subst _, ,$(3))).sdc OUTPUT=$(1)/$(3).tsv \
+	$(LAYOUT) scripts/grade_analysis.tcl > $(1)/$(3).log 2>&1 || { tail -20 $(1)/$(3).log; exit 1; }; \
+	tail -1 $(1)/$(3).log
 
-grade_analysis: $(foreach run,$(GRADE_ANALYSIS_RUNS),$(GRADE_ANALYSIS_DIR)/$(run).tsv) scripts/grade_classes.py
-	python3 scripts/grade_classes.py $(GRADE_ANALYSIS_DIR) $(GRADE_ANALYSIS_RUNS) | tee $(GRADE_ANALYSIS_DIR)/classes.txt
+$(GRADE_DIR)/analysis_1.2/%.tsv: $(RECOVERY_FINAL)/rx_deaggregator.def scripts/grade_analysis.tcl $(GRADE_CONSTRAINTS)
+	$(call grade_analysis_run,$(GRADE_DIR)/analysis_1.2,$(RECOVERY_FINAL),$*)
+
+$(GRADE_DIR)/analysis/%.tsv: $(GRADE_FINAL)/rx_deaggregator.def scripts/grade_analysis.tcl $(GRADE_CONSTRAINTS)
+	$(call grade_analysis_run,$(GRADE_DIR)/analysis,$(GRADE_FINAL),$*)
+
+grade_analysis grade_analysis_final: scripts/grade_classes.py
+grade_analysis: $(foreach run,$(GRADE_ANALYSIS_RUNS),$(GRADE_DIR)/analysis_1.2/$(run).tsv)
+	python3 scripts/grade_classes.py $(GRADE_DIR)/analysis_1.2 $(GRADE_ANALYSIS_RUNS) --units | tee $(GRADE_DIR)/analysis_1.2/classes.txt
+
+grade_analysis_final: $(foreach run,$(GRADE_ANALYSIS_RUNS),$(GRADE_DIR)/analysis/$(run).tsv)
+	python3 scripts/grade_classes.py $(GRADE_DIR)/analysis $(GRADE_ANALYSIS_RUNS) --units | tee $(GRADE_DIR)/analysis/classes.txt
+
+# A table with a line that does not parse, and one with a path that fits no class, must each stop
+# the class count.
+grade_classes_bad:
+	! python3 scripts/grade_classes.py tests/cases/grade_classes_bad func_SS > $(GRADE_DIR)/classes_bad.txt 2>&1
+	grep -q "line 3 does not parse" $(GRADE_DIR)/classes_bad.txt
+	! python3 scripts/grade_classes.py tests/cases/grade_classes_bad func_FF > $(GRADE_DIR)/classes_bad.txt 2>&1
+	grep -q "no class for floating_net" $(GRADE_DIR)/classes_bad.txt
+	@echo "the class count rejects the tables of tests/cases/grade_classes_bad"
 
 # Constraints and taps of the grade's stitched placement against its limits, for CI
 .PHONY: grade_early

@@ -21,3 +21,17 @@ set issue_port_buffer BUFx4f_ASAP7_75t_SL
 set clock_issue_registers 16
 set clock_issue_taps 4
 set clock_issue_groups {issue_ports reset_release}
+
+# The issue data pins of release 1.2, whose outline and pins the grade keeps, with each issue
+# data register seeded at its pin's height
+set issue_pin_abstract views/1.2/rx_deaggregator.lef
+set issue_registers_at_pins 1
+
+# The schedule's offsets as ideal latency before the tree, so that synthesis's structure is
+# placed and repaired against the early capture of the issue registers
+set ideal_schedule_latency 1
+
+# Repair
+# On release 1.1 the flow read near-critical setup at SS up to 7.2 ps better than sign-off
+# (runs/power_recovery.rst), so setup is repaired with 10 ps in hand.
+set setup_margin 10

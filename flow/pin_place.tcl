@@ -84,3 +84,27 @@ foreach chain_in [port_names {scan_in[*]}] chain_out [port_names {scan_out[*]}] 
   lappend chain_pins $chain_in $chain_out
 }
 spread_pins $chain_pins south $pin_layer_ns [expr {$core_x0 + 10.0}] [expr {$core_x1 - 10.0}]
+
+# A grade that drops into the same top keeps the issue data pins of the release whose abstract
+# the settings name, since the order of those pins follows that release's placement.
+if {$issue_pin_abstract ne ""} {
+  set channel [open $issue_pin_abstract]
+  set pin ""
+  set placed 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*PIN (issue_data\[[0-9]+\])} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      place_pin -pin_name $pin -layer $pin_layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      set pin ""
+      incr placed
+    }
+  }
+  close $channel
+  if {$placed != [llength [get_ports issue_data*]]} {
+    error "$issue_pin_abstract places $placed issue data pins, not [llength [get_ports issue_data*]]"
+  }
+}

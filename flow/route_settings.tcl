@@ -23,7 +23,6 @@ set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set clock_issue_registers 32
 set clock_issue_taps 2
 set clock_issue_buffer BUFx24_ASAP7_75t_SL
-set clock_issue_groups {issue_ports}
 
 # The tree builder's result moves by up to 40 ps of latency with its thread count, so it runs at
 # a fixed count of its own.

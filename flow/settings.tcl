@@ -65,6 +65,13 @@ set m7_strap_pitch 10.800
 set pin_layer_we M4
 set pin_layer_ns M5
 
+# Issue branch
+# The schedule's groups that the issue registers' early clock branch serves, and that global
+# placement holds along the east edge
+set clock_issue_groups {issue_ports}
+set ideal_schedule_latency 0
+set issue_registers_at_pins 0
+
 # Global placement
 set placement_density 0.60
 set routing_layers M2-M7
@@ -79,8 +86,9 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set scan_tail_latches 0
 set scan_leaf_chains 0
 
-# Port buffers
+# Port buffers, and the abstract whose issue data pins a grade keeps
 set issue_port_buffer ""
+set issue_pin_abstract ""
 
 # Repair and detailed placement
 set setup_margin 0

@@ -165,3 +165,18 @@ proc sta_pin {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   return [get_pins [string map {\[ \\\[ \] \\\]} $name]]
 }
+
+# Planned offsets as ideal clock latency at the members' clock pins, so that placement and repair
+# before the tree time the paths into and out of each group as the tree will clock them.
+proc apply_planned_latency {} {
+  foreach row [read_skew_schedule] {
+    set pins {}
+    foreach name [schedule_members $row] {
+      foreach iterm [clock_iterms $name] {
+        lappend pins [sta_pin $iterm]
+      }
+    }
+    set_clock_latency -clock [get_clocks [dict get $row clock]] [dict get $row offset_ps] $pins
+    puts "skew schedule: [dict get $row group] at [dict get $row offset_ps] ps of ideal latency on [llength $pins] clock pins"
+  }
+}

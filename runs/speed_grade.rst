@@ -23,45 +23,50 @@ Analysis of release 1.2 at 909 ps
 with ``constraints/release_2.0`` in both modes at SS, TT and FF, one session
 for each mode and corner, with the parasitics read before the constraints as
 sign-off reads them (``scripts/grade_analysis.tcl``). ``scripts/grade_classes.py``
-sorts every failing endpoint by the class of its worst path, the first
-matching rule winning: issue outputs and ``credit_ready``; credit and frame
-inputs; the boundary tracker's carry of the next start (``next_start``,
-``tlps_left``, ``tlp_index`` and the held descriptor); the source advance
-through the descriptor read (paths that start at a descriptor register file);
-other macro paths; crossing and asynchronous-input bounds; other register
-paths.
+sorts every endpoint by the class of its worst path, the first matching rule
+winning: issue outputs and ``credit_ready``; credit and frame inputs;
+``ack_*``; crossing and asynchronous-input bounds (a port at either end, or
+two clocks); paths into the issue registers; the boundary tracker's carry of
+the next start (from ``next_start``, ``tlps_left``, ``tlp_index``, the held
+descriptor or the decoded beat to any register of the tracker); the source
+advance (from the release engine or a descriptor register file into the
+release engine, which is the pick and step loop behind
+``next_frame_within_three_cycles`` with the descriptor read); other macro
+paths; scan paths through lockup latches; other register paths. Only the
+worst path of each endpoint is kept, so an endpoint counts once, in the class
+of that path.
 
 Only the slow corner fails setup, and only the shift mode's reset bound fails
 outside the functional mode. No endpoint fails hold at any corner.
 
 .. table:: Release 1.2 with the grade's constraints, failing endpoints by class
 
-   =============================================  =====  =========  ==========================
-   class (mode, check, corner)                    fail   worst ps   needs
-   =============================================  =====  =========  ==========================
-   issue outputs and ``credit_ready`` (setup SS)    467      -14.7  skew schedule, sizing
-   register paths into the issue registers from     652      -72.5  skew schedule, synthesis
-   the core reset synchronizer (setup SS)
-   other register paths (setup SS)                 1196      -78.6  synthesis, sizing, Vt
-   other reset paths (setup SS)                       7      -14.4  synthesis, sizing
-   reset bound in the shift mode (setup SS)          15      -25.9  placement, buffering
-   frame inputs (setup SS)                            0       +5.0  (none; kept in view)
-   credit inputs (setup SS)                           0      +62.2  none
-   carry of the next start (setup SS)                 0      +56.6  none
-   source advance through the descriptor read         0     > +100  none
-   other macro paths (setup SS)                       0      +80.4  none
-   crossing bounds, functional mode                   0      > +50  none
-   every class, hold at SS, TT and FF                 0       +5.6  (frame inputs at FF)
-   =============================================  =====  =========  ==========================
+   ==============================================  =====  ========  ===========================
+   class (functional mode, setup at SS)             fail  worst ps  needs
+   ==============================================  =====  ========  ===========================
+   issue outputs and ``credit_ready``                467     -14.7  skew schedule, sizing
+   paths into the issue registers                    652     -72.5  skew schedule, placement,
+                                                                     synthesis
+   carry of the next start                            61     -50.0  synthesis, sizing, Vt
+   source advance: pick, step, descriptor read       566     -71.0  synthesis, sizing, Vt
+   other register paths                              576     -78.6  synthesis, sizing, Vt
+   frame inputs                                        0      +5.0  none
+   credit inputs                                       0     +62.2  none
+   other macro paths                                   0     +80.4  none
+   crossing bounds                                     0    > +100  none
+   reset bound, shift mode                            15     -25.9  buffering of the reset
+   hold, every class, SS, TT and FF                    0      +5.6  none (frame inputs at FF)
+   ==============================================  =====  ========  ===========================
 
 At TT and FF nothing fails setup in either mode. In all, 2,322 endpoints fail
-at SS in the functional mode and 3,838 have less than 50 ps; release 1.2 met
+at SS in the functional mode and 3,838 have less than 50 ps. Release 1.2 met
 1,000 ps with 14.2 ps to spare, and 909 ps takes 91 ps from every register
-path, so the class of "other register paths" is most of the design rather
-than a few long cones. By unit, its worst are the grant allocator (-78.6 ps,
-a path that the functional ECO of release 1.1 patched in), the issue
-realigner's staging (-72.5 ps), the release engine's cursors (-71.0 ps), the
-ordering engine (-67.4 ps) and the register port's counter (-60.3 ps).
+path, so the failing register paths are spread over most units rather than
+a few long cones. By the endpoint's unit, the worst are the grant allocator
+(-78.6 ps, a path that the functional ECO of release 1.1 patched in), the
+issue realigner's staging (-72.5 ps), the release engine's cursors (-71.0 ps),
+the ordering engine (-67.4 ps) and the register port's counter (-60.3 ps).
+All of these were synthesized for 1,000 ps.
 
 The east budget
 ~~~~~~~~~~~~~~~
@@ -94,14 +99,46 @@ Frame inputs and the fixed latencies
 The frame inputs keep 450 ps outside, so their paths lose the whole 91 ps:
 the block has 429 ps from the mean clock arrival less the register's setup.
 Release 1.2's worst frame input uses 334 ps of that, 290 of it in four
-inverters that hold repair put in for the fast corner, and meets setup with
-5.0 ps. A new build repairs both corners together and starts with the same
-window, so this class is watched at every step rather than fixed ahead.
+inverters that setup repair put in (``rebuffer*``), and meets setup with
+5.0 ps; the 38 frame endpoints under 100 ps of setup all keep 95 ps or more
+of hold at FF. The class fails nothing, and is watched at every step.
 
 The two fixed latencies of the specification are counted in cycles (the next
 start carried into the following beat in one cycle, a source advancing to its
-next frame within three), so 909 ps changes only the slack of their paths:
-the carry loop keeps 56.6 ps and the descriptor read more than 100 ps at SS.
+next frame within three), and neither loop may take a register stage (the
+planted faults ``start_carry_two_cycles`` and ``next_frame_one_cycle_late``
+fail the bench). At 909 ps both fail on release 1.2: the tracker's walk from
+``next_start`` to ``group_index`` by 50.0 ps and the release engine's pick and
+step loop by 71.0 ps. They are register paths synthesized for 1,000 ps, and
+their fix is synthesis, sizing and threshold at 909 ps.
+
+Review
+------
+
+The analysis and the plan were broken by one fresh reviewer before the first
+flow run, with timing sessions of its own on release 1.2's database. Its
+twelve findings are rows S1 to S12 of ``doc/design_review.rst``. The ones that
+changed the analysis or the plan:
+
+* The first class rules matched the carry and the source advance by one end
+  only and gave them +56.6 ps and more than +100 ps; they fail by 50.0 and
+  71.0 ps. The rules now take both ends, and lockup latches no longer count
+  as bounds (S3, S8).
+* With the reset path cut, 84 issue registers still fail, the worst by
+  55.2 ps from ``u_issue_realigner.unit_select[36]``, a 256-load select that
+  runs through 435 ps of inverter chains to the east band. No offset serves
+  both the pin and this path on release 1.2's placement (S1). The grade's
+  placement is judged on this class before anything else changes.
+* The frozen pin order: release 1.0's flow orders the ``issue_data`` pins by
+  the heights of their registers after placement, so a new placement would
+  give a new order (S2). The grade takes those pins from release 1.2's
+  committed abstract at the floorplan, before global placement.
+* Stages before the tree time with ideal clocks, so the paths into the issue
+  registers look 145 ps easier than they are (S5). The grade gives the
+  schedule's offsets to placement and its repair as ideal latency.
+* Stronger port buffers and flops alone gain about 5 ps on the east outputs
+  (S4), and the reset synchronizer on the issue branch costs 70 to 90 ps of
+  hold at FF, not 120, on paths that keep 82 ps (S7).
 
 Plan
 ~~~~
@@ -114,17 +151,22 @@ settings file (``flow/grade_1100.tcl``), constraints
 
 #. Synthesis at 909 ps, so that the register paths get their structure and
    threshold mix from the real period.
-#. The floorplan, pins and pin order of release 1.0 to 1.2 (the same script),
-   with the macros where they are, since no macro path is under 80 ps.
-#. A faster issue branch (leaves of 16 registers, four taps), stronger issue
-   port buffers, and the reset synchronizer's second stage on the issue
-   branch. The schedule's issue offset is planned from the built tree.
+#. The floorplan of release 1.0 to 1.2 (the same script, die and macros,
+   since no macro path is under 80 ps), with the ``issue_data`` pins of
+   release 1.2's abstract.
+#. The schedule's offsets (issue registers -145 ps, macros -50 ps) as ideal
+   latency in global placement and the placement repair; the issue registers
+   and the reset synchronizer's second stage held in the east band.
+#. A faster issue branch (leaves of 16 registers under four taps), BUFx4f port
+   buffers on the issue bus, and the reset synchronizer's second stage on
+   the issue branch.
 #. Scan with release 1.2's interface built in (a lockup latch at each chain's
    tail on its last flop's leaf), and chains rebuilt from whole clock leaves
    after the tree, counting the shift-mode delay cells against release 1.2's
    1,082.
-#. The repair margins of release 1.0, judged at placement and global route
-   against sign-off's ``--only slack`` before detailed routing.
+#. Setup repaired with 10 ps in hand, hold as before; each build judged at
+   placement and after the tree on the flow's reports, and on the routed
+   database by ``make grade_analysis_final`` before sign-off runs.
 
 An RTL change is kept in reserve for a class that this plan and one build
-show cannot close otherwise.
+show cannot close otherwise; the select fan-out of S1 is the candidate.

@@ -14,23 +14,33 @@ import os
 import re
 import sys
 
-ISSUE_PORT = re.compile(r"^(issue_|credit_ready$)")
-INPUT_PORT = re.compile(r"^(frame_|credit_(posted|nonposted|completion))")
-ACK_PORT = re.compile(r"^ack_")
-BOUND_PORT = re.compile(r"^(reg_|core_reset_n|txf_reset_n|scan_)")
-CARRY = re.compile(r"^u_boundary_tracker\.(next_start|tlps_left|tlp_index|held_index|held_descriptor)")
-DESCRIPTOR_MACRO = re.compile(r"^u_descriptor_store\..*u_macro/")
+# Ports have no instance part; a pin is INSTANCE/PIN.
+ISSUE_PORT = re.compile(r"^(issue_[^/]*|credit_ready)$")
+INPUT_PORT = re.compile(r"^(frame_|credit_(posted|nonposted|completion))[^/]*$")
+ACK_PORT = re.compile(r"^ack_[^/]*$")
+BOUND_PORT = re.compile(r"^(reg_|core_reset_n|txf_reset_n|scan_)[^/]*$")
+# The carry loop: from the registers that hold the next start and the decoded beat, through the
+# unit walk, to any register of the tracker
+CARRY_START = re.compile(r"^u_boundary_tracker\.(next_start|tlps_left|tlp_index|held_index|held_descriptor|decode_)")
+CARRY_END = re.compile(r"^u_boundary_tracker\.")
+# The source advance: the release engine's pick and step loop and the descriptor read behind it
+ADVANCE_START = re.compile(r"^(u_release_engine\.|u_descriptor_store\..*u_macro/)")
+ADVANCE_END = re.compile(r"^u_release_engine\.")
 MACRO = re.compile(r"(^|\.)u_macro/")
+# The registers behind the issue ports, which the skew schedule clocks early
+ISSUE_REGISTER = re.compile(r"^(u_issue_realigner\.(u_staging\.issue_data|issue_(valid|start|end|class))|u_ordering_engine\.credit_ready)_complement\S*/D$")
 
 CLASSES = [
     ("issue", "issue outputs and credit_ready"),
     ("inputs", "credit and frame inputs"),
+    ("issue_inputs", "paths into the issue registers"),
     ("carry", "boundary tracker: carry of the next start"),
-    ("descriptor", "source advance through the descriptor read"),
+    ("descriptor", "source advance: pick, step and descriptor read"),
     ("macro", "other macro paths"),
     ("ack", "ack outputs (txf_clk)"),
     ("bound", "crossing and asynchronous-input bounds"),
     ("register", "other register paths"),
+    ("scan", "scan paths (lockup latches)"),
 ]
 
 
@@ -44,12 +54,16 @@ def classify(row):
         return "ack"
     if row["start_clock"] != row["end_clock"] or BOUND_PORT.match(start) or BOUND_PORT.match(end):
         return "bound"
-    if CARRY.match(end):
+    if ISSUE_REGISTER.match(end):
+        return "issue_inputs"
+    if CARRY_START.match(start) and CARRY_END.match(end):
         return "carry"
-    if DESCRIPTOR_MACRO.match(start):
+    if ADVANCE_START.match(start) and ADVANCE_END.match(end):
         return "descriptor"
     if MACRO.search(start) or MACRO.search(end):
         return "macro"
+    if end.startswith("scan_lockup_") or start.startswith("scan_lockup_"):
+        return "scan"
     if "/" in start and "/" in end:
         return "register"
     return None
@@ -114,10 +128,10 @@ def main():
                     units = {}
                     for row in members:
                         units.setdefault(unit_of(row["endpoint"]), []).append(row)
-                    for unit, rows in sorted(units.items(), key=lambda item: min(row["slack"] for row in item[1])):
-                        worst = min(rows, key=lambda row: row["slack"])
-                        fails = sum(1 for row in rows if row["slack"] < 0)
-                        print(f"    {unit:44s} fail {fails:5d}  under {arguments.near:g}: {len(rows):5d}  "
+                    for unit, unit_rows in sorted(units.items(), key=lambda item: min(row["slack"] for row in item[1])):
+                        worst = min(unit_rows, key=lambda row: row["slack"])
+                        fails = sum(1 for row in unit_rows if row["slack"] < 0)
+                        print(f"    {unit:44s} fail {fails:5d}  under {arguments.near:g}: {len(unit_rows):5d}  "
                               f"worst {worst['slack']:8.1f}  from {worst['startpoint']}")
 
 
