@@ -192,6 +192,7 @@ set scan_out_ports [lsort -dictionary [lmap port [get_ports scan_out*] {get_name
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain_index 0
 set latches 0
+set tail_latches 0
 foreach chain $chains scan_in $scan_in_ports scan_out $scan_out_ports {
   set previous [[$block findBTerm $scan_in] getNet]
   set length 0
@@ -220,6 +221,21 @@ foreach chain $chains scan_in $scan_in_ports scan_out $scan_out_ports {
     incr length $segment_length
   }
 
+  # Tail latch
+  # Open while the last flop's clock is low, it moves scan_out to the falling edge. The clock
+  # tree may hang it on another leaf; the reorder after the tree puts it back on its flop's.
+  if {$scan_tail_latches} {
+    set name scan_lockup_tail_$chain_index
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] $name]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[[$block findInst $last_flop] findITerm CLK] getNet]
+    $latch setLocation {*}[[$block findInst $last_flop] getLocation]
+    $latch setPlacementStatus PLACED
+    set previous [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $previous
+    incr tail_latches
+  }
+
   # scan_out is tied low in the RTL until the chain takes it over.
   set port [$block findBTerm $scan_out]
   set tie_net [$port getNet]
@@ -231,7 +247,8 @@ foreach chain $chains scan_in $scan_in_ports scan_out $scan_out_ports {
   incr chain_index
 }
 close $report
-puts "Stitched $chain_index chains with $latches lockup latches; [llength $txf_units] transmit framer units lead chain $txf_chain"
+puts "Stitched $chain_index chains with $latches lockup latches and $tail_latches tail latches;\
+  [llength $txf_units] transmit framer units lead chain $txf_chain"
 
 global_connect
 write_db $::env(RESULTS_DIR)/4_scan_stitch.odb
