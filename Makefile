@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench
+ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_early grade_classes_bad
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
 # synchronizer stage that takes D while shifting
@@ -36,14 +36,25 @@ scan_ci:
 	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
 # Every stage from a clean checkout to GDS and the hand-off views of release 1.0, then the ECO of
-# release 1.1 on that database and the recovery of release 1.2 on 1.1's, with their views; the
-# three sign-off configurations, and on each database the targets that the sign-off command does
-# not measure. Every part runs; any failure fails the target.
+# release 1.1 on that database and the recovery of release 1.2 on 1.1's, with their views, and
+# beside them the 1.1 GHz grade of release 2.0 from synthesis; the four sign-off configurations,
+# and on each database the targets that the sign-off command does not measure. Every part runs;
+# any failure fails the target. The two chains share nothing, so make -j2 builds them side by
+# side; the sign-off runs go one at a time.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
+GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
-signoff: final views eco_final eco_views recovery_final recovery_views
+.PHONY: releases_1x
+releases_1x: final
+	$(MAKE) views
+	$(MAKE) eco_final
+	$(MAKE) eco_views
+	$(MAKE) recovery_final
+	$(MAKE) recovery_views
+
+signoff: releases_1x grade_views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \
@@ -51,8 +62,11 @@ signoff: final views eco_final eco_views recovery_final recovery_views
 	$(MAKE) -k eco_checks || status=1; \
 	signoff run $(RECOVERY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k recovery_checks || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k grade_checks || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks build/eco build/views_1.1 \
-	  build/checks_eco build/scan_flush_eco build/recovery build/views_1.2 build/checks_recovery build/scan_flush_recovery
+	  build/checks_eco build/scan_flush_eco build/recovery build/views_1.2 build/checks_recovery build/scan_flush_recovery \
+	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade

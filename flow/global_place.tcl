@@ -36,13 +36,13 @@ foreach name $registers {
 }
 puts "issue band: [llength $registers] registers within $issue_band_width um of the east edge"
 
-# A grade that keeps another release's issue pins puts each issue data register at its pin's
-# height in the band, fixed while the rest is placed around it, since the pin order no longer
-# follows this placement.
+# A grade that keeps another release's issue pins puts each issue and credit_ready register at
+# its pin's height in the band, fixed while the rest is placed around it, since the pin order no
+# longer follows this placement.
 set seeded {}
 if {$issue_registers_at_pins} {
   set band_x [expr {[$core xMax] - [ord::microns_to_dbu [expr {$issue_band_width / 2.0}]]}]
-  foreach port [get_ports issue_data*] {
+  foreach port [get_ports {issue_* credit_ready}] {
     set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
     if {[llength $registers] != 1} {
       error "[get_name $port] is driven by [llength $registers] registers"
@@ -56,7 +56,7 @@ if {$issue_registers_at_pins} {
     $register setPlacementStatus FIRM
     lappend seeded $register
   }
-  puts "issue band: [llength $seeded] issue data registers seeded at their pins' heights"
+  puts "issue band: [llength $seeded] issue port registers seeded at their pins' heights"
 }
 
 global_placement -timing_driven -density $placement_density

@@ -65,6 +65,7 @@ grade_checks: grade_final
 	$(grade_make) -k check_clock_tree check_cells CHECKS_DIR=build/checks_grade ROUTED_DB=$(GRADE_FINAL)/rx_deaggregator.odb \
 	  || status=1; \
 	$(grade_make) -k scan_flush SCAN_NETLIST=$(GRADE_FINAL)/rx_deaggregator.v SCAN_DIR=build/scan_flush_grade || status=1; \
+	$(MAKE) scan_reorder_bad FLOW_DIR=$(GRADE_DIR) || status=1; \
 	exit $$status
 
 # A routed database timed with the grade's constraints, one session a mode and corner, and its
@@ -94,6 +95,7 @@ grade_analysis_final: $(foreach run,$(GRADE_ANALYSIS_RUNS),$(GRADE_DIR)/analysis
 # A table with a line that does not parse, and one with a path that fits no class, must each stop
 # the class count.
 grade_classes_bad:
+	mkdir -p $(GRADE_DIR)
 	! python3 scripts/grade_classes.py tests/cases/grade_classes_bad func_SS > $(GRADE_DIR)/classes_bad.txt 2>&1
 	grep -q "line 3 does not parse" $(GRADE_DIR)/classes_bad.txt
 	! python3 scripts/grade_classes.py tests/cases/grade_classes_bad func_FF > $(GRADE_DIR)/classes_bad.txt 2>&1
@@ -105,3 +107,14 @@ grade_classes_bad:
 grade_early: $(GRADE_DESIGN)
 	$(grade_make) scan_stitch
 	signoff run signoff/rx_deaggregator_1100mhz.toml --early $(GRADE_DIR)/4_scan_stitch.def --out build/signoff/grade_early
+
+# Leaf chains against a schedule whose early group is narrower than the one that the chains were
+# stitched with must stop the reorder, rather than mix the groups in one segment.
+.PHONY: scan_reorder_bad
+scan_reorder_bad: $(FLOW_DIR)/6_clock_tree.odb
+	rm -rf $(FLOW_DIR)/reorder_bad && mkdir -p $(FLOW_DIR)/reorder_bad
+	cp $(FLOW_DIR)/6_clock_tree.odb $(FLOW_DIR)/reorder_bad/
+	! GRADE_SETTINGS=tests/cases/scan_leaf_chains_split_group.tcl RESULTS_DIR=$(FLOW_DIR)/reorder_bad \
+	  $(LAYOUT) flow/scan_reorder.tcl > $(FLOW_DIR)/reorder_bad/scan_reorder.log 2>&1
+	grep -q "mixes core_clk and core_clk offset group" $(FLOW_DIR)/reorder_bad/scan_reorder.log
+	@echo "the leaf-chain reorder rejects a segment that mixes the offset group with the rest"

@@ -23,7 +23,7 @@ set clock_issue_taps 4
 set clock_issue_groups {issue_ports reset_release}
 
 # The issue data pins of release 1.2, whose outline and pins the grade keeps, with each issue
-# data register seeded at its pin's height
+# port register seeded at its pin's height
 set issue_pin_abstract views/1.2/rx_deaggregator.lef
 set issue_registers_at_pins 1
 
