@@ -118,3 +118,55 @@ scan_reorder_bad: $(FLOW_DIR)/6_clock_tree.odb
 	  $(LAYOUT) flow/scan_reorder.tcl > $(FLOW_DIR)/reorder_bad/scan_reorder.log 2>&1
 	grep -q "mixes core_clk and core_clk offset group" $(FLOW_DIR)/reorder_bad/scan_reorder.log
 	@echo "the leaf-chain reorder rejects a segment that mixes the offset group with the rest"
+
+# Layout and clock tree pictures of release 2.0, and the worst paths of its sign-off run
+GRADE_BUILD_NAME ?= grade build of $(shell git rev-parse --short HEAD)
+
+.PHONY: grade_pictures grade_worst_paths
+grade_pictures:
+	mkdir -p doc/images/2.0
+	$(MAKE) doc/images/2.0/routed.png doc/images/2.0/clock_tree.png FLOW_DIR=$(GRADE_DIR) IMAGES_DIR=doc/images/2.0 \
+	  PICTURES_DIR=build/pictures_2.0
+
+grade_worst_paths:
+	$(MAKE) worst_paths SIGNOFF_RUN=build/signoff/rx_deaggregator_1100mhz PATHS_DIR=runs/paths/2.0 \
+	  BUILD_NAME="$(GRADE_BUILD_NAME)"
+
+# Scan padding by place in the chains of release 2.0, against release 1.2's (runs/power_recovery.rst)
+GRADE_PADDING_DIR := $(GRADE_DIR)/padding
+GRADE_PADDING_RUNS := func_FF func_SS shift_FF shift_SS
+
+$(GRADE_PADDING_DIR)/%/padding.tsv: $(GRADE_FINAL)/rx_deaggregator.def scripts/recovery_analysis.tcl $(GRADE_CONSTRAINTS)
+	mkdir -p $(GRADE_PADDING_DIR) && GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) DATABASE=$(GRADE_FINAL)/rx_deaggregator.odb \
+	  SPEF=$(GRADE_FINAL)/rx_deaggregator.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/release_2.0/$(word 1,$(subst _, ,$*)).sdc OUTPUT_DIR=$(GRADE_PADDING_DIR) \
+	  $(LAYOUT) scripts/recovery_analysis.tcl > $(GRADE_PADDING_DIR)/$*.log 2>&1 || { tail -20 $(GRADE_PADDING_DIR)/$*.log; exit 1; }
+
+.PHONY: grade_scan_padding
+grade_scan_padding: $(foreach run,$(GRADE_PADDING_RUNS),$(GRADE_PADDING_DIR)/$(run)/padding.tsv) scripts/recovery_tables.py
+	python3 scripts/recovery_tables.py $(GRADE_PADDING_DIR) build/signoff/rx_deaggregator_1100mhz --margin 20 \
+	  | tee $(GRADE_PADDING_DIR)/padding.rst
+
+# Worst slack of each port group in the grade's sign-off run, for the integration notes, and a copy
+# of the run's tables with one slack made unreadable, which must stop it
+GRADE_SIGNOFF_RUN := build/signoff/rx_deaggregator_1100mhz
+
+.PHONY: grade_port_slack port_slack_bad
+grade_port_slack:
+	python3 scripts/port_slack.py $(GRADE_SIGNOFF_RUN)
+
+port_slack_bad:
+	rm -rf build/port_slack_bad && for corner in SS TT FF; do mkdir -p build/port_slack_bad/timing/func/$$corner; \
+	  cp $(GRADE_SIGNOFF_RUN)/timing/func/$$corner/sta.tsv build/port_slack_bad/timing/func/$$corner/; done
+	sed -i '0,/^slack\tmax\toutput setup\t/s/^\(slack\tmax\toutput setup\t[01]\t\)[^\t]*/\1unknown/' \
+	  build/port_slack_bad/timing/func/SS/sta.tsv
+	! python3 scripts/port_slack.py build/port_slack_bad > build/port_slack_bad/port_slack.log 2>&1
+	grep -q "has no slack" build/port_slack_bad/port_slack.log
+	@echo "the port slack table rejects a run whose slack does not parse"
+
+# Power of release 2.0 at the workload by group and unit, from its sign-off run
+.PHONY: grade_power
+grade_power: grade_scan_padding
+	python3 scripts/power_breakdown.py --instances $(GRADE_SIGNOFF_RUN)/power/instances.tsv \
+	  --netlist $(GRADE_FINAL)/rx_deaggregator.v --cells $(GRADE_PADDING_DIR)/func_FF/cells.tsv \
+	  --padding $(GRADE_PADDING_DIR)/func_FF/padding.tsv | tee $(GRADE_DIR)/power.rst
