@@ -40,7 +40,8 @@ scan_ci:
 # beside them the 1.1 GHz grade of release 2.0 from synthesis; the four sign-off configurations,
 # and on each database the targets that the sign-off command does not measure. Every part runs;
 # any failure fails the target. The two chains share nothing, so make -j2 builds them side by
-# side; the sign-off runs go one at a time.
+# side, and the grade's sign-off run (its exception audit takes over an hour on one thread) goes
+# beside the three runs of the 1.x chain, which go one at a time; its log is printed at the end.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
@@ -55,6 +56,11 @@ releases_1x: final
 	$(MAKE) recovery_views
 
 signoff: releases_1x grade_views
+	mkdir -p build/signoff
+	( status=0; \
+	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k grade_checks || status=1; \
+	  exit $$status ) > build/signoff/grade.log 2>&1 & grade=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_NETLIST=$(FLOW_DIR)/final/rx_deaggregator.v || status=1; \
@@ -62,8 +68,8 @@ signoff: releases_1x grade_views
 	$(MAKE) -k eco_checks || status=1; \
 	signoff run $(RECOVERY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k recovery_checks || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k grade_checks || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff/grade.log; \
 	exit $$status
 
 clean:
