@@ -48,7 +48,7 @@ GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
 .PHONY: releases_1x
-releases_1x: final
+releases_1x: final $(ECO_DIR)/design.json
 	$(MAKE) views
 	$(MAKE) eco_final
 	$(MAKE) eco_views

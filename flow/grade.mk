@@ -1,7 +1,7 @@
 # Release 2.0: the 1.1 GHz grade of the block
 # The grade is built from synthesis by the stages of release 1.0, from release 1.1's patched RTL,
 # with its own settings file, constraints and skew schedule. Its build needs nothing of the 1.x
-# builds; its sign-off compares its outline and pins with release 1.2's routed DEF.
+# layouts; its sign-off compares its outline and pins with release 1.2's routed DEF.
 
 GRADE_DIR := build/grade
 GRADE_SETTINGS_FILE := flow/grade_1100.tcl
@@ -9,7 +9,6 @@ GRADE_SKEW_SCHEDULE := flow/grade_1100_skew_schedule.csv
 GRADE_PINS := views/1.2/rx_deaggregator.lef
 GRADE_CONSTRAINTS := constraints/environment.sdc $(wildcard constraints/release_2.0/*.sdc)
 GRADE_SHIFT_SDC := constraints/release_2.0/shift.sdc
-GRADE_SOURCE := $(GRADE_DIR)/source
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_FINAL := $(GRADE_DIR)/final
 GRADE_PERIOD_NS := 0.909
@@ -23,13 +22,12 @@ grade_make = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) $(MAKE) FLOW_DIR=$(GRADE_DIR)
 .PHONY: grade_source grade_synth grade_place grade_clock_tree grade_global_route grade_final grade_views \
 	grade_views_commit grade_checks grade_analysis grade_analysis_final grade_classes_bad
 
-# Release 1.1's patched copy, with the grade's core_clk period in its design description
+# Release 1.1's patched copy (make eco_source, which only applies the patches, so that the ECO's
+# planted faults apply to the grade too), with the grade's core_clk period in its design description
 grade_source: $(GRADE_DESIGN)
-$(GRADE_DESIGN): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
-	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
-	cp -r $(ECO_COPIED) $(GRADE_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(GRADE_SOURCE) $@ --clock core_clk=$(GRADE_PERIOD_NS)
+$(GRADE_DESIGN): $(ECO_DIR)/design.json scripts/eco_design.py
+	mkdir -p $(GRADE_DIR)
+	python3 scripts/eco_design.py $(ECO_SOURCE) $@ --clock core_clk=$(GRADE_PERIOD_NS)
 
 grade_synth: $(GRADE_DESIGN)
 	$(grade_make) synth

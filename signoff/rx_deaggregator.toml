@@ -1,6 +1,9 @@
 include = ["signoff/rx_deaggregator.limits.toml", "signoff/rx_deaggregator_common.toml"]
 design = "design.json"
 
+# make signoff runs these beside the grade's run, whose load slows the exception audits.
+patience = 3
+
 # The build folder; a trial build elsewhere is judged with -D flow=FOLDER
 [vars]
 func_constraints = "constraints/func.sdc"

@@ -1,9 +1,13 @@
 include = ["signoff/rx_deaggregator_1100mhz.limits.toml", "signoff/rx_deaggregator_common.toml"]
 design = "build/grade/design.json"
 
+# The shift mode's exception audit walks every port on one thread and took over an hour under a
+# loaded machine, past the default time-out.
+patience = 3
+
 # Release 2.0: the 1.1 GHz grade, built from synthesis with release 1.1's function (flow/grade.mk).
-# make grade_source writes the patched copy and its design description, with core_clk at 909 ps,
-# under build/grade.
+# make grade_source writes the design description of release 1.1's patched copy (build/eco/source)
+# with core_clk at 909 ps.
 [vars]
 func_constraints = "constraints/release_2.0/func.sdc"
 shift_constraints = "constraints/release_2.0/shift.sdc"

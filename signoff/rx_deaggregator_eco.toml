@@ -1,6 +1,9 @@
 include = ["signoff/rx_deaggregator.limits.toml", "signoff/rx_deaggregator_common.toml"]
 design = "build/eco/design.json"
 
+# make signoff runs these beside the grade's run, whose load slows the exception audits.
+patience = 3
+
 # Release 1.1: the functional ECO that adds GRANT_CAPS to the routed database of release 1.0.
 # make eco_source writes the patched copy and its design description under build/eco.
 [vars]
