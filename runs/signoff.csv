@@ -35,6 +35,45 @@ rx_deaggregator,setup_slack_ns,0.013737
 rx_deaggregator,synth_cells,45507
 rx_deaggregator,timed_endpoints,64154
 rx_deaggregator,wire_length_um,956354
+rx_deaggregator_1100mhz,bench_beat_rate_pct,96.75
+rx_deaggregator_1100mhz,bench_busy_source_read_rate,0.48
+rx_deaggregator_1100mhz,bench_cycles,5536
+rx_deaggregator_1100mhz,bench_four_starts_input_pct,77.15
+rx_deaggregator_1100mhz,bench_four_starts_lane_pct,83.89
+rx_deaggregator_1100mhz,bench_four_starts_open_input_pct,87.7
+rx_deaggregator_1100mhz,bench_four_starts_open_lane_pct,84.86
+rx_deaggregator_1100mhz,bench_frames_overflow,0
+rx_deaggregator_1100mhz,bench_mixed_input_pct,100
+rx_deaggregator_1100mhz,bench_mixed_lane_pct,85.75
+rx_deaggregator_1100mhz,bench_one_beat_input_pct,86.5
+rx_deaggregator_1100mhz,bench_one_beat_lane_pct,72.25
+rx_deaggregator_1100mhz,bench_one_unit_input_pct,52.73
+rx_deaggregator_1100mhz,bench_one_unit_lane_pct,93.75
+rx_deaggregator_1100mhz,bench_paired_classes_input_pct,100
+rx_deaggregator_1100mhz,bench_paired_classes_lane_pct,96.88
+rx_deaggregator_1100mhz,bench_posted_stream_input_pct,100
+rx_deaggregator_1100mhz,bench_posted_stream_lane_pct,96.78
+rx_deaggregator_1100mhz,bench_quiet_holders_busy_read_rate,0.035
+rx_deaggregator_1100mhz,bench_single_source_beat_rate_pct,96.88
+rx_deaggregator_1100mhz,bench_single_source_input_pct,100
+rx_deaggregator_1100mhz,bench_three_beat_input_pct,100
+rx_deaggregator_1100mhz,bench_three_beat_lane_pct,83.4
+rx_deaggregator_1100mhz,bench_workload_begin_ns,442.3
+rx_deaggregator_1100mhz,bench_workload_end_ns,2305.9
+rx_deaggregator_1100mhz,bench_workload_input_pct,100
+rx_deaggregator_1100mhz,cell_area_um2,10841.6
+rx_deaggregator_1100mhz,core_area_um2,64049.4
+rx_deaggregator_1100mhz,die_area_um2,68584.3
+rx_deaggregator_1100mhz,excepted_endpoints,11176
+rx_deaggregator_1100mhz,exceptions,25
+rx_deaggregator_1100mhz,hold_slack_ns,0.007982
+rx_deaggregator_1100mhz,max_delays_ns,0.909
+rx_deaggregator_1100mhz,period_ns,0.909
+rx_deaggregator_1100mhz,power_mw,256.211
+rx_deaggregator_1100mhz,setup_slack_ns,0.015261
+rx_deaggregator_1100mhz,synth_cells,46609
+rx_deaggregator_1100mhz,timed_endpoints,64522
+rx_deaggregator_1100mhz,wire_length_um,960306
 rx_deaggregator_eco,bench_beat_rate_pct,96.75
 rx_deaggregator_eco,bench_busy_source_read_rate,0.48
 rx_deaggregator_eco,bench_cycles,5534
