@@ -492,3 +492,137 @@ the project's own checks on its database.
        give the window.
      - sign-off ``frozen``; ``doc/integration.rst``
      - closed: no port cell is swapped or resized; frozen passes
+
+1.1 GHz grade
+-------------
+
+The analysis of release 1.2 at 909 ps and the plan of release 2.0
+(``runs/speed_grade.rst``) were reviewed in the same way before the grade's
+first flow run, with timing sessions of the reviewer's own on release 1.2's
+routed database. Rows S1 to S12 are its findings. None changes the function,
+so no fault is planted; the status comes from the grade's sign-off run, its
+analysis by class (``make grade_analysis_final``) and the project's own checks
+on its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - With the reset path cut, 84 issue registers of release 1.2 still fail
+       at 909 ps, the worst by 55.2 ps from
+       ``u_issue_realigner.unit_select[36]``, a 256-load select that runs
+       through 435 ps of inverter chains to the east band; the class table
+       filed all 652 under the reset, since it keeps one path an endpoint.
+     - high
+     - The grade synthesizes at 909 ps, gives placement the schedule's
+       offsets as ideal latency (S5) and seeds every issue register at its
+       pin's height, so that the select logic is placed against the real
+       capture time. An RTL copy of the select stays in reserve.
+     - the class "paths into the issue registers" of the grade's analysis;
+       sign-off ``slack``
+     - closed: the class has no endpoint under 100 ps at SS in build D; sign-off setup at SS +15.3 ps
+   * - S2
+     - Release 1.0's flow orders the ``issue_data`` pins by their registers'
+       heights after placement, so a new placement gives a new pin order and
+       the frozen pins and pin order fail.
+     - high
+     - The grade takes the ``issue_data`` pins from release 1.2's committed
+       abstract at the floorplan (``issue_pin_abstract``) and skips the
+       reorder; its build needs no 1.x database, and its sign-off compares
+       pins and pin order with release 1.2's routed DEF.
+     - sign-off ``frozen`` (ports, pins, pin order, outline)
+     - closed: frozen passes against release 1.2's DEF
+   * - S3
+     - The class rules matched the carry of the next start by its endpoint
+       and the source advance by a macro startpoint, so both fixed-latency
+       loops read +56.6 and over +100 ps on release 1.2, where they fail by
+       50.0 and 71.0 ps.
+     - high
+     - Both classes take both ends; the record's table was made again.
+     - ``make grade_analysis``; ``make grade_classes_bad``
+     - closed: the carry fails on 61 endpoints and the source advance on 566
+       in the corrected table of release 1.2
+   * - S4
+     - BUFx4f port buffers take the worst east path of release 1.2 from -14.7
+       to -11.6 ps and SDFHx4 registers to -9.3 ps, so the faster issue
+       branch must give at least 20 ps, and its 25 ps is an estimate.
+     - medium
+     - The branch was measured after the tree before the offset was set;
+       the registers sit at their pins, which takes the repeater chains off
+       the east paths.
+     - the class "issue outputs" of the grade's analysis; sign-off ``slack``
+     - closed: every issue register lies within 0.4 um of its pin's height; the east outputs keep +20.6 ps by the flow and +15.3 ps by sign-off at SS
+   * - S5
+     - Synthesis, global placement and the placement repair time with ideal
+       clocks, so the paths into the issue registers look 145 ps easier than
+       the tree makes them.
+     - medium
+     - The schedule's offsets go to global placement and the placement repair
+       as ideal latency (``ideal_schedule_latency``); synthesis still times
+       with ideal clocks.
+     - the placement report against the routed analysis of the same build
+     - partly closed: placement and its repair see the offsets; synthesis does not (open, runs/speed_grade.rst)
+   * - S6
+     - The plan judged slack by sign-off before detailed routing, which an
+       early run does not time.
+     - medium
+     - Each build is judged on the flow's reports after placement, the tree
+       and global routing, and on the routed database by
+       ``make grade_analysis_final``, one session a mode and corner, before a
+       sign-off run.
+     - ``runs/speed_grade.rst``, attempts A to D
+     - closed
+   * - S7
+     - On the issue branch the reset synchronizer costs 70 to 90 ps of hold
+       at FF, not 120; the worst such path keeps 82.1 ps. A leaf of its own
+       would be judged at 15 ps against its plan.
+     - low
+     - The second stage joins the east band, so it shares an issue leaf, and
+       its planned offset is that leaf's.
+     - the clock tree check (schedule); sign-off hold at FF
+     - closed: the reset synchronizer shares an issue leaf, -112.9 ps against its plan of -105; hold at FF +8.0 ps
+   * - S8
+     - The bound rule matched ``scan_lockup_*`` as ports, so lockup-latch
+       paths read as crossing bounds.
+     - low
+     - Port rules match names without an instance part; latch paths have
+       their own class.
+     - ``make grade_classes_bad``; the grade's analysis
+     - closed
+   * - S9
+     - The record called the four inverters on the worst frame input hold
+       cells; they are setup repeaters, and that path keeps over 100 ps of
+       hold.
+     - low
+     - The record says so.
+     - ``runs/speed_grade.rst``
+     - closed
+   * - S10
+     - Release 1.2's tree reaches 333.4 ps of the 350 allowed, and the tree
+       builder's result moves by up to 40 ps with its thread count.
+     - low
+     - The builder runs at its fixed thread count; the grade's tree is
+       measured at every sink by the clock tree check.
+     - the clock tree check (insertion)
+     - closed: insertion 327.5 ps at SS
+   * - S11
+     - IR drop with 10% more macro power was not in the plan.
+     - low
+     - Judged by sign-off on the routed grade.
+     - sign-off ``ir``
+     - closed: 1.46% (10.2 mV) against 3%
+   * - S12
+     - 909 ps suits the write pointer's bound; comments and documents still
+       gave 1,000 and 650 ps figures.
+     - low
+     - The grade's constraints, comments and integration notes give its own
+       figures.
+     - sign-off ``sdc``; ``doc/integration.rst``
+     - closed: sdc passes; the grade's figures stand in its constraints and integration notes

@@ -506,6 +506,139 @@ recovery build at SS, ``scan_in`` has 2.31 ns of setup and 4.90 ns of hold to
 spare, and ``scan_out`` 2.20 ns of setup against its 2.0 ns budget before the
 rising edge and 5.08 ns of hold.
 
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 runs ``core_clk`` at 909 ps (1.1 GHz) with release 1.1's function
+(``runs/speed_grade.rst``). It is a new layout from synthesis, in release
+1.2's outline and with its ports, pins and pin order, so the adapter top can
+place either grade in the same slot without changing its floorplan or its
+wiring. Its views are in ``views/2.0``, and its LEF abstract declares
+``SYMMETRY X`` like 1.1's and 1.2's.
+
+What the top must change for the grade:
+
+* ``core_clk`` at 909 ps, with the same uncertainty (30 ps setup, 8 ps hold).
+  ``txf_clk`` and ``scan_clk`` keep their periods.
+* The east budgets shrink to 65% of the cycle: 591 ps for the crossbar on
+  ``issue_*`` and ``credit_ready`` (from the edge at the ``core_clk`` pin) and
+  on the credit inputs (from the mean register arrival). The west frame
+  inputs keep their 450 ps, so the MAC's launch and wire need no change.
+* The register port, the resets and the crossings are bounded by one
+  ``core_clk`` period, 909 ps, in both modes.
+* The top takes the grade's Liberty views (``views/2.0``), its SDC views and
+  its skew schedule: the issue registers sit 120.3 ps ahead of the other
+  ``core_clk`` registers at SS (121.0 ps in release 1.2), and the macros
+  51.7 ps (by the project's clock tree check).
+* Power: the macros' stated power scales with the clock (5.5, 2.2 and 1.65 mW
+  for each 256x128, 128x64 and 64x64 macro), and the block draws
+  256.21 mW on the workload at 1.1 GHz against 228.44 mW for release 1.2
+  at 1.0 GHz. The static drop is 1.46 (10.2 mV)% of the supply.
+
+What the top need not change: the outline, pins and pin order (sign-off's
+``frozen`` check against release 1.2's routed DEF), the power grid pins, and
+the scan interface of release 1.2 (``scan_in`` after the falling edge,
+``scan_out`` changing after the falling edge through each chain's tail latch).
+The chains keep their ports and count, and each still shifts the same way,
+but their lengths and polarities change, since the grade's chains are built
+from whole clock leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.2
+     - release 2.0
+   * - 0
+     - 851, inverted
+     - 852, as entered
+   * - 1
+     - 851, inverted
+     - 847, inverted
+   * - 2
+     - 851, inverted
+     - 850, as entered
+   * - 3
+     - 851, inverted
+     - 853, inverted
+   * - 4
+     - 851, inverted
+     - 851, inverted
+   * - 5
+     - 875, inverted
+     - 856, as entered
+   * - 6
+     - 851, inverted
+     - 866, as entered
+   * - 7
+     - 853, inverted
+     - 865, inverted
+   * - 8
+     - 851, inverted
+     - 853, inverted
+   * - 9
+     - 857, inverted
+     - 859, inverted
+   * - 10
+     - 905, inverted
+     - 864, as entered
+   * - 11
+     - 852, as entered
+     - 852, as entered
+   * - 12
+     - 851, inverted
+     - 867, inverted
+   * - 13
+     - 851, inverted
+     - 856, as entered
+   * - 14
+     - 851, inverted
+     - 861, inverted
+   * - 15
+     - 852, as entered
+     - 852, as entered
+
+The worst slack of each port group in the grade's sign-off run, in ps at
+SS / TT / FF (``make grade_port_slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - setup slack
+     - hold slack
+   * - ``frame_*`` in
+     - input delay 450 ps max, 0 min, from the mean ``core_clk`` arrival
+     - 138.3 / 215.0 / 250.8
+     - 17.5 / 13.0 / 8.0
+   * - ``credit_posted``, ``credit_nonposted``, ``credit_completion`` in
+     - input delay 591 ps max, 0 min, from the mean ``core_clk`` arrival
+     - 25.6 / 107.2 / 147.5
+     - 31.3 / 27.7 / 21.2
+   * - ``issue_*`` and ``credit_ready`` out
+     - output delay 591 ps max, 0 min, on ``core_clk``
+     - 15.3 / 73.6 / 103.6
+     - 204.2 / 156.6 / 131.8
+   * - ``ack_*`` out
+     - output delay 510 ps max, 0 min, on ``txf_clk``
+     - 461.9 / 540.9 / 584.3
+     - 203.4 / 146.3 / 114.0
+   * - register port in and out
+     - 909 ps from the pin, clock latency left out, no hold check
+     - 784.3 / 825.1 / 846.7 in, 705.8 / 772.7 / 811.0 out
+     -
+   * - ``core_reset_n``, ``txf_reset_n`` in
+     - 909 ps from the pin, no hold check
+     - 504.4 / 618.5 / 681.2
+     -
+
+Of the 288 ps that ``issue_data`` has at SS (909 less 30 of uncertainty and
+591 outside), the issue branch takes 186 ps, so the crossbar's 591 ps
+must cover its wire, its setup and any lag of its capture clock behind the
+block's ``core_clk`` pin, exactly as at 1.0 GHz. The ten worst setup and hold
+paths of each mode and corner of the same run are in ``runs/paths/2.0``.
+
 Hand-off views
 --------------
 

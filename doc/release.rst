@@ -7,6 +7,40 @@ PASS in ``signoff run signoff/rx_deaggregator.toml`` and in the same run with
 ``--release``, and ``make signoff`` from a clean checkout passes. The figures
 are in the README and in ``runs/signoff.csv``.
 
+RTL and size
+------------
+
+The RTL was frozen at commit ``2fba881`` with a die of 216.00 x 317.52 um
+(``die_area_um2`` 68,584, goal at most 69,000) and a core of 207.36 x 308.88
+um. Two changes followed, each with its reason in its commit. The grant
+allocator caps the grants of idle sources (``77a8a81``), which mends a defect
+that let idle sources starve a busy one, and the issue-port registers hold
+complements (``7fd7506``), prompted by the sign-off timing report of the
+issue outputs. Apart from simulation-only checks the RTL is unchanged since
+``7fd7506``, and the outline is unchanged. Release 1.1's RTL is that RTL with
+``eco/grant_caps_rtl.patch``, and release 1.2 has the same RTL as release 1.1.
+
+The cell count stays near 46,000 at synthesis. With ``STARTS_PER_BEAT`` at 3
+and 2 synthesis gave 51,136 and 51,026 cells, because the descriptor FIFO
+that they need outweighs the descriptor lanes they save. The routed block
+holds 59,656 standard cells (without taps and fillers) and 23 macros. The
+function is not cut to reach a size.
+
+Pictures
+--------
+
+``make pictures BUILD_NAME="routed build of 67ee83f"`` draws five pictures of
+the routed build of ``67ee83f``'s flow into ``doc/images``. The routed layout
+(``routed.png``, drawn by ``scripts/layout_picture.tcl`` from
+``build/flow/final/rx_deaggregator.def``) is the one in the README. The
+floorplan (``floorplan.png``, with the macros named, halos, pin groups and M7
+straps) and the ``core_clk`` tree coloured by level with the clock gates
+marked (``clock_tree.png``) are shown in ``doc/integration.rst``. Two maps show
+where the cells and wires crowd. The placement density (``density.png``, from
+``5_detail_place``, 5 um bins) counts the macros as full, and the global-route
+congestion (``congestion.png``, from the routes stored in ``8_global_route``,
+2.28 um bins) is OpenROAD's heat map of the router's routes.
+
 Hand-off views
 --------------
 
@@ -53,26 +87,40 @@ since the repository keeps no layout data.
 latencies, the port budgets, the scan hookup, the power and the IR share for
 the adapter top.
 
-What the release leaves open is listed in the README.
+What the releases leave open is listed under `Open points`_.
 
 Release 1.1
 ===========
 
 Release 1.1 is the ECO build of commit ``ccecfe9``, on which ``make signoff``
 from a clean checkout gave SIGNOFF PASS for both configurations and passed
-every own check on both databases (README). It adds the ``GRANT_CAPS`` register (rx_deaggregator interface,
-Registers and Caps and starvation) as a functional ECO on the routed database
+every own check on both databases. Its figures in the README come from the
+ECO build of commit ``6a9f4eb``. It adds the ``GRANT_CAPS`` register, which
+makes the grant allocator's two caps programmable (``doc/interface.rst``,
+Registers and Caps and starvation), as a functional ECO on the routed database
 of release 1.0. Its RTL, testbench, case and model changes are the patches in
-``eco/``, which make applies to a copy under ``build/eco``, and its layout is
-the ECO stages of ``flow/eco.mk`` on 1.0's database. Ports, pins, outline,
-the placement of every cell of 1.0 and the clock tree are kept, as the
-``[frozen]`` table of ``signoff/rx_deaggregator_eco.toml`` checks. The
-record of the ECO is ``runs/functional_eco.rst``.
+``eco/``, which make applies to a copy under ``build/eco``. ``flow/eco.mk``
+synthesizes the copy and brings the changed logic into 1.0's database with its
+cells locked. The ECO added 918 cells (28 of them new scan flops), removed 80
+dead gates, moved no cell of 1.0 and routed 1,607 nets again. Ports, pins,
+outline, the placement of every cell of 1.0 and the clock tree are kept, as
+the ``[frozen]`` table of ``signoff/rx_deaggregator_eco.toml`` checks against
+1.0's routed DEF. The record of the ECO is ``runs/functional_eco.rst``.
 
 At its reset values ``GRANT_CAPS`` holds 32 and 4, and the block grants as
 release 1.0 does. Three scan chains are longer (5, 9 and 10: 875, 857 and 905
 flops), so chains 9 and 10 now return each bit inverted; the longest chain is
 unchanged.
+
+.. figure:: images/eco.png
+   :width: 60%
+
+   The ECO of release 1.1, drawn by ``make eco_picture`` from
+   ``build/eco/final/rx_deaggregator.def`` against release 1.0's DEF. Most of
+   the 890 added cells and 28 scan flops sit beside the grant allocator,
+   between the first SRAM row and the register files, as do the 80 removed
+   gates. The few cells at the register files are buffers that the repair put
+   behind the new tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -102,29 +150,44 @@ unchanged.
      - ``build/views_1.1/``
      - ``make eco_views``
 
-``make signoff`` from a clean checkout builds release 1.0, then the ECO, and
-runs both sign-off configurations and the project's own checks on both
-databases.
-
 Release 1.2
 ===========
 
-Release 1.2 is the recovery build of commit ``301bf71``. ``make signoff`` from a
-clean checkout of ``e6ce5c0`` rebuilt it with the same DEF and gave SIGNOFF
-PASS for all three configurations, with every own check passing on each
-database (README). It has release 1.1's
-function, RTL and testbench, and spends less power and area: logic cells have
-taken their LVT twin or a smaller drive where timing keeps its margins, hold
-and scan-path delay cells that hold no longer needs are removed, and each scan
-chain ends on a lockup latch. Ports, pins, outline, the place of every cell of
-release 1.1 and the clock tree are kept, as the ``[frozen]`` table of
-``signoff/rx_deaggregator_recovery.toml`` checks. The record, with the
-analysis that set the goals, is ``runs/power_recovery.rst``.
+Release 1.2 is the recovery build of commit ``301bf71``, which the clean
+``make signoff`` below rebuilt with the same DEF. It has release 1.1's
+function, RTL and testbench, and spends less power and area at the same
+timing. ``flow/recovery.mk`` builds it as stages on 1.1's routed database:
+
+- 225 hold and scan-path delay cells that hold no longer needs are removed.
+- 3,669 logic cells take their LVT twin and 4,580 a smaller drive, where setup
+  keeps 30 ps and hold 20 ps by the flow's extraction.
+- Each scan chain ends on a lockup latch.
+- Six delay cells are put in at frame inputs.
+
+No cell of 1.1 moves. Power at the workload falls from 229.31 to 228.44 mW and
+standard-cell area from 10,261.9 to 10,153.7 um2, against goals of at most
+229.03 mW and 10,154 um2 that were set from the analysis before the first
+recovery run was judged. The ``[frozen]`` table of
+``signoff/rx_deaggregator_recovery.toml`` holds ports, pins, pin order,
+outline, logic up to sizes and buffers, placement and clock tree to 1.1's
+routed DEF. The record, with the analysis that set the goals, is
+``runs/power_recovery.rst``.
 
 The scan interface changes: ``scan_in`` may change only after the falling edge
 of ``scan_clk``, and ``scan_out`` changes after the falling edge
 (``doc/integration.rst``, Release 1.2). The chains keep release 1.1's lengths
 and polarities.
+
+.. figure:: images/recovery.png
+   :width: 60%
+
+   The recovery of release 1.2, drawn by ``make recovery_picture`` from
+   ``build/recovery/final/rx_deaggregator.def`` against release 1.1's DEF. The
+   3,669 cells swapped to LVT (light blue) lie mostly in the north band and
+   around the register files, the 4,580 smaller drives (blue) along the
+   channels between the SRAM columns, and the 225 removed delay cells (green)
+   beside the SRAM write paths and the frame input. The 22 added cells (red)
+   are the tail latches and the frame-input delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +219,186 @@ and polarities.
      - ``build/views_1.2/``
      - ``make recovery_views``
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.1 GHz grade of the block: ``core_clk`` at 909 ps with
+release 1.1's function, in release 1.2's outline and with its ports, pins,
+pin order and scan interface, so the adapter top can take either grade. It is
+a new implementation from synthesis, built by the stage scripts of release
+1.0 with the grade's own settings (``flow/grade_1100.tcl``), constraints
+(``constraints/release_2.0``) and skew schedule
+(``flow/grade_1100_skew_schedule.csv``), by ``flow/grade.mk``. Its build needs
+none of the 1.x databases, and its sign-off configuration,
+``signoff/rx_deaggregator_1100mhz.toml``, holds ports, pins, pin order and
+outline to release 1.2's routed DEF. The record, with the analysis of release
+1.2 at 909 ps that set the plan and the four builds, is
+``runs/speed_grade.rst``.
+
+What differs from release 1.2 inside the block:
+
+- Synthesis works to 909 ps, and placement sees the skew schedule's offsets
+  as ideal latency, so the paths into the early-clocked issue registers are
+  built for the time that the tree gives them.
+- Every issue and ``credit_ready`` register is placed at its pin's height in
+  the east band, since the pins now come from release 1.2's abstract. The
+  issue branch has leaves of 16 registers under four taps, and the core reset
+  synchronizer's second stage rides on it.
+- The chains are stitched with a lockup latch at each tail and rebuilt from
+  whole clock leaves after the tree: 16 chains of 847 to 867 flops, whose
+  lengths and polarities the integration notes list.
+
+Release 1.0, 1.1 and 1.2 stay the 1.0 GHz grade and build as before.
+
+.. figure:: images/2.0/routed.png
+   :width: 50%
+
+   The routed layout of release 2.0 (``make grade_pictures``, from
+   ``build/grade/final/rx_deaggregator.def``).
+
+.. figure:: images/2.0/clock_tree.png
+   :width: 60%
+
+   The ``core_clk`` tree of release 2.0 by level, from the same DEF. The issue
+   branch runs up the east edge from the clock mux at mid-height, its four
+   taps feeding leaves of 16 registers beside the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/grade/final/rx_deaggregator.gds`` (copy in
+       ``build/views_2.0``)
+     - ``make grade_final``, then ``make grade_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/2.0/rx_deaggregator.lef``
+     - ``make grade_views grade_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/2.0/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make grade_views grade_views_commit``
+   * - SDC of the functional and shift modes, from
+       ``constraints/release_2.0``
+     - ``views/2.0/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make grade_views grade_views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/2.0/skew_schedule.csv``
+     - ``make grade_views grade_views_commit``
+   * - scan chain list, with the tail latches
+     - ``views/2.0/scan_chains.txt``
+     - ``make grade_views grade_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_2.0/``
+     - ``make grade_views``
+
+Clean sign-off
+==============
+
 ``make signoff`` from a clean checkout builds release 1.0, the ECO of release
 1.1 and the recovery of release 1.2, and runs the three sign-off
-configurations and the project's own checks on each database.
+configurations and the project's own checks on each database. Run from a
+clean checkout of ``e6ce5c0`` with an empty HOME, it rebuilt all three
+releases with DEFs identical to those of the recorded runs (1.0
+``2d60fe17...``, 1.1 ``93ab230c...``, 1.2 ``7ce4c8e9...``) and exited 0 after
+123 minutes. It gave SIGNOFF PASS for ``rx_deaggregator`` (31 checks),
+``rx_deaggregator_eco`` (32 checks) and ``rx_deaggregator_recovery`` (32
+checks, frozen, goals and record among them, antenna and levels not
+applicable), and every own check passed on each database (floorplan, clock
+tree, cells, scan flush of 16 chains). Later commits change documents, the
+README, an analysis-only make target and its script.
+
+From release 2.0 on, ``make signoff`` also builds the grade from synthesis,
+beside the 1.x chain, runs its configuration beside the 1.x runs and its own
+checks. That full run has not been made yet. A clean clone of ``83086eb``
+rebuilt all four releases with the recorded DEFs (2.0 ``6814434d...``) and
+every committed view byte for byte, and the grade's recorded sign-off run gave
+SIGNOFF PASS (31 checks) on the same DEF.
+
+Open points
+===========
+
+Surviving mutants
+   Three mutants survive the sign-off runs: the realigner's tail-lane append
+   (``issue_realigner.sv:172``), the register port's capture enable
+   (``register_port.sv:91``, line 99 in the ECO's copy) and the release
+   engine's second descriptor read enable (``release_engine.sv:535``). No
+   bench run that keeps to the interface has caught them. The append takes
+   lane 1 from the second TLP only when the newest row holds fewer than two
+   lanes, which a model checker showed unreachable on the realigner alone for
+   TLPs of 1 to 63 units. The capture differs only when the controller changes
+   its data before ``reg_acknowledge`` rises, which the interface forbids. The
+   extra descriptor read changes only the unused second entry of a one-TLP
+   release, which the ordering queues store but never read (an argument from
+   the code, not a proof). None is kept, because a keep entry takes its whole
+   module out of the draw. No mutant of the ECO's draw falls on a changed
+   line. A second draw with another seed, run on the bench's own checkout,
+   caught both that did.
+
+Review rows without a run
+   Review rows 8, 9, 11 and 12 have no planted fault, since only a layout
+   rebuild would show theirs. R4's fault (an asynchronous reset into the setup
+   window) passes every bench run, and the "too kind" half of row 10 is not
+   caught. Of the caps' review, rows G2 and G3 (a sender that sends beyond its
+   grant) are sender rules that the block does not enforce and no run shows,
+   and the ``GRANT_CAPS`` write that a core reset cuts short (G5) has no run
+   (``doc/design_review.rst``).
+
+Thin hold on the frame inputs
+   Hold at FF keeps +2.9 ps in the functional mode (+3.0 ps in 1.0) on the
+   frame inputs. That is thinner than the 10 ps the routed repair aims at,
+   because sign-off's extraction differs from the flow's. The ECO's repair
+   runs with a margin just under zero so as not to pad 1.0's endpoints, and
+   checks 10 ps on every endpoint by the flow's own extraction afterwards.
+
+Release 1.2's goals
+   The goals are met thinly. Standard-cell area is 10,153.7 um2 against at
+   most 10,154, reached only by the sixth attempt, and hold at FF is +3.0 ps
+   on the frame inputs against release 1.1's +2.9 ps, kept by six delay cells
+   that a stage puts in where the flow reads under 5.7 ps
+   (``runs/power_recovery.rst``). The flow read near-critical hold at FF up to
+   11.3 ps better than sign-off on release 1.2, inside the recovery's 20 ps.
+
+What the recovery leaves
+   Within each clock tree, 1,082 scan-path delay cells stay on 904 hops where
+   consecutive flops hang on different leaves (median 14 ps each), because a
+   lockup latch there would cost more area and clock power than the cells.
+   The tail latches cost about 20 uW of clock power and 3.5 um2, for a scan
+   interface on the falling edge at both ends. LVT to RVT swaps were not made
+   (LVT logic leaks 0.07 mW in all), and port cells keep their size so that
+   the Liberty views keep their pin loads.
+
+Grant caps
+   At the reset caps sources start idle with 4 grants of each class, so the
+   four-starts run's input figure stays at 76.76%. With the idle cap raised to
+   32 it is 87.70%, and the trade is the firmware's (``doc/integration.rst``).
+   The window model gives every source one cap, and the ECO's pipeline model
+   changes its caps only between 1 and 2, so caps of 0 and the timing of the
+   idle state rest on the bench (``doc/protocol_models.rst``).
+
+ECO checks
+   The ECO's floorplan check leaves out the two items of the stitched
+   placement (utilization against 52% and the pin-to-pin chain trace), which
+   the frozen check and the scan flush cover. The router's netlist update gave
+   up on one net, which its own gates mended, and sign-off's ``equiv`` proves
+   the result.
+
+Macro models
+   The SRAM and register-file models are abstract. Their timing views are
+   typical only and their power is the Liberty figure plus the stated one, so
+   paths through them, the power and the IR drop are estimates.
+
+Symmetry
+   Release 1.0's LEF abstract declares no symmetry, and release 1.1's declares
+   ``SYMMETRY X``.
+
+Release 2.0
+   Synthesis times with ideal clocks, so only placement and its repair see
+   the skew schedule's offsets (review row S5). The flow read setup at SS
+   5.1 ps better than sign-off on the final build, inside the 10 ps margin by
+   measurement only. Within the trees 973 scan-path cells stay on 873 hops,
+   448 of them inside the issue group, and the 120 head and tail cells of the
+   chains were not looked into (``runs/speed_grade.rst``). Builds A to C of
+   the record kept no overflow or area figures, since each was built in the
+   folder of the next.

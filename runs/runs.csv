@@ -27,3 +27,8 @@ release_1.0_signoff,closure.rst,signoff,13.7,0,3.0,94,0,10173.3,54.4
 functional_eco_1.1,functional_eco.rst,signoff,13.7,0,2.9,3,0,10261.9,54.6
 recovery_attempt_a,power_recovery.rst,signoff,15.3,0,3.0,-,0,10188.9,54.4
 power_recovery_1.2,power_recovery.rst,signoff,14.2,0,3.0,39,0,10153.7,54.4
+grade_2.0_build_a,speed_grade.rst,routed,-134.9,-15431.7,11.5,-,-,-,-
+grade_2.0_build_b,speed_grade.rst,routed,-1.8,-1.8,10.8,-,-,-,-
+grade_2.0_build_c,speed_grade.rst,routed,18.1,0,11.6,-,-,-,-
+grade_2.0_build_d,speed_grade.rst,routed,20.4,0,9.5,258,0,10841.6,55.5
+release_2.0_signoff,speed_grade.rst,signoff,15.3,0,8.0,258,0,10841.6,55.5

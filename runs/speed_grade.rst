@@ -170,3 +170,215 @@ settings file (``flow/grade_1100.tcl``), constraints
 
 An RTL change is kept in reserve for a class that this plan and one build
 show cannot close otherwise; the select fan-out of S1 is the candidate.
+
+Builds
+------
+
+Each build ran the whole flow from synthesis to GDS (eight to ten minutes
+on eight threads) and was judged on the flow's reports after placement, the tree
+and global routing, and on the routed database by ``make grade_analysis_final``
+(the analysis above, on the grade's own database). Slack in ps, worst of each
+mode and corner; an empty cell has more than 100 ps.
+
+.. table:: Builds of release 2.0, worst slack on the routed database
+
+   =====  ===============================  =====================  ==========  ==========  ==========  ==========
+   build  change                           func SS setup (fails)  func TT     func FF     shift SS    hold, FF
+                                                                   setup       setup       setup       func/shift
+   =====  ===============================  =====================  ==========  ==========  ==========  ==========
+   A      the plan after the review        -134.9 (684)           -42.5       +7.9        +93.9       +11.5/+11.5
+   B      issue data registers seeded at   -1.8 (1)               +62.3       +94.9       +29.2       +10.8/+10.8
+          their pins' heights
+   C      every issue port register        +18.1 (0)              +75.5                   +25.1       +11.6/+11.6
+          seeded
+   D      schedule planned from C's tree,  +20.4 (0)              +80.4                   +9.0        +9.5/+11.7
+          unloaded clock buffers removed
+   =====  ===============================  =====================  ==========  ==========  ==========  ==========
+
+Build A closed every register class that release 1.2 failed: the carry of the
+next start, the source advance, the grant allocator and the paths into the
+issue registers all met at SS once synthesis worked to 909 ps and placement
+saw the early capture, and the shift mode's reset bound met too. It left the
+east outputs 134.9 ps short, with 666 failing endpoints. The worst issue bit
+(``issue_data[797]``) spent 202.4 ps reaching its register's clock pin, 59.1 ps
+to QN and then four INVx5 repeaters and a port buffer (161.4 ps), because the
+pins now came from release 1.2's abstract while placement put the registers
+where their inputs pulled them: a median of 47 um and up to 298 um from their
+pins, against 30 and 65 um in release 1.2, whose pins followed its registers.
+
+Build B fixed each issue data register at its pin's height in the east band
+while global placement put the rest around it (``issue_registers_at_pins``);
+after placement every register lay within 0.4 um of its pin's height. The
+selects then reached the registers in time (the class of paths into the issue
+registers kept +57.8 ps after the tree, by the flow's estimate), and only
+``issue_valid`` failed, by 1.8 ps, because its register and those of the other
+issue controls and ``credit_ready`` were not seeded. Build C seeds them all and
+meets every class.
+
+The built branch put the issue registers 113.5 ps ahead of the main tree at SS,
+not the planned 145, because the main tree came out faster (302.9 ps of mean
+reference latency, against about 311 ps in release 1.2). The schedule was then
+planned from the built tree (-115 ps for the issue registers and -105 ps for
+the reset synchronizer's leaf) and build D placed against that. In build C
+the leaf chains had moved the latches off a leaf of the tree that clocked
+nothing else, which left two tree buffers with no load and a clock net with no
+parasitics, and the clock tree check stopped on it; the reorder now removes
+such buffers.
+
+Scan chains
+-----------
+
+The chains are stitched with a lockup latch at each tail, as release 1.2 has
+them, and rebuilt from whole clock leaves after the tree
+(``scan_leaf_chains``): each leaf goes whole to the segment of its clock and
+group that holds most of it, segments are then balanced by moving leaves at
+the region edges, and the groups follow each other by distance. On build D's
+tree the reorder took the hops between clock leaves from 8,330 to 1,218,
+against 1,237 leaves in all (leaf buffers and clock gate outputs), so each
+leaf's flops are consecutive; chains run
+from 847 to 867 flops (851 to 905 in release 1.2). On release 1.0's own flow
+the same setting takes the hops from 1,491 to 1,097 and the scan-only hold
+cells of the routed netlist from 1,103 to 654.
+
+``make grade_scan_padding`` counts the scan-only cells of release 2.0 by place,
+as the recovery's record does for release 1.2 (``scripts/recovery_tables.py``,
+power at the workload at TT from the grade's sign-off run):
+
+.. table:: Scan padding of release 2.0 by place
+
+   =========================  ======  ======  =====  ========  ========  ==================
+   place                      hops    padded  cells  area um2  power uW  median pad ps (FF)
+   =========================  ======  ======  =====  ========  ========  ==================
+   chain head                 16      16      54     4.1       0.1       78.0
+   chain tail                 16      16      66     4.5       14.2      114.1
+   issue into a lockup latch  4       3       3      0.2       0.7       13.1
+   within core                12,602  434     525    30.9      39.2      15.0
+   within issue               1,030   439     448    26.2      104.6     13.1
+   other hops                 73      0       0      0.0       0.0       0.0
+   =========================  ======  ======  =====  ========  ========  ==================
+
+Within the trees, 973 scan-path cells sit on 873 hops, against 1,082 on 904
+in release 1.2, and every scan-only cell together is 1,096 against 1,211. The
+gain is smaller than the hop count suggests, for two reasons that the record
+leaves open. The issue group's 1,030 hops carry 448 cells, although its 79
+leaves give only about 80 leaf changes: its registers (SDFHx4, beside their
+pins) launch fast into neighbours whose leaf is later by up to 17 ps, and the
+group's shift hold at FF needs about 13 ps on most hops. The heads and tails
+keep 120 cells (median 78 and 114 ps at FF), which this record does not break
+down further; release 1.2's recovery removed such cells where hold allowed,
+and the grade's flow has no such stage.
+
+Results
+-------
+
+Build D is release 2.0 (final DEF sha256 ``6814434d...``, the same from the
+commits that read release 1.1's patched copy from ``build/eco/source``). Its
+sign-off run is ``signoff run signoff/rx_deaggregator_1100mhz.toml -j 10
+--record`` (SIGNOFF PASS, 31 checks, with antenna, levels
+and record not applicable; the record written is the grade's row set of
+``runs/signoff.csv``), and the project's own checks pass on the same
+database (``make grade_checks``): insertion 327.5 ps for ``core_clk`` and
+117.6 ps for ``txf_clk`` at SS, skew 33.2 and 0.9 ps, the macros at -51.7 ps
+(plan -50), the issue registers at -120.3 ps (plan -115) and the reset
+synchronizer at -112.9 ps (plan -105), hold buffers 2.80% of the area (4,386
+cells), SLVT 25.91% of 64,518 cells, and all 16 chains flush.
+
+.. table:: Sign-off worst slack, ps, release 1.2 at 1,000 ps / release 2.0 at 909 ps
+
+   ======  ===============  ==============  ===============  ==============
+   corner  setup func       hold func       setup shift      hold shift
+   ======  ===============  ==============  ===============  ==============
+   SS      14.2 / 15.3      19.9 / 17.5     93.6 / 18.2      29.7 / 28.3
+   TT      82.1 / 73.6      14.9 / 13.0     346.4 / 248.7    17.3 / 18.2
+   FF      114.5 / 103.6    3.0 / 8.0       483.0 / 368.3    10.5 / 11.6
+   ======  ===============  ==============  ===============  ==============
+
+No endpoint is within 10 ps of failing setup at SS (none in release 1.2), and
+23 are within 10 ps of failing hold at FF (195 in release 1.2). The shift
+mode's worst setup is the reset pin's 909 ps bound into the grant allocator,
+which the shift mode times straight through the reset multiplexers. The flow's
+own analysis of the same database read func setup at SS 5.1 ps better and
+hold at FF 1.5 ps better than sign-off.
+
+.. table:: Failing endpoints by class at 909 ps, release 1.2 / release 2.0 (func, setup at SS)
+
+   ==============================================  ===============  ===============
+   class                                           release 1.2      release 2.0
+   ==============================================  ===============  ===============
+   issue outputs and ``credit_ready``              467, -14.7       0, +20.6
+   paths into the issue registers                  652, -72.5       0, > +100
+   carry of the next start                         61, -50.0        0, > +100
+   source advance: pick, step, descriptor read     566, -71.0       0, +20.4
+   other register paths                            576, -78.6       0, +28.1
+   reset bound, shift mode                         15, -25.9        0, +9.0
+   ==============================================  ===============  ===============
+
+The class figures come from ``make grade_analysis`` and
+``make grade_analysis_final``, with the flow's extraction; sign-off's worst
+(+15.3 ps on ``issue_data[413]`` in the functional mode, +18.2 ps on the reset
+bound in the shift mode) is in the table above.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives 256.21 mW at 1.1 GHz, against 228.44 mW for release 1.2 at
+1.0 GHz: 232.9 mW per GHz against 228.4. Of the 27.8 mW more, 17.3 mW is the
+macros (193.9 against 176.6 mW: their Liberty power at the faster clock, and
+the power that the specification states for each, which it scales with the
+clock). The rest is the netlist's (``make grade_power``,
+``scripts/power_breakdown.py`` on the run's ``power/instances.tsv``):
+
+.. table:: Power at the workload, TT, by group: release 1.2 at 1.0 GHz / release 2.0 at 1.1 GHz
+
+   =============  ===============  ===================  ===============  ===============
+   group          cells            area um2             total mW         mW per GHz
+   =============  ===============  ===================  ===============  ===============
+   macros         23 / 23          0.0 / 0.0            84.08 / 92.12    84.08 / 83.74
+   clock network  1,420 / 1,607    712.8 / 818.8        15.53 / 18.68    15.53 / 16.98
+   registers      13,733 / 13,733  5,074.7 / 5,122.7    19.97 / 22.60    19.97 / 20.55
+   scan path      1,211 / 1,096    71.4 / 65.9          0.13 / 0.16      0.13 / 0.14
+   hold buffers   3,150 / 3,834    223.4 / 271.1        0.68 / 0.86      0.68 / 0.78
+   combinational  40,777 / 44,248  4,071.5 / 4,563.1    15.54 / 20.04    15.54 / 18.22
+   netlist total  60,314 / 64,518  10,153.7 / 10,841.6  135.94 / 154.46  135.94 / 140.42
+   =============  ===============  ===================  ===============  ===============
+
+The netlist's power per GHz rises by 3.3%: synthesis at 909 ps gave 3,471 more
+combinational cells and 26% SLVT against 9%, whose leakage is 3.40 mW against
+3.22, and the faster issue branch and the finer leaves added 187 clock cells.
+The specification's own macro power (92.5 mW at 1.0 GHz, 101.75 mW at 1.1)
+comes on top of the table's macro row, which holds the Liberty figures. The
+static drop is 1.46% of the supply (10.2 mV) against 3% allowed, as in
+release 1.2.
+
+What failed or went unchecked
+-----------------------------
+
+* The first sign-off run of build D failed on two counts that the build did
+  not cause. The ECO's planted faults are patches of ``build/eco/source``,
+  and the grade had its own copy of the patched RTL, so no fault applied; the
+  grade now reads the ECO's copy, which gave the same DEF. The shift mode's
+  exception audit walks every port on one thread and ran past sign-off's
+  60-minute time-out while the machine built other releases; the
+  configurations now set ``patience = 3``.
+* No clean ``make signoff`` of all four releases has run at this record's
+  commit: the grade's sign-off run takes 67 minutes in its shift-mode
+  exception audit, beside about two hours for the 1.x chain. A clean clone of
+  ``83086eb`` rebuilt all four releases with the recorded DEFs (1.0
+  ``2d60fe17...``, 1.1 ``93ab230c...``, 1.2 ``7ce4c8e9...``, 2.0
+  ``6814434d...``) and all 32 committed views byte for byte, and ``.ci/run``
+  passed on it (9 of 9, 25.5 minutes beside a running sign-off).
+* Synthesis still times with ideal clocks (review row S5); only placement and
+  its repair see the schedule's offsets.
+* The head and tail padding of the chains (120 cells) was not looked into,
+  and the issue group's within-group padding (448 cells) only by reasoning.
+* The flow reads slack a few ps better than sign-off (5.1 ps at SS setup),
+  and the setup margin of 10 ps covered it on this build only by measurement.
+
+The run table (``runs/runs.csv``) has a row for each build and one for the
+sign-off run. The builds' slack comes from ``make grade_analysis_final`` (the
+flow's extraction, func mode, setup and TNS at SS, hold at FF); builds A to C
+were built in the same folder as D, so their overflow, router DRC count, area
+and utilization were not kept and stand as ``-``. Build D's overflow is the
+258 gcell edges that its global route left one track over after repair
+(``8_global_route.congestion_after_repair.rpt``); area and utilization are
+sign-off's.

@@ -70,7 +70,11 @@ def read_paths(path):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
     text = open(path).read()
-    blocks = re.split(r"\n(?=Startpoint: )", text.strip())
+    # The timer's own messages may open the report (STA-1010 where two clocks share no period).
+    lines = text.strip().splitlines()
+    while lines and re.match(r"\[(WARNING|INFO) [A-Z]+-\d+\]", lines[0]):
+        lines.pop(0)
+    blocks = re.split(r"\n(?=Startpoint: )", "\n".join(lines))
     if not blocks or not blocks[0].startswith("Startpoint: "):
         raise Failure(f"{path}: no path (no Startpoint line)")
     paths = []
