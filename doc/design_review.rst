@@ -498,7 +498,7 @@ the project's own checks on its database.
 
 The analysis of release 1.2 at 909 ps and the plan of release 2.0
 (``runs/speed_grade.rst``) were reviewed in the same way before the grade's
-first flow run, with timing sessions of the reviewer's own on release 1.2's
+first flow run, with timing sessions of the review's own on release 1.2's
 routed database. Rows S1 to S12 are its findings. None changes the function,
 so no fault is planted; the status comes from the grade's sign-off run, its
 analysis by class (``make grade_analysis_final``) and the project's own checks

@@ -115,8 +115,8 @@ their fix is synthesis, sizing and threshold at 909 ps.
 Review
 ------
 
-The analysis and the plan were broken by one fresh reviewer before the first
-flow run, with timing sessions of its own on release 1.2's database. Its
+The analysis and the plan were reviewed independently before the first flow
+run, with timing sessions of the review's own on release 1.2's database. Its
 twelve findings are rows S1 to S12 of ``doc/design_review.rst``. The ones that
 changed the analysis or the plan:
 
