@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_early grade_classes_bad
+ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_early grade_classes_bad scan_ends_bad
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
 # synchronizer stage that takes D while shifting

@@ -145,6 +145,18 @@ grade_scan_padding: $(foreach run,$(GRADE_PADDING_RUNS),$(GRADE_PADDING_DIR)/$(r
 	python3 scripts/recovery_tables.py $(GRADE_PADDING_DIR) build/signoff/rx_deaggregator_1100mhz --margin 20 \
 	  | tee $(GRADE_PADDING_DIR)/padding.rst
 
+# The scan-only cells at the chains' heads and tails by the stage that made them, and a copy of the
+# tables with a slack that does not parse, which must stop the count
+.PHONY: grade_scan_ends scan_ends_bad
+grade_scan_ends: $(foreach run,$(GRADE_PADDING_RUNS),$(GRADE_PADDING_DIR)/$(run)/padding.tsv) scripts/scan_ends.py
+	python3 scripts/scan_ends.py $(GRADE_PADDING_DIR) | tee $(GRADE_PADDING_DIR)/scan_ends.rst
+
+scan_ends_bad:
+	mkdir -p $(GRADE_DIR)
+	! python3 scripts/scan_ends.py tests/cases/scan_ends_bad > $(GRADE_DIR)/scan_ends_bad.txt 2>&1
+	grep -q "line 2: 'x' is no number" $(GRADE_DIR)/scan_ends_bad.txt
+	@echo "the count of the chains' ends rejects the tables of tests/cases/scan_ends_bad"
+
 # Worst slack of each port group in the grade's sign-off run, for the integration notes, and a copy
 # of the run's tables with one slack made unreadable, which must stop it
 GRADE_SIGNOFF_RUN := build/signoff/rx_deaggregator_1100mhz

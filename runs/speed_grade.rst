@@ -263,10 +263,30 @@ gain is smaller than the hop count suggests, for two reasons that the record
 leaves open. The issue group's 1,030 hops carry 448 cells, although its 79
 leaves give only about 80 leaf changes: its registers (SDFHx4, beside their
 pins) launch fast into neighbours whose leaf is later by up to 17 ps, and the
-group's shift hold at FF needs about 13 ps on most hops. The heads and tails
-keep 120 cells (median 78 and 114 ps at FF), which this record does not break
-down further; release 1.2's recovery removed such cells where hold allowed,
-and the grade's flow has no such stage.
+group's shift hold at FF needs about 13 ps on most hops.
+
+The heads and tails keep 120 cells (median 78 and 114 ps at FF), and none of
+them is hold padding. ``make grade_scan_ends`` (``scripts/scan_ends.py`` on the
+tables of ``make grade_scan_padding``) sorts them by the stage whose name they
+carry: 32 are the flow's port buffers, 27 come from the design repair's slew
+fixing and 61 from the setup repair, none from the hold repair. In the shift
+mode these hops keep at least 4,835.8 ps of hold slack and 2,287.5 ps of setup
+slack, since the scan ports are timed from the falling edge; in the functional
+mode, where the constraints bound scan_in and scan_out by the 909 ps
+``set_max_delay`` and check no hold, they keep at least 211.0 ps. The setup
+repair buffered these long wires from the edge pins to the chains' first
+flops and tail latches against that bound; which slack it saw then was not
+recorded. They cost 8.6 um2 and 14.3 uW together (table above).
+
+.. table:: Scan-only cells at the chains' ends of release 2.0 by stage
+   (``make grade_scan_ends``)
+
+   ==========  ====  =====  ===========  ===========  ============  ===========  =========================  ==================================  ================================
+   place       hops  cells  hold repair  port buffer  setup repair  slew repair  median / max delay ps (FF)  least hold / setup slack ps, shift  least setup slack ps, functional
+   ==========  ====  =====  ===========  ===========  ============  ===========  =========================  ==================================  ================================
+   chain head  16    54     0            16           29            9            78.0 / 251.9               4,835.8 / 2,315.6                   287.4
+   chain tail  16    66     0            16           32            18           114.1 / 252.2              4,998.1 / 2,287.5                   211.0
+   ==========  ====  =====  ===========  ===========  ============  ===========  =========================  ==================================  ================================
 
 Results
 -------
@@ -369,8 +389,10 @@ What failed or went unchecked
   passed on it (9 of 9, 25.5 minutes beside a running sign-off).
 * Synthesis still times with ideal clocks (review row S5); only placement and
   its repair see the schedule's offsets.
-* The head and tail padding of the chains (120 cells) was not looked into,
-  and the issue group's within-group padding (448 cells) only by reasoning.
+* The issue group's within-group padding (448 cells) is explained only by
+  reasoning. The 120 cells at the chains' heads and tails were sorted by stage
+  (no hold padding among them); why the setup repair buffered those wires
+  was not traced to the slack it saw.
 * The flow reads slack a few ps better than sign-off (5.1 ps at SS setup),
   and the setup margin of 10 ps covered it on this build only by measurement.
 
