@@ -398,7 +398,9 @@ Release 2.0
    the skew schedule's offsets (review row S5). The flow read setup at SS
    5.1 ps better than sign-off on the final build, inside the 10 ps margin by
    measurement only. Within the trees 973 scan-path cells stay on 873 hops,
-   448 of them inside the issue group, and the 120 head and tail cells of the
-   chains were not looked into (``runs/speed_grade.rst``). Builds A to C of
+   448 of them inside the issue group, where by estimate 364 of the 439
+   padded hops would keep 10 ps of hold without them; no stage removes them.
+   The 120 cells at the chains' heads and tails are port buffers, slew and
+   setup repairs, none hold padding (``runs/speed_grade.rst``). Builds A to C of
    the record kept no overflow or area figures, since each was built in the
    folder of the next.

@@ -259,11 +259,26 @@ power at the workload at TT from the grade's sign-off run):
 
 Within the trees, 973 scan-path cells sit on 873 hops, against 1,082 on 904
 in release 1.2, and every scan-only cell together is 1,096 against 1,211. The
-gain is smaller than the hop count suggests, for two reasons that the record
-leaves open. The issue group's 1,030 hops carry 448 cells, although its 79
+gain is smaller than the hop count suggests, for two reasons: the issue
+group's padding and the chains' ends. The issue group's 1,030 hops carry 448 cells, although its 79
 leaves give only about 80 leaf changes: its registers (SDFHx4, beside their
 pins) launch fast into neighbours whose leaf is later by up to 17 ps, and the
-group's shift hold at FF needs about 13 ps on most hops.
+group's shift hold at FF needs about 13 ps on most hops. ``make
+grade_scan_ends`` estimates each padded hop's room without its cells (hold
+slack less their delay, the least over the four analyses, wire load left
+unchanged): of the 439 padded hops, 364 would keep 10 ps or more, 73 between
+0 and 10 ps and 2 would miss, with a median of 11.8 ps. So most of these
+cells stand for the flow's 10 ps hold margin, which its repair met under its
+own parasitic estimates, rather than for a miss at sign-off; the grade's flow has no stage that removes padding again, as release 1.2's
+recovery did.
+
+.. table:: Padded hops within the issue group of release 2.0 (``make grade_scan_ends``)
+
+   ============  ===========  =====  ==========================  ===============  ===============  ==================  ==============
+   place         padded hops  cells  median delay ps (shift, FF)  room under 0 ps  room 0 to 10 ps  room 10 ps or more  median room ps
+   ============  ===========  =====  ==========================  ===============  ===============  ==================  ==============
+   within issue  439          448    13.1                         2                73               364                 11.8
+   ============  ===========  =====  ==========================  ===============  ===============  ==================  ==============
 
 The heads and tails keep 120 cells (median 78 and 114 ps at FF), and none of
 them is hold padding. ``make grade_scan_ends`` (``scripts/scan_ends.py`` on the
@@ -389,8 +404,9 @@ What failed or went unchecked
   passed on it (9 of 9, 25.5 minutes beside a running sign-off).
 * Synthesis still times with ideal clocks (review row S5); only placement and
   its repair see the schedule's offsets.
-* The issue group's within-group padding (448 cells) is explained only by
-  reasoning. The 120 cells at the chains' heads and tails were sorted by stage
+* The issue group's within-group padding (448 cells) is measured only as an
+  estimate of each hop's room without its cells (wire load unchanged), and
+  none of it was removed. The 120 cells at the chains' heads and tails were sorted by stage
   (no hold padding among them); why the setup repair buffered those wires
   was not traced to the slack it saw.
 * The flow reads slack a few ps better than sign-off (5.1 ps at SS setup),

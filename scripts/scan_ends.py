@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The scan-only cells at the heads and tails of the chains, by the stage that made them.
+"""The scan-only cells at the heads and tails of the chains, by the stage that made them, and the
+hold room of the issue group's padded hops without their cells.
 
 Reads scan_hops.tsv of each mode at FF and SS from scripts/recovery_analysis.tcl (make
 grade_scan_padding) and prints, for the chain heads (scan_in to the first flop) and tails (the
@@ -8,7 +9,11 @@ at FF in the shift mode, the least hold and setup slack of those hops in the shi
 SS, and the least setup slack in the functional mode, where the constraints bound scan_in and
 scan_out by set_max_delay and leave their hold unchecked (NA), as reStructuredText. The stage is read from the cell's name: the flow's port buffering names its
 cells input* and output*, the design repair load_slew*, the setup repair rebuffer* and the hold
-repair hold*. A cell of another name, or a slack that does not parse, stops the script.
+repair hold*. For the hops between two registers of the issue group (the pattern of
+scripts/recovery_tables.py) that carry scan-only cells, the room is the hold slack less the delay
+of those cells, the least over the analyses that time the hop's hold: an estimate of the slack
+without them, which leaves out the change in wire load. A cell of another name, or a slack or
+delay that does not parse, stops the script.
 """
 
 import argparse
@@ -17,6 +22,8 @@ import re
 import statistics
 import sys
 from pathlib import Path
+
+from recovery_tables import ISSUE_GROUP
 
 ANALYSES = ("shift_FF", "shift_SS", "func_FF", "func_SS")
 STAGES = (("input", "port buffer"), ("output", "port buffer"), ("load_slew", "slew repair"),
@@ -50,6 +57,7 @@ def main():
     arguments = parser.parse_args()
 
     ends = {}
+    issue = {}
     for analysis in ANALYSES:
         path = arguments.analysis / analysis / "scan_hops.tsv"
         if not path.is_file():
@@ -62,13 +70,20 @@ def main():
             for line, row in enumerate(reader, start=2):
                 if None in row.values() or None in row:
                     fail(f"{path} line {line} does not have one field for each column")
+                where = f"{path} line {line}"
+                if (row["launch_kind"], row["capture_kind"]) == ("flop", "flop") and ISSUE_GROUP.match(row["launch"]) \
+                        and ISSUE_GROUP.match(row["capture"]) and row["scan_only_names"]:
+                    hop = issue.setdefault((row["chain"], row["hop"]), {"rooms": [], "cells": row["scan_only_names"]})
+                    if row["hold_slack_ps"] != "NA":
+                        hop["rooms"].append(number(row["hold_slack_ps"], where) - number(row["scan_only_delay_ps"], where))
+                    if analysis == "shift_FF":
+                        hop["delay"] = number(row["scan_only_delay_ps"], where)
                 if row["launch_kind"] == "port":
                     place = "chain head"
                 elif row["capture_kind"] == "port":
                     place = "chain tail"
                 else:
                     continue
-                where = f"{path} line {line}"
                 hop = ends.setdefault((place, row["chain"]), {"names": row["scan_only_names"], "hold": [],
                                                               "setup": [], "func": [], "seen": 0})
                 if hop["names"] != row["scan_only_names"]:
@@ -111,6 +126,27 @@ def main():
     print(rule)
     for row in rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+    print(rule)
+
+    if not issue:
+        fail("no padded hop within the issue group")
+    for key, hop in issue.items():
+        if not hop["rooms"] or "delay" not in hop:
+            fail(f"the issue group's hop {key[1]} of chain {key[0]} has no hold slack or no delay at FF in shift")
+    rooms = [min(hop["rooms"]) for hop in issue.values()]
+    print()
+    header = ["issue group", "padded hops", "cells", "median delay ps (shift, FF)", "room under 0 ps",
+              "room 0 to 10 ps", "room 10 ps or more", "median room ps"]
+    row = ["within issue", str(len(issue)), str(sum(len(hop["cells"].split(",")) for hop in issue.values())),
+           f"{statistics.median(hop['delay'] for hop in issue.values()):.1f}",
+           str(sum(room < 0 for room in rooms)), str(sum(0 <= room < 10 for room in rooms)),
+           str(sum(room >= 10 for room in rooms)), f"{statistics.median(rooms):.1f}"]
+    widths = [max(len(header[column]), len(row[column])) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)))
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
     print(rule)
 
 

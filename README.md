@@ -92,7 +92,8 @@ clean run above gave the same figures.
   hold +3.0 ps against release 1.1's +2.9 ps).
 - 1,082 scan-path delay cells stay on 904 hops within the clock trees of
   release 1.2, and 973 on 873 hops in release 2.0, whose issue group keeps
-  448 of them although its chains follow the clock leaves.
+  448 of them although its chains follow the clock leaves (most stand for the
+  flow's 10 ps hold margin, by estimate; none was removed).
 - Release 2.0's flow synthesizes with ideal clocks, and reads setup 5.1 ps
   better than sign-off; its east outputs keep +15.3 ps at SS.
 - No clean `make signoff` of all four releases has run at the current
