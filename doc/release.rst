@@ -311,10 +311,32 @@ README, an analysis-only make target and its script.
 
 From release 2.0 on, ``make signoff`` also builds the grade from synthesis,
 beside the 1.x chain, runs its configuration beside the 1.x runs and its own
-checks. That full run has not been made yet. A clean clone of ``83086eb``
-rebuilt all four releases with the recorded DEFs (2.0 ``6814434d...``) and
-every committed view byte for byte, and the grade's recorded sign-off run gave
-SIGNOFF PASS (31 checks) on the same DEF.
+checks. Run as ``make -j2 signoff`` from a fresh clone of ``8e791f9`` with an
+empty HOME, it exited 0 after 172 minutes:
+
+* All four releases rebuilt with the recorded DEFs (1.0 ``2d60fe17...``, 1.1
+  ``93ab230c...``, 1.2 ``7ce4c8e9...``, 2.0 ``6814434d...``), and the views of
+  each were byte for byte the committed ones (``views/``, ``views/1.1``,
+  ``views/1.2``, ``views/2.0``).
+* SIGNOFF PASS for ``rx_deaggregator`` (30 checks pass; lock, frozen,
+  antenna and levels not applicable), ``rx_deaggregator_eco``,
+  ``rx_deaggregator_recovery`` and ``rx_deaggregator_1100mhz`` (31 each;
+  lock, antenna and levels not applicable). ``lock`` has nothing to compare
+  in a fresh clone; ``signoff lock`` in the project's workspace passes (0 of
+  100 locked files missing or changed). ``record``, not applicable in the
+  runs that wrote the record, passes here.
+* Every figure that ``runs/signoff.csv`` records for the four configurations
+  (36, 39, 39 and 39 figures) came out equal, compared with each run's
+  report to six significant digits, and each run's ``record`` check passed.
+  ``runs/clean_signoff.txt`` holds the verdicts and the own checks' lines of
+  that run.
+* The own checks passed on each database with the figures of the Targets
+  and results table of the README: floorplan, clock tree (insertion, skew,
+  schedule), cells (hold buffers, SLVT) and the scan flush of all 16 chains,
+  with the grade's reorder bad input rejected.
+
+The grade's shift-mode exception audit took 87 minutes of that run, beside
+the three 1.x runs, within the configurations' ``patience = 3``.
 
 Open points
 ===========

@@ -395,13 +395,11 @@ What failed or went unchecked
   exception audit walks every port on one thread and ran past sign-off's
   60-minute time-out while the machine built other releases; the
   configurations now set ``patience = 3``.
-* No clean ``make signoff`` of all four releases has run at this record's
-  commit: the grade's sign-off run takes 67 minutes in its shift-mode
-  exception audit, beside about two hours for the 1.x chain. A clean clone of
-  ``83086eb`` rebuilt all four releases with the recorded DEFs (1.0
-  ``2d60fe17...``, 1.1 ``93ab230c...``, 1.2 ``7ce4c8e9...``, 2.0
-  ``6814434d...``) and all 32 committed views byte for byte, and ``.ci/run``
-  passed on it (9 of 9, 25.5 minutes beside a running sign-off).
+* One clean ``make -j2 signoff`` of ``8e791f9`` (a fresh clone, empty HOME)
+  rebuilt all four releases with the recorded DEFs and views, gave SIGNOFF
+  PASS for all four configurations with every recorded figure unchanged, and
+  passed every own check on each database (``doc/release.rst``, Clean
+  sign-off). Its grade run spent 87 minutes in the shift-mode exception audit.
 * Synthesis still times with ideal clocks (review row S5); only placement and
   its repair see the schedule's offsets.
 * The issue group's within-group padding (448 cells) is measured only as an

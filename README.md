@@ -23,15 +23,15 @@ north band, the issue bus on the east edge and the frame input on the west.
 | 1.2 | 1.1 with less power and area, scan chains on the falling edge of `scan_clk` | recovery build of `301bf71` | `signoff/rx_deaggregator_recovery.toml` | `views/1.2` |
 | 2.0 | the 1.1 GHz grade (`core_clk` 909 ps) with 1.1's function and 1.2's outline, pins and scan interface, built anew from synthesis | grade build of `83086eb` (`flow/grade.mk`) | `signoff/rx_deaggregator_1100mhz.toml` | `views/2.0` |
 
-Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS (1.0 also with
-`--release`) and the project's own checks. A clean `make signoff` of `e6ce5c0`
-rebuilt all three with the recorded DEFs (1.0 `2d60fe17...`, 1.1 `93ab230c...`,
-1.2 `7ce4c8e9...`) and exited 0. Release 2.0 is signed off by its own recorded
-run, SIGNOFF PASS on the grade build of `83086eb` (DEF `6814434d...`), with
-the project's own checks passing on the same database. A clean `make signoff` of all four
-releases has not been run at that commit (the grade's shift-mode exception
-audit alone takes 67 minutes); a clean clone of `83086eb` rebuilt all four
-DEFs and all 32 committed views identically, and CI passed on it.
+All four releases are signed off with SIGNOFF PASS (1.0 also with
+`--release`) and the project's own checks. One clean `make -j2 signoff` of
+`8e791f9` (a fresh clone, empty HOME, 172 minutes) rebuilt all four
+with the recorded DEFs (1.0 `2d60fe17...`, 1.1 `93ab230c...`, 1.2
+`7ce4c8e9...`, 2.0 `6814434d...`) and all 32 committed views byte for byte,
+gave SIGNOFF PASS for the four configurations, passed every own check on each
+database and exited 0; every figure of `runs/signoff.csv` came out the same
+(`doc/release.rst`, Clean sign-off). Later commits change CI, add an
+analysis script and change documents.
 `signoff/pending` is empty. The adapter top must follow release 1.2's scan
 timing (`doc/integration.rst`, Release 1.2) with either grade, and take the
 grade's clock, views and power (`doc/integration.rst`, Release 2.0).
@@ -50,7 +50,7 @@ clean run above gave the same figures.
 
 | target | limit | 1.0 | 1.1 (ECO) | 1.2 (recovery) | 2.0 | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | SIGNOFF PASS, 32 checks pass | SIGNOFF PASS, 32 checks pass (31 in the run that wrote the record) | SIGNOFF PASS, 31 checks pass | clean `make signoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | SIGNOFF PASS, 32 checks pass | SIGNOFF PASS, 32 checks pass (31 in the run that wrote the record) | SIGNOFF PASS, 31 checks pass | recorded runs; the clean `make signoff` gave SIGNOFF PASS for all four (30, 31, 31 and 31 checks, `lock` not applicable in a clone) |
 | power at the workload, of which the macros take 176.6 mW in every release (an estimate, the Liberty figure plus the power that the specification states for each macro) | goal of 1.2 at most 229.03 mW (1.1 less the estimated gains) | 229.2 mW | 229.31 mW | 228.44 mW (-0.86 mW) | 256.21 mW at 1.1 GHz (232.9 mW per GHz, 1.2: 228.4), macros 193.9 mW with the stated 1.1 times | sign-off `power`, `goals` |
 | standard-cell area | goal of 1.2 at most 10,154 um2 | 10,173.3 um2 | 10,261.9 um2 | 10,153.7 um2 (-108.2 um2) | 10,841.6 um2 | sign-off `placement`, `goals` |
 | size of the change | added at most 2,000 (1.1) or 100 (1.2), moved 0 | - | 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted | 22 added (16 tail latches, 6 frame-input delay cells), 225 removed, 8,249 resized (swapped or down-sized), 0 moved, 16,543 nets rerouted | a new layout from synthesis | sign-off `frozen`, `goals` |
@@ -96,10 +96,8 @@ clean run above gave the same figures.
   flow's 10 ps hold margin, by estimate; none was removed).
 - Release 2.0's flow synthesizes with ideal clocks, and reads setup 5.1 ps
   better than sign-off; its east outputs keep +15.3 ps at SS.
-- No clean `make signoff` of all four releases has run at the current
-  commit; the clean rebuild and CI above stand in until one does. CI took
-  25.5 minutes with the grade's early run, over its 20-minute aim, on a
-  machine that was also running a sign-off.
+- In a fresh clone, as in the clean run and CI, the sign-off reports `lock`
+  not applicable; `signoff lock` passes in the project's workspace.
 - At the reset caps the four-starts input figure is 76.76%, and caps of 0 and
   the idle timing rest on the bench alone.
 - The ECO's floorplan check skips two stitched-placement items, and the
@@ -112,7 +110,7 @@ clean run above gave the same figures.
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks, with the ECO copy's bench |
+| `ci` | the landing checks, with the ECO copy's bench and the grade's early sign-off run (`.ci/run` runs them in three lanes side by side: 9 of 9 in 12.8 minutes on a clean clone of `7b6687e`, beside two sign-off runs, within CI's 20-minute aim) |
 | `final`, `eco_final`, `recovery_final` | release 1.0 through the routed GDS, the ECO of 1.1 on it, the recovery of 1.2 on that |
 | `views`, `eco_views`, `recovery_views` | hand-off views (the `_commit` targets copy the text views to `views/`, `views/1.1`, `views/1.2`) |
 | `grade_final`, `grade_views` | release 2.0, the 1.1 GHz grade, from synthesis to GDS, and its views (`grade_views_commit` copies them to `views/2.0`) |
@@ -129,6 +127,7 @@ sign-off, and the tools that `tools/README.rst` lists with their versions.
 design review, the protocol models, the notes for the adapter top
 (`integration.rst`) and the release note (`release.rst`, with each release's
 views and pictures and the open points in full). `runs/` holds the run
-records, every sign-off figure (`signoff.csv`) and the ten worst paths of each
+records, every sign-off figure (`signoff.csv`), the excerpt of the clean
+sign-off run (`clean_signoff.txt`) and the ten worst paths of each
 mode and corner of 1.0 (`paths/`) and of 2.0 (`paths/2.0`). `tools/` holds the tool-specific scripts,
 hooks and log excerpts.
