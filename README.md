@@ -110,7 +110,7 @@ clean run above gave the same figures.
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks, with the ECO copy's bench and the grade's early sign-off run (`.ci/run` runs them in three lanes side by side: 9 of 9 in 12.8 minutes on a clean clone of `7b6687e`, beside two sign-off runs, within CI's 20-minute aim) |
+| `ci` | the landing checks, with the ECO copy's bench and the grade's early sign-off run (`.ci/run` runs them in three lanes side by side: 10 of 10 in 10.0 minutes on a clean clone of `2e9ab76` with an empty HOME, and 9 of 9 in 12.8 minutes at `7b6687e` beside two sign-off runs, within CI's 20-minute aim) |
 | `final`, `eco_final`, `recovery_final` | release 1.0 through the routed GDS, the ECO of 1.1 on it, the recovery of 1.2 on that |
 | `views`, `eco_views`, `recovery_views` | hand-off views (the `_commit` targets copy the text views to `views/`, `views/1.1`, `views/1.2`) |
 | `grade_final`, `grade_views` | release 2.0, the 1.1 GHz grade, from synthesis to GDS, and its views (`grade_views_commit` copies them to `views/2.0`) |
