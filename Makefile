@@ -11,6 +11,7 @@ include flow/pictures.mk
 include flow/eco.mk
 include flow/recovery.mk
 include flow/grade.mk
+include flow/spares.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 

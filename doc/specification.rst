@@ -425,6 +425,104 @@ boundary tracker fill the west band, the realigner and issue registers the
 east band. Macros are R0 or MY, on the placement grid, with halos. Pins follow
 the port table.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with spare cells in its free sites, so that a
+functional fix after the base layers are fixed can be made by rewiring alone.
+The figures below come from ``make spare_plan`` (``scripts/spare_plan.py`` on
+release 2.0's routed DEF, sha256 ``6814434d...``), whose tables stand in
+``runs/spare_plan.rst``, and the cluster's cells from
+``flow/spare_cluster.csv``.
+
+The kinds of change that the spares serve come from the block's own history
+(the ``GRANT_CAPS`` change of release 1.1) and from the review table's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - a register bit in the register port, loaded by a write and reset with
+       the core (as ``GRANT_CAPS`` needed)
+     - 4: a scan flop, an AO22 load multiplexer, an AND2 for the synchronous
+       reset, an inverter for the true output (the flop has only QN)
+   * - a compare in the grant allocator (a cap compare such as
+       ``below_cap`` moved by one, registered as the allocator's comparison
+       flops are)
+     - 5: AO21, OA21, NAND2 and an inverter for one term of a 6-bit
+       magnitude compare, and a scan flop
+   * - a gate in the ordering engine's pass rules
+     - 2: an AND2 or NAND2 and an inverter
+   * - a window or sequence compare in the frame input (one more bit of an
+       equality, or a bound moved by one)
+     - 4: XNOR2, XOR2, NOR2 and NAND2
+   * - a term of the release engine's ack
+     - 2: an AO21 or OA21 and an inverter
+   * - an inverted or gated control
+     - 1: an inverter, AND2 or OR2
+
+One cluster holds any of these changes, and the register bit and the compare
+together (9 cells, both flops). A change of the size of ``GRANT_CAPS``
+itself (918 cells added in release 1.1, 28 of them flops) is beyond a metal-only
+change and needs new base layers.
+
+The cluster takes the masters that release 2.0's netlist uses most for such
+logic, in the LVT flavour that it uses for most logic (uses in the final
+netlist in ``runs/spare_plan.rst``): 2 ``SDFHx1`` scan flops (11,099 in the
+netlist), 1 ``AO22x1``, 1 ``OA22x2``, 1 ``XNOR2x2``, 1 ``XOR2x2``, 1
+``AO21x1``, 1 ``OA21x2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``, 1
+``OR2x2``, 2 ``INVx1``, 1 ``BUFx2``, and a ``TIELOx1`` and a ``TIEHIx1``: 19
+cells (17 spares and 2 tie cells) on 157 sites, 2.289 um2 and about 24 nW of
+leakage at TT by the Liberty's default state.
+
+Clusters lie on a 40 um grid over the standard-cell rows, with points at 20 um
+over the control logic of the register port, the grant allocator, the
+ordering engine, the frame input and the release engine (the middle 80% of
+each unit's named cells, without the frame input's and the slots' wide data
+registers), each snapped to the nearest standard-cell site; a cluster is then
+added at the worst-served site until every site outside the east issue band
+lies within 25 um (Manhattan) of a cluster point. The band (30 um along the
+east edge, the issue registers and their branch of the tree) and the macros
+with their halos keep no spare. That gives 94 clusters: 15 beside the named
+units, 39 on the grid and 40 added for reach, 1,786 cells (1,598 spares and
+188 tie cells) and 215.2 um2, 1.98% of release 2.0's 10,841.6 um2 of standard
+cells, adding about 0.0023 mW of leakage at TT (about seven times as much at
+SS). The largest distance from a standard-cell site to the nearest cluster
+point is 22.9 um outside the band and 50.9 um inside it.
+
+In the layout each cell takes the free site nearest its cluster's point,
+widest first, where free means no cell but filler, inside a row, west of the
+band and at least two sites clear of an M5 supply strap, whose via stack to
+the M2 rails takes the M3 and M4 tracks above the cell's pins. Fillers under a
+spare are removed and the gaps filled again after routing; no other cell of
+release 2.0 moves. Each input of a spare is tied to its cluster's ``TIELOx1``;
+the ``TIEHIx1`` output and every spare output stay open. Instances are named
+``spare_<cluster>_<cell><index>`` (``spare_c07_nand2_1``), and tie nets
+``spare_<cluster>_lo``.
+
+A spare flop used by a change takes its clock from the nearest ``core_clk``
+leaf (a leaf buffer's or a clock gate copy's output net), which adds one sink,
+a pin of about 0.6 fF and up to 25 um of wire, to a leaf of 16 to 24
+registers: an estimated 1 to 3 ps more insertion at that leaf and a few ps
+for the new flop, against release 2.0's 327.5 ps of 350 and 33.2 ps of skew
+of 80. Its reset is synchronous, as every flop's is: the change feeds its D
+through the cluster's AND2 from the unit's reset term. The clock tree check
+must be run again on any change that uses a flop.
+
+Spare flops stay out of the scan chains: their scan enable and scan input are
+tied low with the rest. Spare cells are therefore untested until used, and a
+flop that a change uses is outside the chains, and its logic untested by
+scan, unless the change also restitches it into the chain of its leaf (one
+more flop in that chain and a new ``scan_chains.txt``).
+
+The goals of release 2.1 (``signoff/rx_deaggregator_spares.toml``): no cell
+of release 2.0 moved, removed or resized (filler aside), at most the planned
+1,786 cells added, setup and hold worst slack in every mode and corner not
+below release 2.0's sign-off figure less 2 ps, standard-cell area at most
+release 2.0's plus the spare area (11,056.8 um2), and power at most release
+2.0's plus the planned leakage (256.2133 mW).
+
 Power
 -----
 

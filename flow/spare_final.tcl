@@ -1,0 +1,25 @@
+# Final views of release 2.1: database, DEF, netlist and parasitics of the spare stage's result
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+read_db $::env(SPARE_DIR)/18_spare_cells.odb
+source flow/corner_libraries.tcl
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set final $::env(SPARE_DIR)/final
+file mkdir $final
+write_db $final/rx_deaggregator.odb
+write_def $final/rx_deaggregator.def
+write_verilog -remove_cells [concat $tap_master $filler_cells] $final/rx_deaggregator.v
+
+# The kit has one set of extraction rules, which the slow and the fast corner share.
+define_process_corner -ext_model_index 0 rc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/rx_deaggregator.spef
+
+report_placement final
