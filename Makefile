@@ -29,7 +29,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_early grade_classes_bad scan_ends_bad
+ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_early grade_classes_bad scan_ends_bad \
+	spare_check_bad
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
 # synchronizer stage that takes D while shifting
@@ -38,14 +39,17 @@ scan_ci:
 
 # Every stage from a clean checkout to GDS and the hand-off views of release 1.0, then the ECO of
 # release 1.1 on that database and the recovery of release 1.2 on 1.1's, with their views, and
-# beside them the 1.1 GHz grade of release 2.0 from synthesis; the four sign-off configurations,
-# and on each database the targets that the sign-off command does not measure. Every part runs;
-# any failure fails the target. The two chains share nothing, so make -j2 builds them side by
-# side, and the grade's sign-off run (its exception audit takes over an hour on one thread) goes
-# beside the three runs of the 1.x chain, which go one at a time; its log is printed at the end.
+# beside them the 1.1 GHz grade of release 2.0 from synthesis and the spare cells of release 2.1 on
+# its database; the five sign-off configurations, and on each database the targets that the
+# sign-off command does not measure. Every part runs; any failure fails the target. The two chains
+# share nothing, so make -j2 builds them side by side. The sign-off runs of 2.0 and 2.1 (each
+# exception audit takes over an hour on one thread) go one after the other beside the three runs
+# of the 1.x chain, which go one at a time, since three runs at once would not fit the memory;
+# their log is printed at the end.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
+SPARES_SIGNOFF_CONFIG := signoff/rx_deaggregator_spares.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
 .PHONY: releases_1x
@@ -56,11 +60,17 @@ releases_1x: final $(ECO_DIR)/design.json
 	$(MAKE) recovery_final
 	$(MAKE) recovery_views
 
-signoff: releases_1x grade_views
+.PHONY: releases_2x
+releases_2x: grade_views
+	$(MAKE) spares_views
+
+signoff: releases_1x releases_2x
 	mkdir -p build/signoff
 	( status=0; \
 	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k grade_checks || status=1; \
+	  signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k spares_checks || status=1; \
 	  exit $$status ) > build/signoff/grade.log 2>&1 & grade=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -76,4 +86,5 @@ signoff: releases_1x grade_views
 clean:
 	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks build/eco build/views_1.1 \
 	  build/checks_eco build/scan_flush_eco build/recovery build/views_1.2 build/checks_recovery build/scan_flush_recovery \
-	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade
+	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade \
+	  build/spares build/views_2.1 build/checks_spares build/scan_flush_spares

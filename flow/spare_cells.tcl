@@ -80,7 +80,8 @@ foreach net [$block getNets] {
       if {[$box isVia]} { continue }
       if {[[$box getTechLayer] getName] ne "M5"} { continue }
       if {[$box getDY] < [dbu $strap_min_length]} { continue }
-      lappend forbidden [list [expr {[$box xMin] - [dbu $strap_keepout]}] [expr {[$box xMax] + [dbu $strap_keepout]}]]
+      lappend forbidden [list [expr {[$box xMin] - [dbu $strap_keepout]}] [expr {[$box xMax] + [dbu $strap_keepout]}] \
+        [$box yMin] [$box yMax]]
     }
   }
 }
@@ -121,9 +122,9 @@ proc segment_place {segment row_y x width low high dy} {
       if {$b1 > $a0 && $b0 < $a1} { lappend blocked $stretch }
     }
   }
-  foreach stretch $::forbidden {
-    lassign $stretch b0 b1
-    if {$b1 > $a0 && $b0 < $a1} { lappend blocked $stretch }
+  foreach strap $::forbidden {
+    lassign $strap b0 b1 s0 s1
+    if {$b1 > $a0 && $b0 < $a1 && $s1 > $row_y && $s0 < $row_y + $::row_height} { lappend blocked [list $b0 $b1] }
   }
   set want [expr {$row_x0 + round(($x - $width / 2.0 - $row_x0) / $site_width) * $site_width}]
   set best {}

@@ -28,10 +28,11 @@ spare_plan: $(GRADE_FINAL)/rx_deaggregator.def scripts/spare_plan.py flow/spare_
 	  --band $(SPARE_BAND) --units $(SPARE_UNITS) --exclude $(SPARE_DATA_PATHS) \
 	  --clusters-out flow/spare_clusters.csv --report runs/spare_plan.rst --generator "make spare_plan"
 
+# The views below call make again with the spares' folder as the flow's, where these rules stay out.
+ifneq ($(SPARE_DIR),$(FLOW_DIR))
 $(SPARE_DIR)/18_spare_cells.odb: $(SPARE_START) $(SPARE_INPUTS) $(ROUTE_COMMON) $(GRADE_SETTINGS_FILE) flow/spare_cells.tcl
 	$(call spare_stage,spare_cells)
 
-spares_final: $(SPARE_FINAL)/rx_deaggregator.gds
 $(SPARE_FINAL)/rx_deaggregator.def: $(SPARE_DIR)/18_spare_cells.odb $(ROUTE_COMMON) flow/spare_final.tcl
 	$(call spare_stage,spare_final)
 
@@ -43,3 +44,77 @@ $(SPARE_FINAL)/rx_deaggregator.gds: $(SPARE_FINAL)/rx_deaggregator.def scripts/g
 	  --lef $(GDS_LEF) --gds $(GDS_CELLS) --allow-empty '^fake' > $(SPARE_DIR)/logs/gds_merge.log 2>&1 \
 	  || { tail -5 $(SPARE_DIR)/logs/gds_merge.log; exit 1; }
 	tail -1 $(SPARE_DIR)/logs/gds_merge.log
+endif
+
+spares_final: $(SPARE_FINAL)/rx_deaggregator.gds
+
+# Hand-off views of release 2.1, with release 2.0's constraints
+SPARE_VIEWS_DIR := build/views_2.1
+SPARE_VIEWS_COMMITTED := views/2.1
+spare_make = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) $(MAKE) FLOW_DIR=$(SPARE_DIR) CONSTRAINTS="$(GRADE_CONSTRAINTS)" \
+	GRADE_INPUTS="$(GRADE_SETTINGS_FILE) $(GRADE_SKEW_SCHEDULE) $(GRADE_PINS)" GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+	-o $(SPARE_FINAL)/rx_deaggregator.def -o $(SPARE_FINAL)/rx_deaggregator.gds
+
+.PHONY: spares_views spares_views_commit spares_checks spare_check spare_check_bad spares_picture
+
+spares_views: spares_final
+	$(spare_make) views VIEWS_DIR=$(SPARE_VIEWS_DIR) SDC_shift=$(GRADE_SHIFT_SDC)
+	python3 scripts/lef_symmetry.py $(SPARE_VIEWS_DIR)/rx_deaggregator.lef X
+
+spares_views_commit: spares_views
+	mkdir -p $(SPARE_VIEWS_COMMITTED)
+	cp $(addprefix $(SPARE_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(SPARE_VIEWS_COMMITTED)/
+
+# The spare check, on the routed DEF and on the small cases of tests/cases/spares
+SPARE_SETTING = $(shell sed -n 's/^set $(1) //p' flow/spare_settings.tcl)
+SPARE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# A site outside the band lies within the plan's reach of a cluster's point, and a cluster's cells
+# lie within 10 um of it (157 sites in about three rows of the stage's window): 25 + 10 um.
+SPARE_MAX_REACH := 35
+check_spares = python3 scripts/check_spares.py $(1) --lef $(SPARE_LEF) --strap-keepout $(call SPARE_SETTING,strap_keepout)
+
+spare_check: $(SPARE_FINAL)/rx_deaggregator.def
+	$(call check_spares,$< --cluster flow/spare_cluster.csv --clusters flow/spare_clusters.csv) \
+	  --band $(call SPARE_SETTING,issue_band_width) --strap-min-length $(call SPARE_SETTING,strap_min_length) \
+	  --max-reach $(SPARE_MAX_REACH)
+
+# The cases: one as planned, which passes, and one with a cell missing, an input on a logic net,
+# an output driving logic, an unplanned cell, a cell in the band and one over a strap, a tie net
+# that reaches logic, and a reach over its bound, which fails on each.
+SPARE_CASE = tests/cases/spares
+spare_check_bad:
+	mkdir -p build/checks_spares
+	$(call check_spares,$(SPARE_CASE)/good.def --cluster $(SPARE_CASE)/cluster.csv --clusters $(SPARE_CASE)/clusters.csv) \
+	  --band 5 --strap-min-length 2 --max-reach 30
+	$(call check_spares,$(SPARE_CASE)/bad.def --cluster $(SPARE_CASE)/cluster.csv --clusters $(SPARE_CASE)/clusters.csv) \
+	  --band 5 --strap-min-length 2 --max-reach 20 > build/checks_spares/bad.txt; test $$? -eq 1
+	grep -q "FAIL spare_c00_extra is not in the plan" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c00_tiehi lies in the east band" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c01_nand2 (NAND2x1_ASAP7_75t_L) is missing" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c01_sdfh at .* of the M5 strap" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c00_nand2/B is on n1, not on spare_c00_lo" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c00_sdfh/QN is an output on the net n1, not open" build/checks_spares/bad.txt
+	grep -q "FAIL spare_c01_lo reaches u_logic/A, outside its cluster" build/checks_spares/bad.txt
+	grep -q "FAIL the site at .* over 20.0 um" build/checks_spares/bad.txt
+	@echo "the spare check rejects $(SPARE_CASE)/bad.def on each of its eight faults"
+
+# The project's own checks on release 2.1's database: spares, floorplan, clock tree, cells and scan
+# flush. The spares add no flop to the chains, so they keep release 2.0's.
+SPARE_CHECKS_DIR := build/checks_spares
+spares_checks: spares_final
+	status=0; \
+	$(MAKE) spare_check || status=1; \
+	python3 scripts/check_eco_floorplan.py $(SPARE_FINAL)/rx_deaggregator.def || status=1; \
+	$(spare_make) -k check_clock_tree check_cells CHECKS_DIR=$(SPARE_CHECKS_DIR) \
+	  ROUTED_DB=$(SPARE_FINAL)/rx_deaggregator.odb || status=1; \
+	$(spare_make) -k scan_flush SCAN_NETLIST=$(SPARE_FINAL)/rx_deaggregator.v SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt \
+	  SCAN_DIR=build/scan_flush_spares || status=1; \
+	exit $$status
+
+# The spares over the block
+spares_picture: doc/images/2.1/spares.png
+doc/images/2.1/spares.png: IMAGES_DIR := doc/images/2.1
+doc/images/2.1/spares.png: $(SPARE_FINAL)/rx_deaggregator.def scripts/layout_drawing.py
+	mkdir -p doc/images/2.1
+	$(call run_picture,$(DRAW) spares $< $(PICTURES_DIR)/spares.png --lef $(PICTURE_LEF) --width 600 \
+	  --band $(call SPARE_SETTING,issue_band_width) --core-margin 4.32 --mark 2.0 --title "Spare cells of release 2.1",spares)

@@ -1,4 +1,4 @@
-"""Floorplan, clock-tree, heat-map and ECO pictures of a DEF, drawn with KLayout"""
+"""Floorplan, clock-tree, heat-map, ECO and spare-cell pictures of a DEF, drawn with KLayout"""
 
 import argparse
 import colorsys
@@ -638,9 +638,62 @@ def recovery(args, masters):
           + f", from {args.start} to {args.def_file}")
 
 
+def spares(args, masters):
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    um = lambda value: round(value * dbu)
+    cells = {name: value for name, value in design["components"].items() if name.startswith("spare_")}
+    if not cells:
+        raise Failure(f"{args.def_file} holds no spare cell")
+
+    drawing = Drawing(dbu)
+    die = drawing.layer("#ffffff", "#000000", 2, 1)
+    macros = drawing.layer("#e8e8e8", "#808080", 1, 0)
+    band = drawing.layer("#fff2cc", "#d6b656", 1, 0)
+    kinds = {"flops": drawing.layer("#d62728"), "gates": drawing.layer("#1f77b4"), "ties": drawing.layer("#7f7f7f")}
+    text = drawing.layer("#000000")
+    drawing.box(die, x0, y0, x1, y1)
+    if args.band:
+        margin = um(args.core_margin)
+        drawing.box(band, x1 - margin - um(args.band), y0 + margin, x1 - margin, y1 - margin)
+    for name, (master, _, _, _) in design["components"].items():
+        if master in MACRO_COLOURS:
+            drawing.box(macros, *macro_box(design, masters, name)[2])
+
+    # Cells are drawn larger than they are, so that single cells show at the picture's scale.
+    mark = um(args.mark) // 2
+    counts = {kind: 0 for kind in kinds}
+    clusters = set()
+    for name, (master, x, y, _) in sorted(cells.items()):
+        kind = "flops" if master.startswith("SDFH") else "ties" if master.startswith("TIE") else "gates"
+        counts[kind] += 1
+        clusters.add(name.split("_")[1])
+        width, height = (um(value) for value in masters[master]["size"])
+        cx, cy = x + width // 2, y + height // 2
+        drawing.box(kinds[kind], cx - mark, cy - mark, cx + mark, cy + mark)
+
+    # Legend east of the die
+    lx = x1 + um(8)
+    ly = y1 - um(6)
+    drawing.label(text, args.title, lx, ly, 4.5, anchor="left")
+    labels = {"flops": "spare flops", "gates": "spare gates", "ties": "tie cells"}
+    for kind in ("flops", "gates", "ties"):
+        ly -= um(10)
+        drawing.box(kinds[kind], lx, ly - um(4), lx + um(8), ly + um(4))
+        drawing.label(text, f"{counts[kind]} {labels[kind]}", lx + um(11), ly, 4, anchor="left")
+    ly -= um(10)
+    drawing.box(band, lx, ly - um(4), lx + um(8), ly + um(4))
+    drawing.label(text, "east issue band", lx + um(11), ly, 4, anchor="left")
+
+    drawing.save(args.output, args.width, (x0 - um(4), y0 - um(4), x1 + um(70), y1 + um(4)))
+    print(f"spares picture: {len(clusters)} clusters, " + ", ".join(f"{count} {labels[kind]}" for kind, count in counts.items())
+          + f", from {args.def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco", "recovery"])
+    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco", "recovery", "spares"])
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -653,11 +706,13 @@ def main():
     parser.add_argument("--bin", type=float, default=2.0)
     parser.add_argument("--title", default="")
     parser.add_argument("--start", help="the DEF that an ECO or the recovery started from")
+    parser.add_argument("--band", type=float, default=0.0, help="width of the east band to shade, um")
+    parser.add_argument("--core-margin", type=float, default=0.0, help="from the die's edge to the core's, um")
     args = parser.parse_args()
     try:
         masters = read_lef(args.lef)
         {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap, "eco": eco,
-         "recovery": recovery}[args.picture](args, masters)
+         "recovery": recovery, "spares": spares}[args.picture](args, masters)
     except (Failure, OSError, KeyError) as error:
         sys.exit(f"layout_drawing: {error}")
 
