@@ -98,12 +98,13 @@ spare_check_bad:
 	grep -q "FAIL the site at .* over 20.0 um" build/checks_spares/bad.txt
 	@echo "the spare check rejects $(SPARE_CASE)/bad.def on each of its eight faults"
 
-# The project's own checks on release 2.1's database: spares, floorplan, clock tree, cells and scan
-# flush. The spares add no flop to the chains, so they keep release 2.0's.
+# The project's own checks on release 2.1's database: spares, slack against release 2.0 (after the
+# sign-off run), floorplan, clock tree, cells and scan flush. The spares add no flop to the chains, so they keep release 2.0's.
 SPARE_CHECKS_DIR := build/checks_spares
 spares_checks: spares_final
 	status=0; \
 	$(MAKE) spare_check || status=1; \
+	$(MAKE) spare_slack || status=1; \
 	python3 scripts/check_eco_floorplan.py $(SPARE_FINAL)/rx_deaggregator.def || status=1; \
 	$(spare_make) -k check_clock_tree check_cells CHECKS_DIR=$(SPARE_CHECKS_DIR) \
 	  ROUTED_DB=$(SPARE_FINAL)/rx_deaggregator.odb || status=1; \
@@ -118,3 +119,20 @@ doc/images/2.1/spares.png: $(SPARE_FINAL)/rx_deaggregator.def scripts/layout_dra
 	mkdir -p doc/images/2.1
 	$(call run_picture,$(DRAW) spares $< $(PICTURES_DIR)/spares.png --lef $(PICTURE_LEF) --width 600 \
 	  --band $(call SPARE_SETTING,issue_band_width) --core-margin 4.32 --mark 2.0 --title "Spare cells of release 2.1",spares)
+
+# Setup and hold of release 2.1's sign-off run against release 2.0's, mode by mode and corner by
+# corner (runs/slack_2.0.csv, from the slack items of release 2.0's sign-off), at most 2 ps under
+SPARES_SIGNOFF_RUN ?= build/signoff/rx_deaggregator_spares
+.PHONY: spare_slack spare_slack_bad
+spare_slack:
+	python3 scripts/spare_slack.py compare $(SPARES_SIGNOFF_RUN)/report.json runs/slack_2.0.csv --allowance-ns 0.002
+
+# A report with one hold item 4 ps under the reference and the other items left out fails on both.
+spare_slack_bad:
+	mkdir -p build/checks_spares
+	python3 scripts/spare_slack.py compare tests/cases/spare_slack_bad.json runs/slack_2.0.csv --allowance-ns 0.002 \
+	  > build/checks_spares/slack_bad.txt 2>&1; test $$? -eq 1
+	grep -qE "^hold/func/FF .* -4.0  FAIL$$" build/checks_spares/slack_bad.txt
+	grep -qE "^hold/shift/FF .* missing  FAIL$$" build/checks_spares/slack_bad.txt
+	grep -qE "^setup/shift/SS .* 0.0  pass$$" build/checks_spares/slack_bad.txt
+	@echo "the slack comparison rejects tests/cases/spare_slack_bad.json"
