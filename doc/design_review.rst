@@ -626,3 +626,128 @@ on its database.
        figures.
      - sign-off ``sdc``; ``doc/integration.rst``
      - closed: sdc passes; the grade's figures stand in its constraints and integration notes
+
+Spare cells
+-----------
+
+The spare-cell plan of release 2.1 (the specification's Spare cells part,
+``runs/spare_plan.rst``, the stage scripts and the sign-off configuration at
+``159b799``) was read against release 2.0's routed database before the first
+spare run, with scripts of the review's own that repeat the stage's placement
+rules on release 2.0's DEF and match each cluster point to the clock leaves.
+Rows SP1 to SP10 are its findings. None changes the function of release 2.0,
+so no fault is planted; the status comes from release 2.1's sign-off run and
+the project's own checks on its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SP1
+     - The stage tied only inputs of type SIGNAL, and the flop's ``CLK`` is
+       of type CLOCK, so the 188 spare clock pins would float (3,666 pins
+       tied of 3,854) and fail ``structure``, ``constrained`` and the spare
+       check.
+     - high
+     - Every input that is not a supply pin is tied.
+     - the spare check (every input on its tie net); sign-off
+       ``structure`` and ``constrained``
+     - open until the spare run
+   * - SP2
+     - The ``[[allow]]`` entry for constant outputs named ``spare_*``, but
+       the structure check looks for constant outputs at the block's ports
+       only, so the entry would match nothing and fail.
+     - high
+     - The entry is left out; the configuration says why.
+     - sign-off ``structure``
+     - open until the spare run
+   * - SP3
+     - "The nearest ``core_clk`` leaf" for a spare flop is a clock gate copy
+       for 58 of 94 cluster points, an issue-band leaf (115 ps early) for 6
+       and a ``txf_clk`` leaf for 2. The nearest ungated leaf outside the
+       offset groups lies a median 22.1 um away, over 25 um for 45 clusters
+       and 158.4 um for ``c08``. Leaves hold 1 to 16 or 1 to 21 registers,
+       not 16 to 24.
+     - high
+     - The specification names the leaf to take (an ungated one outside the
+       offset groups, or a gate copy with the bit's own enable), with these
+       figures, and asks for the clock tree check and a timing run on each
+       change that uses a flop.
+     - the specification's Spare cells part; the clock tree check on a
+       change
+     - closed in the text; no change uses a flop yet
+   * - SP4
+     - The power goal left 0.2 uW above release 2.0's rounded 256.211 mW and
+       the planned leakage; about 4 fF of new switched capacitance would use
+       it.
+     - medium
+     - Kept as the goal that the change asks for, on the new cluster's
+       leakage (256.2135 mW). The tie nets do not switch, and a rerouted
+       net of release 2.0 would show in ``nets_rerouted`` (SP5).
+     - sign-off ``power`` and ``goals``
+     - open until the spare run
+   * - SP5
+     - Slack was bounded only as the worst over all modes and corners, and
+       no goal bounded the nets that the router touches.
+     - medium
+     - ``make spare_slack`` compares 24 setup and hold items with release
+       2.0's, at most 2 ps under; the goal ``nets_rerouted`` is at most 94,
+       the tie nets.
+     - ``make spare_slack``; sign-off ``goals``
+     - open until the spare run
+   * - SP6
+     - A register bit takes 5 to 6 cells (the write enable's complement, the
+       active-high reset's complement, the flop's true output), so the bit
+       and a compare need 3 to 4 inverters against 2 in a cluster; an
+       ``AO21x1`` driving the 45.8 um round trip of the reach takes about
+       28 ps more at SS than on a local load, over release 2.0's 15.3 ps of
+       setup slack.
+     - medium
+     - 4 inverters a cluster and a ``BUFx4`` in place of the ``BUFx2`` (21
+       cells, 1,974 in all, 226.1 um2); the specification says how a far
+       change keeps its timing.
+     - ``runs/spare_plan.rst``; the spare check's counts
+     - closed in the plan
+   * - SP7
+     - At ``159b799`` the strap keep-out took every M5 column over the whole
+       core height, the macro grid's too (8.7% of the free sites west of the
+       band). After the fix ``c80`` has 137 free sites within its first
+       window against 157 and no gap for a flop, so its flops land about
+       12.6 um away.
+     - low
+     - The keep-out holds only the rows under each strap; the stage widens
+       its window for such a cluster, and the spare check bounds the reach
+       from each site to the farthest cell of a cluster.
+     - the spare check (reach)
+     - open until the spare run
+   * - SP8
+     - The reach is a Manhattan distance through the macros; around them the
+       worst site is 33.2 um away, 4,534 sites (0.25%) lie over 25 um, and
+       the next cluster after a used one can be 42.2 um away.
+     - low
+     - The specification gives these figures beside the planned reach.
+     - the specification's Spare cells part
+     - closed in the text
+   * - SP9
+     - A used spare flop left out of the chains is an unknown state for the
+       pattern generator, and restitching it changes ``scan_chains.txt`` and
+       shift-mode hold.
+     - low
+     - The specification says both.
+     - the specification's Spare cells part
+     - closed in the text
+   * - SP10
+     - Leakage at SS is 9.7 times that at TT, not about seven; the area goal
+       left 0.013 um2 of room over the sum.
+     - low
+     - The plan gives the SS figure (0.024 mW); the area goal is release
+       2.0's 10,841.6151 um2 plus the planned 226.1358 um2, rounded up to
+       11,067.8 um2.
+     - ``runs/spare_plan.rst``; sign-off ``goals``
+     - open until the spare run

@@ -445,8 +445,10 @@ The kinds of change that the spares serve come from the block's own history
      - cells
    * - a register bit in the register port, loaded by a write and reset with
        the core (as ``GRANT_CAPS`` needed)
-     - 4: a scan flop, an AO22 load multiplexer, an AND2 for the synchronous
-       reset, an inverter for the true output (the flop has only QN)
+     - 6: a scan flop, an AO22 load multiplexer with an inverter for the
+       write enable's complement, an AND2 with an inverter for the
+       synchronous reset (the core reset is active high), and an inverter
+       for the true output (the flop has only QN)
    * - a compare in the grant allocator (a cap compare such as
        ``below_cap`` moved by one, registered as the allocator's comparison
        flops are)
@@ -463,7 +465,7 @@ The kinds of change that the spares serve come from the block's own history
      - 1: an inverter, AND2 or OR2
 
 One cluster holds any of these changes, and the register bit and the compare
-together (9 cells, both flops). A change of the size of ``GRANT_CAPS``
+together (11 cells, both flops and all four inverters). A change of the size of ``GRANT_CAPS``
 itself (918 cells added in release 1.1, 28 of them flops) is beyond a metal-only
 change and needs new base layers.
 
@@ -472,9 +474,13 @@ logic, in the LVT flavour that it uses for most logic (uses in the final
 netlist in ``runs/spare_plan.rst``): 2 ``SDFHx1`` scan flops (11,099 in the
 netlist), 1 ``AO22x1``, 1 ``OA22x2``, 1 ``XNOR2x2``, 1 ``XOR2x2``, 1
 ``AO21x1``, 1 ``OA21x2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``, 1
-``OR2x2``, 2 ``INVx1``, 1 ``BUFx2``, and a ``TIELOx1`` and a ``TIEHIx1``: 19
-cells (17 spares and 2 tie cells) on 157 sites, 2.289 um2 and about 24 nW of
-leakage at TT by the Liberty's default state.
+``OR2x2``, 4 ``INVx1``, 1 ``BUFx4``, and a ``TIELOx1`` and a ``TIEHIx1``: 21
+cells (19 spares and 2 tie cells) on 165 sites, 2.406 um2 and about 26 nW of
+leakage at TT by the Liberty's default state. The gates are the netlist's
+usual small sizes, so a change that reaches 25 um to its cluster and back
+(about 50 um of wire) costs an ``AO21x1`` about 28 ps at SS over a local load,
+more than release 2.0's worst setup slack of 15.3 ps: such a change drives
+its long wire through the ``BUFx4``, or takes a cluster on a path with room.
 
 Clusters lie on a 40 um grid over the standard-cell rows, with points at 20 um
 over the control logic of the register port, the grant allocator, the
@@ -485,43 +491,56 @@ added at the worst-served site until every site outside the east issue band
 lies within 25 um (Manhattan) of a cluster point. The band (30 um along the
 east edge, the issue registers and their branch of the tree) and the macros
 with their halos keep no spare. That gives 94 clusters: 15 beside the named
-units, 39 on the grid and 40 added for reach, 1,786 cells (1,598 spares and
-188 tie cells) and 215.2 um2, 1.98% of release 2.0's 10,841.6 um2 of standard
-cells, adding about 0.0023 mW of leakage at TT (about seven times as much at
-SS). The largest distance from a standard-cell site to the nearest cluster
-point is 22.9 um outside the band and 50.9 um inside it.
+units, 39 on the grid and 40 added for reach, 1,974 cells (1,786 spares and
+188 tie cells) and 226.1 um2, 2.09% of release 2.0's 10,841.6 um2 of standard
+cells, adding about 0.0025 mW of leakage at TT and 0.024 mW at SS. The
+largest distance from a standard-cell site to the nearest cluster point is
+22.9 um outside the band and 50.9 um inside it. The distance is taken
+through the macros, and a wire that goes around them from the worst site,
+between the north register files at (50.1, 282.6) um, runs about 33 um. Once
+a cluster is used up, the next one can lie up to about 42 um away.
 
 In the layout each cell takes the free site nearest its cluster's point,
 widest first, where free means no cell but filler, inside a row, west of the
 band and at least two sites clear of an M5 supply strap, whose via stack to
 the M2 rails takes the M3 and M4 tracks above the cell's pins. Fillers under a
 spare are removed and the gaps filled again after routing; no other cell of
-release 2.0 moves. Each input of a spare is tied to its cluster's ``TIELOx1``;
+release 2.0 moves. Each input of a spare, the flop's clock pin included, is
+tied to its cluster's ``TIELOx1`` (43 pins on about 31 fF, with no Liberty or
+constraint limit on the tie cell's load);
 the ``TIEHIx1`` output and every spare output stay open. Instances are named
-``spare_<cluster>_<cell><index>`` (``spare_c07_nand2_1``), and tie nets
+``spare_<cluster>_<cell>`` with ``_<index>`` where a cluster has two or more (``spare_c07_nand2_1``), and tie nets
 ``spare_<cluster>_lo``.
 
-A spare flop used by a change takes its clock from the nearest ``core_clk``
-leaf (a leaf buffer's or a clock gate copy's output net), which adds one sink,
-a pin of about 0.6 fF and up to 25 um of wire, to a leaf of 16 to 24
-registers: an estimated 1 to 3 ps more insertion at that leaf and a few ps
-for the new flop, against release 2.0's 327.5 ps of 350 and 33.2 ps of skew
-of 80. Its reset is synchronous, as every flop's is: the change feeds its D
-through the cluster's AND2 from the unit's reset term. The clock tree check
-must be run again on any change that uses a flop.
+A spare flop used by a change takes its clock from a ``core_clk`` leaf that
+matches the register it stands for: an ungated leaf buffer outside the offset
+groups, or a clock gate copy whose enable is the new bit's own. The nearest
+leaf is not always right. For 58 of the 94 cluster points the nearest leaf
+is a gate copy, for 6 an issue-band leaf that runs about 115 ps early, and for
+2 a ``txf_clk`` leaf. The nearest ungated leaf outside the offset groups lies
+a median 22 um from a cluster point, over 25 um for 45 clusters and up to
+158 um for ``c08`` beside the band. The new sink adds a pin of about 0.6 fF
+and its wire to a leaf of 1 to 16 registers (buffer leaves) or 1 to 21 (gate
+copies), a few ps more insertion at that leaf against release 2.0's 327.5 ps
+of 350 and 33.2 ps of skew of 80. Its reset is synchronous, as every flop's
+is: the change feeds D through the cluster's AND2 and an inverter from the
+unit's reset. The clock tree check and a timing run must follow any change
+that uses a flop.
 
-Spare flops stay out of the scan chains: their scan enable and scan input are
-tied low with the rest. Spare cells are therefore untested until used, and a
-flop that a change uses is outside the chains, and its logic untested by
-scan, unless the change also restitches it into the chain of its leaf (one
-more flop in that chain and a new ``scan_chains.txt``).
+Spare flops stay out of the scan chains: their clock, scan enable and scan
+input are tied low with the rest. Spare cells are therefore untested until
+used. A flop that a change uses is outside the chains unless the change also
+restitches it into the chain of its leaf, so its state is unknown to the
+pattern generator and must be masked, and its logic goes untested by scan.
+Restitching adds one flop to that chain, changes ``scan_chains.txt`` and
+needs shift-mode hold (+11.6 ps at FF in release 2.0) signed off again.
 
 The goals of release 2.1 (``signoff/rx_deaggregator_spares.toml``): no cell
 of release 2.0 moved, removed or resized (filler aside), at most the planned
-1,786 cells added, setup and hold worst slack in every mode and corner not
-below release 2.0's sign-off figure less 2 ps, standard-cell area at most
-release 2.0's plus the spare area (11,056.8 um2), and power at most release
-2.0's plus the planned leakage (256.2133 mW).
+1,974 cells added and the 94 tie nets routed, setup and hold worst slack in
+every mode and corner not below release 2.0's sign-off figure less 2 ps,
+standard-cell area at most release 2.0's plus the spare area (11,067.8 um2),
+and power at most release 2.0's plus the planned leakage (256.2135 mW).
 
 Power
 -----

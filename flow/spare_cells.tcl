@@ -210,7 +210,8 @@ foreach cluster $clusters {
       continue
     }
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      # The flop's clock pin is of type CLOCK, and is tied as well.
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
         [$inst findITerm [$mterm getName]] connect $tie_net
         incr tied
       }

@@ -125,8 +125,9 @@ def main():
     platform = Path(arguments.platform)
     sizes = lef_sizes(glob.glob(str(platform / "lef/asap7sc7p5t_28_*_1x_*.lef")))
     leakage = liberty_leakage(glob.glob(str(platform / "lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*")))
+    slow_leakage = liberty_leakage(glob.glob(str(platform / "lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*")))
     for cell in cluster:
-        if cell["master"] not in sizes or cell["master"] not in leakage:
+        if cell["master"] not in sizes or cell["master"] not in leakage or cell["master"] not in slow_leakage:
             fail(f"{cell['master']} is missing from the LEF or the typical Liberty")
 
     # Standard-cell sites, sampled along every row; the core spans the rows
@@ -216,6 +217,7 @@ def main():
     area = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] * cell["count"] for cell in cluster)
     sites = sum(round(sizes[cell["master"]][0] / 0.054) * cell["count"] for cell in cluster)
     leak = sum(leakage[cell["master"]] * cell["count"] for cell in cluster)
+    slow_leak = sum(slow_leakage[cell["master"]] * cell["count"] for cell in cluster)
     total = len(kept)
 
     with open(arguments.clusters_out, "w", newline="") as handle:
@@ -255,9 +257,10 @@ def main():
               "     - -",
               "   * - all", f"     - {total}", "     - -", "     - -", "",
               f"- Spare cells: {total * per_cluster} ({total * (per_cluster - 2)} spares and {total * 2} tie cells), "
-              f"{total * area:.2f} um2, {100 * total * area / cell_area:.2f}% of release 2.0's "
-              f"{cell_area:.1f} um2 of standard cells (netlist, fill and taps aside).",
-              f"- Leakage added: {total * leak / 1e9:.4f} mW at TT by the Liberty's default state.",
+              f"{total * area:.4f} um2, {100 * total * area / cell_area:.2f}% of release 2.0's "
+              f"{cell_area:.4f} um2 of standard cells (netlist, fill and taps aside); the two together {cell_area + total * area:.4f} um2.",
+              f"- Leakage added: {total * leak / 1e9:.4f} mW at TT and {total * slow_leak / 1e9:.4f} mW at SS by the "
+              "Liberty's default state.",
               f"- Largest Manhattan distance from a standard-cell site to the nearest cluster point: "
               f"{worst_all:.1f} um over the core, {worst_inside:.1f} um outside the {arguments.band:g} um east band "
               f"(sites sampled every {SITE_SAMPLE} sites; worst at ({worst_site[0]:.1f}, {worst_site[1]:.1f}) and "

@@ -31,17 +31,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "Release 2.1 adds spare cells (instances and tie nets named spare_*) to release 2.0's routed database for later metal-only changes; their inputs are tied within each cluster and their outputs are open, so they change no logic of release 2.0, whose cells, places, nets and clock tree stay as they are."
 
-# The spares' inputs are tied low, so their outputs are constant until a change uses them.
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "Spare cells for metal-only changes: each input is tied to its cluster's TIELO cell and each output is left open until a change rewires the cell."
+# The structure check reads constant outputs at the block's ports only, so the spares' open outputs
+# need no [[allow]] entry, and one would match nothing.
 
 # Goals of the spare population, set before the first spare run (doc/specification.rst, Floorplan,
-# Spare cells): no cell of release 2.0 moved, removed or resized, at most the planned 1,786 cells
-# added, the planned area and leakage on top of release 2.0's sign-off figures, and setup and hold
-# at most 2 ps under release 2.0's sign-off figures (+15.3 ps and +8.0 ps, the worst over both
-# modes and all corners; each mode and corner is compared by scripts/spare_slack.py).
+# Spare cells): no cell of release 2.0 moved, removed or resized, at most the planned 1,974 cells
+# added and the 94 tie nets routed, the planned area and leakage on top of release 2.0's figures,
+# and setup and hold at most 2 ps under release 2.0's sign-off figures (+15.3 ps and +8.0 ps, the
+# worst over both modes and all corners; make spare_slack compares each mode and corner).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -56,15 +53,19 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1786
+max = 1974
+
+[[goal]]
+figure = "nets_rerouted"
+max = 94
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11056.8
+max = 11067.8
 
 [[goal]]
 figure = "power_mw"
-max = 256.2133
+max = 256.2135
 
 [[goal]]
 figure = "setup_slack_ns"
