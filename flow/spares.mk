@@ -118,7 +118,7 @@ doc/images/2.1/spares.png: IMAGES_DIR := doc/images/2.1
 doc/images/2.1/spares.png: $(SPARE_FINAL)/rx_deaggregator.def scripts/layout_drawing.py
 	mkdir -p doc/images/2.1
 	$(call run_picture,$(DRAW) spares $< $(PICTURES_DIR)/spares.png --lef $(PICTURE_LEF) --width 600 \
-	  --band $(call SPARE_SETTING,issue_band_width) --core-margin 4.32 --mark 2.0 --title "Spare cells of release 2.1",spares)
+	  --band $(call SPARE_SETTING,issue_band_width) --core-margin 4.32 --mark 2.0 --title "Release 2.1",spares)
 
 # Setup and hold of release 2.1's sign-off run against release 2.0's, mode by mode and corner by
 # corner (runs/slack_2.0.csv, from the slack items of release 2.0's sign-off), at most 2 ps under

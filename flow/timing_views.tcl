@@ -87,11 +87,24 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# A spare flop waits with its clock pin on its cluster's tie net, and is no sink until a change uses it.
+proc tied_spare {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  expr {[string match spare_* [get_full_name [$pin instance]]] && $net ne ""
+        && [string match spare_*_lo [get_full_name $net]]}
+}
+
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
+  if {[tied_spare $pin]} {
+    incr spares
+  } elseif {![get_property [$pin instance] is_macro]} {
     add_sink $pin
   }
+}
+if {$spares > 0} {
+  puts "timing views: $spares spare flops with their clock tied left out"
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
