@@ -639,6 +639,62 @@ must cover its wire, its setup and any lag of its capture clock behind the
 block's ``core_clk`` pin, exactly as at 1.0 GHz. The ten worst setup and hold
 paths of each mode and corner of the same run are in ``runs/paths/2.0``.
 
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0 with 94 clusters of spare cells in its free sites
+(the specification's Spare cells part, ``runs/spare_cells.rst``). Nothing of
+release 2.0 moved or changed: outline, pins, pin order, function, constraints
+and clock tree are release 2.0's, and the top takes release 2.1's views
+(``views/2.1``) in place of 2.0's with no other change. Its Liberty models
+differ from 2.0's only where the new tie wires add a little capacitance to a
+neighbouring port net (3 aF on the worst), and its scan chain list names the
+188 spare flops that stay out of the chains.
+
+.. figure:: images/2.1/spares.png
+   :width: 60%
+
+   The spare cells of release 2.1 over the block (``make spares_picture``,
+   from ``build/spares/final/rx_deaggregator.def``). Each cluster lies within
+   a few um of its planned point; the east issue band keeps none.
+
+Each cluster holds 2 scan flops, 4 inverters, 2 NAND2, 2 NOR2, an AND2, an
+OR2, an AO21, an OA21, an AO22, an OA22, an XOR2, an XNOR2 and a BUFx4, all
+LVT, with a ``TIELOx1`` that ties every input (the flops' clock, scan enable
+and scan input included) and a ``TIEHIx1`` whose output is a constant 1 for a
+change. Instances are named ``spare_<cluster>_<cell>``, with ``_<index>``
+where a cluster has two (``spare_c07_nand2_1``), and each cluster's tie net
+``spare_<cluster>_lo``. ``flow/spare_clusters.csv`` gives each cluster's
+planned point and ``build/spares/reports/spare_cells.tsv`` every cell's place.
+
+A metal-only change on release 2.1 is made as a stage on its routed database,
+in the router's incremental session, the way ``flow/spare_cells.tcl`` added
+the spares:
+
+1. Choose the cluster nearest the logic to be changed that still holds the
+   cells needed, and keep a far change's wire on its ``BUFx4``, since a
+   small gate driving 50 um of wire costs about 28 ps at SS.
+2. Take each input that the change uses off its tie net and onto the logic
+   net, and join the spare's output to its loads. Unused inputs stay tied;
+   unused outputs stay open.
+3. A flop takes its clock from an ungated ``core_clk`` leaf buffer outside
+   the offset groups, or from the clock gate copy whose enable is the new
+   bit's own, never from an issue-band or ``txf_clk`` leaf. Its reset goes
+   through the cluster's AND2 and an inverter, as every flop resets
+   synchronously.
+4. Destroy the wires of every net whose pins changed, end the incremental
+   session and route. No cell is placed, moved or resized, so the change is
+   judged with ``[frozen]`` keeping ``base_layers`` against release 2.1's
+   DEF.
+5. Run the clock tree check and the timing of every mode and corner again
+   where a flop was used, and, if the flop joins a chain, the scan chain view
+   and the shift-mode hold. A used flop left out of the chains must be masked
+   by the pattern generator.
+
+The spare check then reports each used cell's pins as off their tie net,
+since it compares the database with the whole plan; a change lists its used
+cells in the spare plan's record and leaves them out of the check.
+
 Hand-off views
 --------------
 

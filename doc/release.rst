@@ -293,6 +293,279 @@ Release 1.0, 1.1 and 1.2 stay the 1.0 GHz grade and build as before.
      - ``build/views_2.0/``
      - ``make grade_views``
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with 94 clusters of spare cells placed into its
+free sites, for a functional fix after the base layers are fixed: 1,974 cells
+(188 scan flops, 1,598 gates and 188 tie cells), 226.1 um2 or 2.09% of the
+standard-cell area. Nothing of release 2.0 moved, was removed or resized,
+and its function, constraints, clock tree and timing are release 2.0's. The
+plan is the specification's Spare cells part, the stage ``flow/spare_cells.tcl``
+run by ``make spares_final`` (``flow/spares.mk``) on release 2.0's
+routed database, and the record ``runs/spare_cells.rst``. Its sign-off
+configuration, ``signoff/rx_deaggregator_spares.toml``, takes the grade's
+limits unchanged and holds ports, pins, pin order, outline, placement, clock
+tree, logic and netlist to release 2.0's routed DEF, with the spares excepted
+by name. The integration notes (Release 2.1, spare cells) say how a
+metal-only change uses them.
+
+.. figure:: images/2.1/spares.png
+   :width: 60%
+
+   The spare cells of release 2.1 over the block (``make spares_picture``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/spares/final/rx_deaggregator.gds`` (copy in
+       ``build/views_2.1``)
+     - ``make spares_final``, then ``make spares_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/2.1/rx_deaggregator.lef``
+     - ``make spares_views spares_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/2.1/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make spares_views spares_views_commit``
+   * - SDC of the functional and shift modes, from
+       ``constraints/release_2.0``
+     - ``views/2.1/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make spares_views spares_views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/2.1/skew_schedule.csv``
+     - ``make spares_views spares_views_commit``
+   * - scan chain list, with the count of spare flops outside the chains
+     - ``views/2.1/scan_chains.txt``
+     - ``make spares_views spares_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_2.1/``
+     - ``make spares_views``
+
+Targets and results by release
+==============================
+
+Release 1.0's figures come from ``make final`` at ``67ee83f``, 1.1's from the
+ECO build of ``6a9f4eb``, 1.2's from the recovery build of ``301bf71`` (final
+DEF sha256 ``7ce4c8e9...``) and 2.0's from the grade build of ``83086eb``
+(final DEF sha256 ``6814434d...``, sign-off run ``signoff run
+signoff/rx_deaggregator_1100mhz.toml -j 10 --record``, own checks ``make
+grade_checks``; record ``runs/speed_grade.rst``). Each has its sign-off run
+with ``--record`` (in ``runs/signoff.csv``, for 1.2 ``signoff run
+signoff/rx_deaggregator_recovery.toml -j 10 --record``) and its own checks
+(``make recovery_checks`` for 1.2). The clean ``make signoff`` of ``8e791f9`` (Clean sign-off, below) gave the same figures. Release 2.1's figures stand in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.0
+     - 1.1 (ECO)
+     - 1.2 (recovery)
+     - 2.0
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks pass
+     - SIGNOFF PASS, 32 checks pass
+     - SIGNOFF PASS, 32 checks pass (31 in the run that wrote the record)
+     - SIGNOFF PASS, 31 checks pass
+     - recorded runs; the clean ``make signoff`` gave SIGNOFF PASS for all
+       four (30, 31, 31 and 31 checks, ``lock`` not applicable in a clone)
+   * - power at the workload, of which the macros take 176.6 mW in every
+       release (an estimate, the Liberty figure plus the power that the
+       specification states for each macro)
+     - goal of 1.2 at most 229.03 mW (1.1 less the estimated gains)
+     - 229.2 mW
+     - 229.31 mW
+     - 228.44 mW (-0.86 mW)
+     - 256.21 mW at 1.1 GHz (232.9 mW per GHz, 1.2: 228.4), macros 193.9 mW
+       with the stated 1.1 times
+     - sign-off ``power``, ``goals``
+   * - standard-cell area
+     - goal of 1.2 at most 10,154 um2
+     - 10,173.3 um2
+     - 10,261.9 um2
+     - 10,153.7 um2 (-108.2 um2)
+     - 10,841.6 um2
+     - sign-off ``placement``, ``goals``
+   * - size of the change
+     - added at most 2,000 (1.1) or 100 (1.2), moved 0
+     - -
+     - 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted
+     - 22 added (16 tail latches, 6 frame-input delay cells), 225 removed,
+       8,249 resized (swapped or down-sized), 0 moved, 16,543 nets rerouted
+     - a new layout from synthesis
+     - sign-off ``frozen``, ``goals``
+   * - frozen ports, pins, pin order, outline, placement and clock tree (1.2
+       also logic)
+     - unchanged but the listed cells
+     - -
+     - pass (80 removed gates and 28 new flops listed)
+     - pass (225 removed delay cells and 16 tail latches listed)
+     - pass (ports, pins, pin order and outline against 1.2's DEF)
+     - sign-off ``frozen``
+   * - setup WNS, func, SS / TT / FF
+     - 0, and for 1.2 not under 1.1's figure or 10 ps
+     - +13.7 / +81.0 / +113.5 ps
+     - +13.7 / +81.0 / +113.5 ps
+     - +14.2 / +82.1 / +114.5 ps
+     - +15.3 / +73.6 / +103.6 ps at 909 ps
+     - sign-off ``slack``
+   * - hold WNS, func, SS / TT / FF
+     - as for setup
+     - +24.3 / +16.2 / +3.0 ps
+     - +24.7 / +15.7 / +2.9 ps
+     - +19.9 / +14.9 / +3.0 ps
+     - +17.5 / +13.0 / +8.0 ps
+     - sign-off ``slack``
+   * - setup / hold WNS, shift, SS
+     - as for setup
+     - +226.6 / +29.7 ps (hold +10.1 ps at FF)
+     - +84.0 / +29.7 ps (hold +10.1 ps at FF)
+     - +93.6 / +29.7 ps (hold +10.5 ps at FF)
+     - +18.2 / +28.3 ps (hold +11.6 ps at FF)
+     - sign-off ``slack``
+   * - endpoints within 10 ps of failing, SS setup / FF hold
+     - reported
+     - -
+     - 0 / 205
+     - 0 / 195
+     - 0 / 23
+     - ``scripts/slack_histogram.py`` on the sign-off runs
+   * - lane rate, workload (``beat_rate_pct``)
+     - at least 95
+     - 96.75
+     - 96.75
+     - 96.75
+     - 96.75
+     - sign-off ``bench``, ``test=workload``
+   * - four starts after an open, idle cap 32
+     - input figure at least 87
+     - -
+     - 87.70
+     - 87.70 (84.86 lanes)
+     - 87.70 (84.86 lanes)
+     - sign-off ``bench``, ``then=four_starts_open``
+   * - busy source beside seven idle ones
+     - at least 0.35 reads a cycle
+     - 0.48
+     - 0.48
+     - 0.48
+     - 0.48
+     - sign-off ``bench``, ``then=idle_grants``
+   * - bench runs
+     - all pass, RTL and netlists
+     - 12 of 12, gate-level runs pass
+     - 12 of 12 (19 cases), gate-level runs pass
+     - as 1.1
+     - 12 of 12 (19 cases), gate-level runs pass
+     - sign-off ``bench``, ``gatesim``
+   * - coverage, lines and branches
+     - 90%
+     - 100% lines, 99.41% branches
+     - 100% lines (1,433), 99.43% branches
+     - as 1.1
+     - 100% lines, 99.43% branches
+     - sign-off ``coverage``
+   * - mutants, all / control
+     - 85% / 70%
+     - 96.7% / 90%
+     - 96.7% / 90% (3 survivors, under Open)
+     - as 1.1
+     - 96.7% / 90%
+     - sign-off ``mutants``
+   * - planted faults
+     - each caught
+     - 14 of 14
+     - 5 of 5
+     - 5 of 5
+     - 5 of 5
+     - sign-off ``faults``
+   * - insertion delay at SS, ``core_clk``, ``txf_clk``
+     - 350 ps at every sink
+     - 332.0 ps, 176.8 ps
+     - 332.2 ps, 176.8 ps
+     - 333.4 ps, 176.2 ps
+     - 327.5 ps, 117.6 ps
+     - own clock tree check
+   * - skew at SS, sinks without offset, ``core_clk``, ``txf_clk``
+     - 80 ps
+     - 32.2 ps, 11.1 ps
+     - 31.8 ps, 11.1 ps
+     - 33.3 ps, 10.9 ps
+     - 33.2 ps, 0.9 ps
+     - own clock tree check
+   * - skew schedule at SS, macros, issue registers
+     - plan -50 ps and -120 ps, each group within 15 ps
+     - -54.9 ps, -120.6 ps
+     - -55.0 ps, -120.8 ps
+     - -55.1 ps, -121.0 ps
+     - -51.7 ps, -120.3 ps (plan -50 and -115 ps), reset synchronizer -112.9
+       ps (plan -105 ps)
+     - own clock tree check
+   * - hold buffers
+     - under 10% of standard-cell area
+     - 2.94%
+     - 2.92% (4,407)
+     - 2.80% (4,188 cells)
+     - 2.80% (4,386 cells)
+     - own cell check
+   * - SLVT share
+     - at most 28%
+     - 16.84% of 59,656
+     - 16.78% of 60,494
+     - 8.97% of 60,291 standard cells
+     - 25.91% of 64,518 standard cells
+     - own cell check
+   * - starting utilization, outline
+     - 52%, about 3:2, die at most 69,000 um2
+     - 52.5% at scan stitching, die 216.00 x 317.52 um (68,584 um2)
+     - the floorplan of 1.0 (``frozen``)
+     - as 1.1
+     - 52.7% at scan stitching, the die of 1.2 (``frozen``)
+     - floorplan checks, sign-off ``goals``
+   * - scan chains
+     - 16, every chain shifts
+     - 16 of 16
+     - 16 of 16
+     - 16 of 16 on the routed netlist, tail latches included
+     - 16 of 16 on the routed netlist, chains of 847 to 867 flops
+     - own scan flush
+   * - electrical, routing, DRC, LVS
+     - no violation, no marker
+     - pass
+     - pass
+     - pass
+     - pass
+     - sign-off ``electrical``, ``routing``, ``drc``, ``lvs``
+   * - static IR drop
+     - 3% (2% design target)
+     - 1.47%
+     - 1.47% (10.3 mV)
+     - 1.46% (10.2 mV)
+     - 1.46% (10.2 mV)
+     - sign-off ``ir``
+   * - equivalence, RTL match, crossings, structure
+     - pass
+     - pass
+     - pass
+     - pass (against 1.1's patched RTL)
+     - pass (against 1.1's patched RTL)
+     - sign-off ``equiv``, ``rtl``, ``crossings``, ``structure``
+   * - hand-off views
+     - equal to the committed views
+     - 8 of 8 (``views/``)
+     - 8 of 8 (``views/1.1``)
+     - 8 of 8 (``views/1.2``)
+     - 8 of 8 (``views/2.0``)
+     - sign-off ``rebuilt``
+
+
 Clean sign-off
 ==============
 
