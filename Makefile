@@ -44,8 +44,8 @@ scan_ci:
 # sign-off command does not measure. Every part runs; any failure fails the target. The two chains
 # share nothing, so make -j2 builds them side by side. The sign-off runs of 2.0 and 2.1 (each
 # exception audit takes over an hour on one thread) go one after the other beside the three runs
-# of the 1.x chain, which go one at a time, since three runs at once would not fit the memory;
-# their log is printed at the end.
+# of the 1.x chain, which go one at a time, so that no more than two runs share the machine's
+# memory; their log is printed at the end.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml

@@ -152,3 +152,42 @@ rx_deaggregator_recovery,setup_slack_ns,0.014248
 rx_deaggregator_recovery,synth_cells,46833
 rx_deaggregator_recovery,timed_endpoints,64298
 rx_deaggregator_recovery,wire_length_um,966736
+rx_deaggregator_spares,bench_beat_rate_pct,96.75
+rx_deaggregator_spares,bench_busy_source_read_rate,0.48
+rx_deaggregator_spares,bench_cycles,5536
+rx_deaggregator_spares,bench_four_starts_input_pct,77.15
+rx_deaggregator_spares,bench_four_starts_lane_pct,83.89
+rx_deaggregator_spares,bench_four_starts_open_input_pct,87.7
+rx_deaggregator_spares,bench_four_starts_open_lane_pct,84.86
+rx_deaggregator_spares,bench_frames_overflow,0
+rx_deaggregator_spares,bench_mixed_input_pct,100
+rx_deaggregator_spares,bench_mixed_lane_pct,85.75
+rx_deaggregator_spares,bench_one_beat_input_pct,86.5
+rx_deaggregator_spares,bench_one_beat_lane_pct,72.25
+rx_deaggregator_spares,bench_one_unit_input_pct,52.73
+rx_deaggregator_spares,bench_one_unit_lane_pct,93.75
+rx_deaggregator_spares,bench_paired_classes_input_pct,100
+rx_deaggregator_spares,bench_paired_classes_lane_pct,96.88
+rx_deaggregator_spares,bench_posted_stream_input_pct,100
+rx_deaggregator_spares,bench_posted_stream_lane_pct,96.78
+rx_deaggregator_spares,bench_quiet_holders_busy_read_rate,0.035
+rx_deaggregator_spares,bench_single_source_beat_rate_pct,96.88
+rx_deaggregator_spares,bench_single_source_input_pct,100
+rx_deaggregator_spares,bench_three_beat_input_pct,100
+rx_deaggregator_spares,bench_three_beat_lane_pct,83.4
+rx_deaggregator_spares,bench_workload_begin_ns,442.3
+rx_deaggregator_spares,bench_workload_end_ns,2305.9
+rx_deaggregator_spares,bench_workload_input_pct,100
+rx_deaggregator_spares,cell_area_um2,11067.8
+rx_deaggregator_spares,core_area_um2,64049.4
+rx_deaggregator_spares,die_area_um2,68584.3
+rx_deaggregator_spares,excepted_endpoints,11176
+rx_deaggregator_spares,exceptions,25
+rx_deaggregator_spares,hold_slack_ns,0.009123
+rx_deaggregator_spares,max_delays_ns,0.909
+rx_deaggregator_spares,period_ns,0.909
+rx_deaggregator_spares,power_mw,256.218
+rx_deaggregator_spares,setup_slack_ns,0.015261
+rx_deaggregator_spares,synth_cells,46609
+rx_deaggregator_spares,timed_endpoints,64522
+rx_deaggregator_spares,wire_length_um,961527
