@@ -658,7 +658,7 @@ the project's own checks on its database.
      - Every input that is not a supply pin is tied.
      - the spare check (every input on its tie net); sign-off
        ``structure`` and ``constrained``
-     - open until the spare run
+     - closed: 4,042 inputs tied (43 a cluster), clock pins included; structure, constrained and the spare check pass
    * - SP2
      - The ``[[allow]]`` entry for constant outputs named ``spare_*``, but
        the structure check looks for constant outputs at the block's ports
@@ -666,7 +666,7 @@ the project's own checks on its database.
      - high
      - The entry is left out; the configuration says why.
      - sign-off ``structure``
-     - open until the spare run
+     - closed: structure passes with no entry
    * - SP3
      - "The nearest ``core_clk`` leaf" for a spare flop is a clock gate copy
        for 58 of 94 cluster points, an issue-band leaf (115 ps early) for 6
@@ -691,7 +691,7 @@ the project's own checks on its database.
        leakage (256.2135 mW). The tie nets do not switch, and a rerouted
        net of release 2.0 would show in ``nets_rerouted`` (SP5).
      - sign-off ``power`` and ``goals``
-     - open until the spare run
+     - open: power 256.2180 mW against 256.2135; leakage +0.0023 mW as planned, switching +0.0047 mW from the tie wires' neighbours and the moved nets (``signoff/pending``)
    * - SP5
      - Slack was bounded only as the worst over all modes and corners, and
        no goal bounded the nets that the router touches.
@@ -700,7 +700,7 @@ the project's own checks on its database.
        2.0's, at most 2 ps under; the goal ``nets_rerouted`` is at most 94,
        the tie nets.
      - ``make spare_slack``; sign-off ``goals``
-     - open until the spare run
+     - partly closed: every slack item within 2 ps (the largest change -0.2 ps); nets rerouted 250 against 94, open (``signoff/pending``)
    * - SP6
      - A register bit takes 5 to 6 cells (the write enable's complement, the
        active-high reset's complement, the flop's true output), so the bit
@@ -725,7 +725,7 @@ the project's own checks on its database.
        its window for such a cluster, and the spare check bounds the reach
        from each site to the farthest cell of a cluster.
      - the spare check (reach)
-     - open until the spare run
+     - closed: ``c80``'s flops lie 12.6 um from its point; reach 25.5 um against the check's 35 um
    * - SP8
      - The reach is a Manhattan distance through the macros; around them the
        worst site is 33.2 um away, 4,534 sites (0.25%) lie over 25 um, and
@@ -750,4 +750,4 @@ the project's own checks on its database.
        2.0's 10,841.6151 um2 plus the planned 226.1358 um2, rounded up to
        11,067.8 um2.
      - ``runs/spare_plan.rst``; sign-off ``goals``
-     - open until the spare run
+     - closed: area 11,067.75 um2 against 11,067.8

@@ -310,6 +310,13 @@ tree, logic and netlist to release 2.0's routed DEF, with the spares excepted
 by name. The integration notes (Release 2.1, spare cells) say how a
 metal-only change uses them.
 
+Release 2.1 is not signed off. Its sign-off run passes 30 checks, frozen,
+equivalence, slack, DRC and LVS among them, and misses two goals: power is
+256.2180 mW against at most 256.2135 mW, release 2.0's power plus the planned
+leakage, because the tie wires add switching power to their neighbours; and
+the router moved 156 nets of release 2.0 for the tie wires against a goal of
+none. Both stand in ``signoff/pending`` and under `Open points`_.
+
 .. figure:: images/2.1/spares.png
    :width: 60%
 
@@ -613,6 +620,16 @@ the three 1.x runs, within the configurations' ``patience = 3``.
 
 Open points
 ===========
+
+Release 2.1's goals
+   The spare population misses its power goal by 0.0045 mW (256.2180 against
+   256.2135 mW): the leakage came out as planned (+0.0023 mW), but the tie
+   wires and the 156 nets of release 2.0 that the router moved for them add
+   +0.0047 mW of switching power, which the plan did not count. The moved
+   nets also miss the goal on nets rerouted (250 against the 94 tie nets).
+   Holding release 2.0's wires with the database's don't-touch flag moved the
+   same nets, a site of filler beside each spare left 140, and fixed wires
+   left 6 spare pins without access (``runs/spare_cells.rst``).
 
 Surviving mutants
    Three mutants survive the sign-off runs: the realigner's tail-lane append

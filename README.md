@@ -6,7 +6,8 @@ sources back into sequence order through a four-frame window, acknowledges
 them cumulatively to the transmit framer, and issues their PCIe TLPs onto the
 1,024-bit crossbar issue bus in PCIe order. The block is built flat in ASAP7
 with 23 SRAM macros, at 1.0 GHz (releases 1.0 to 1.2) and as a 1.1 GHz grade
-(release 2.0) in the same outline and with the same pins.
+(release 2.0, and 2.1 with spare cells) in the same outline and with the
+same pins.
 
 <img src="doc/images/routed.png" alt="Routed layout of release 1.0" width="300">
 
@@ -22,64 +23,76 @@ north band, the issue bus on the east edge and the frame input on the west.
 | 1.1 | the `GRANT_CAPS` register, as a functional ECO on 1.0's routed database | ECO build of `ccecfe9` | `signoff/rx_deaggregator_eco.toml` | `views/1.1` |
 | 1.2 | 1.1 with less power and area, scan chains on the falling edge of `scan_clk` | recovery build of `301bf71` | `signoff/rx_deaggregator_recovery.toml` | `views/1.2` |
 | 2.0 | the 1.1 GHz grade (`core_clk` 909 ps) with 1.1's function and 1.2's outline, pins and scan interface, built anew from synthesis | grade build of `83086eb` (`flow/grade.mk`) | `signoff/rx_deaggregator_1100mhz.toml` | `views/2.0` |
+| 2.1 | 2.0 with 94 clusters of spare cells in its free sites, for metal-only changes | spare build of `f9e81c5` (`flow/spares.mk`) | `signoff/rx_deaggregator_spares.toml` | `views/2.1` |
 
-All four releases are signed off with SIGNOFF PASS (1.0 also with
-`--release`) and the project's own checks. One clean `make -j2 signoff` of
-`8e791f9` (a fresh clone, empty HOME, 172 minutes) rebuilt all four
-with the recorded DEFs (1.0 `2d60fe17...`, 1.1 `93ab230c...`, 1.2
-`7ce4c8e9...`, 2.0 `6814434d...`) and all 32 committed views byte for byte,
-gave SIGNOFF PASS for the four configurations, passed every own check on each
-database and exited 0; every figure of `runs/signoff.csv` came out the same
-(`doc/release.rst`, Clean sign-off). Later commits change CI, add an
-analysis script and change documents.
-`signoff/pending` is empty. The adapter top must follow release 1.2's scan
-timing (`doc/integration.rst`, Release 1.2) with either grade, and take the
-grade's clock, views and power (`doc/integration.rst`, Release 2.0).
+Releases 1.0 to 2.0 are signed off with SIGNOFF PASS (1.0 also with
+`--release`) and the project's own checks; one clean `make -j2 signoff` of
+`8e791f9` rebuilt all four with the recorded DEFs and views and passed
+(`doc/release.rst`, Clean sign-off). Release 2.1 is not signed off: its
+sign-off run passes 30 checks and misses two of its goals, power by 0.0045
+mW and nets rerouted (250 against 94), which stand open in
+`signoff/pending` with their causes (`runs/spare_cells.rst`). The adapter top
+can take release 1.2 at 1.0 GHz or, at 1.1 GHz, release 2.0 or 2.1 in the
+same slot; it follows release 1.2's scan timing with either grade
+(`doc/integration.rst`).
+
+<img src="doc/images/2.1/spares.png" alt="Spare cells of release 2.1" width="300">
+
+Release 2.1's spares over the block (`make spares_picture`): clusters of 19
+spare cells and 2 tie cells on a 40 um grid, with more beside the control
+units and where the grid left a site over 25 um from a cluster; the cells lie
+a median 1.5 um (at most 12.6 um) from their cluster's point, and the east
+issue band keeps none.
 
 ## Targets and results
 
-Release 1.0's figures come from `make final` at `67ee83f`, 1.1's from the ECO
-build of `6a9f4eb`, 1.2's from the recovery build of `301bf71` (final DEF
-sha256 `7ce4c8e9...`) and 2.0's from the grade build of `83086eb` (final DEF
-sha256 `6814434d...`, sign-off run `signoff run
-signoff/rx_deaggregator_1100mhz.toml -j 10 --record`, own checks `make
-grade_checks`; record `runs/speed_grade.rst`). Each has its sign-off run with `--record` (in
-`runs/signoff.csv`, for 1.2 `signoff run signoff/rx_deaggregator_recovery.toml
--j 10 --record`) and its own checks (`make recovery_checks` for 1.2). The
-clean run above gave the same figures.
+The releases that the adapter top can take now. Release 1.2's figures come
+from the recovery build of `301bf71` (final DEF sha256 `7ce4c8e9...`) and
+its sign-off run `signoff run signoff/rx_deaggregator_recovery.toml -j 10
+--record`, with `make recovery_checks`; release 2.1's from the spare build of
+`f9e81c5` (final DEF sha256 `3a350f41...`), its sign-off run `signoff run
+signoff/rx_deaggregator_spares.toml -j 10 --record` and `make spares_checks`
+(record `runs/spare_cells.rst`). Release 2.1's 24 setup and hold items lie
+within 2 ps of release 2.0's (`make spare_slack`). Releases 1.0, 1.1 and 2.0
+stand in `doc/release.rst`, Targets and results by release.
 
-| target | limit | 1.0 | 1.1 (ECO) | 1.2 (recovery) | 2.0 | run |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | SIGNOFF PASS, 32 checks pass | SIGNOFF PASS, 32 checks pass (31 in the run that wrote the record) | SIGNOFF PASS, 31 checks pass | recorded runs; the clean `make signoff` gave SIGNOFF PASS for all four (30, 31, 31 and 31 checks, `lock` not applicable in a clone) |
-| power at the workload, of which the macros take 176.6 mW in every release (an estimate, the Liberty figure plus the power that the specification states for each macro) | goal of 1.2 at most 229.03 mW (1.1 less the estimated gains) | 229.2 mW | 229.31 mW | 228.44 mW (-0.86 mW) | 256.21 mW at 1.1 GHz (232.9 mW per GHz, 1.2: 228.4), macros 193.9 mW with the stated 1.1 times | sign-off `power`, `goals` |
-| standard-cell area | goal of 1.2 at most 10,154 um2 | 10,173.3 um2 | 10,261.9 um2 | 10,153.7 um2 (-108.2 um2) | 10,841.6 um2 | sign-off `placement`, `goals` |
-| size of the change | added at most 2,000 (1.1) or 100 (1.2), moved 0 | - | 918 added, 106 removed, 0 resized, 0 moved, 1,607 nets rerouted | 22 added (16 tail latches, 6 frame-input delay cells), 225 removed, 8,249 resized (swapped or down-sized), 0 moved, 16,543 nets rerouted | a new layout from synthesis | sign-off `frozen`, `goals` |
-| frozen ports, pins, pin order, outline, placement and clock tree (1.2 also logic) | unchanged but the listed cells | - | pass (80 removed gates and 28 new flops listed) | pass (225 removed delay cells and 16 tail latches listed) | pass (ports, pins, pin order and outline against 1.2's DEF) | sign-off `frozen` |
-| setup WNS, func, SS / TT / FF | 0, and for 1.2 not under 1.1's figure or 10 ps | +13.7 / +81.0 / +113.5 ps | +13.7 / +81.0 / +113.5 ps | +14.2 / +82.1 / +114.5 ps | +15.3 / +73.6 / +103.6 ps at 909 ps | sign-off `slack` |
-| hold WNS, func, SS / TT / FF | as for setup | +24.3 / +16.2 / +3.0 ps | +24.7 / +15.7 / +2.9 ps | +19.9 / +14.9 / +3.0 ps | +17.5 / +13.0 / +8.0 ps | sign-off `slack` |
-| setup / hold WNS, shift, SS | as for setup | +226.6 / +29.7 ps (hold +10.1 ps at FF) | +84.0 / +29.7 ps (hold +10.1 ps at FF) | +93.6 / +29.7 ps (hold +10.5 ps at FF) | +18.2 / +28.3 ps (hold +11.6 ps at FF) | sign-off `slack` |
-| endpoints within 10 ps of failing, SS setup / FF hold | reported | - | 0 / 205 | 0 / 195 | 0 / 23 | `scripts/slack_histogram.py` on the sign-off runs |
-| lane rate, workload (`beat_rate_pct`) | at least 95 | 96.75 | 96.75 | 96.75 | 96.75 | sign-off `bench`, `test=workload` |
-| four starts after an open, idle cap 32 | input figure at least 87 | - | 87.70 | 87.70 (84.86 lanes) | 87.70 (84.86 lanes) | sign-off `bench`, `then=four_starts_open` |
-| busy source beside seven idle ones | at least 0.35 reads a cycle | 0.48 | 0.48 | 0.48 | 0.48 | sign-off `bench`, `then=idle_grants` |
-| bench runs | all pass, RTL and netlists | 12 of 12, gate-level runs pass | 12 of 12 (19 cases), gate-level runs pass | as 1.1 | 12 of 12 (19 cases), gate-level runs pass | sign-off `bench`, `gatesim` |
-| coverage, lines and branches | 90% | 100% lines, 99.41% branches | 100% lines (1,433), 99.43% branches | as 1.1 | 100% lines, 99.43% branches | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 96.7% / 90% | 96.7% / 90% (3 survivors, under Open) | as 1.1 | 96.7% / 90% | sign-off `mutants` |
-| planted faults | each caught | 14 of 14 | 5 of 5 | 5 of 5 | 5 of 5 | sign-off `faults` |
-| insertion delay at SS, `core_clk`, `txf_clk` | 350 ps at every sink | 332.0 ps, 176.8 ps | 332.2 ps, 176.8 ps | 333.4 ps, 176.2 ps | 327.5 ps, 117.6 ps | own clock tree check |
-| skew at SS, sinks without offset, `core_clk`, `txf_clk` | 80 ps | 32.2 ps, 11.1 ps | 31.8 ps, 11.1 ps | 33.3 ps, 10.9 ps | 33.2 ps, 0.9 ps | own clock tree check |
-| skew schedule at SS, macros, issue registers | plan -50 ps and -120 ps, each group within 15 ps | -54.9 ps, -120.6 ps | -55.0 ps, -120.8 ps | -55.1 ps, -121.0 ps | -51.7 ps, -120.3 ps (plan -50 and -115 ps), reset synchronizer -112.9 ps (plan -105 ps) | own clock tree check |
-| hold buffers | under 10% of standard-cell area | 2.94% | 2.92% (4,407) | 2.80% (4,188 cells) | 2.80% (4,386 cells) | own cell check |
-| SLVT share | at most 28% | 16.84% of 59,656 | 16.78% of 60,494 | 8.97% of 60,291 standard cells | 25.91% of 64,518 standard cells | own cell check |
-| starting utilization, outline | 52%, about 3:2, die at most 69,000 um2 | 52.5% at scan stitching, die 216.00 x 317.52 um (68,584 um2) | the floorplan of 1.0 (`frozen`) | as 1.1 | 52.7% at scan stitching, the die of 1.2 (`frozen`) | floorplan checks, sign-off `goals` |
-| scan chains | 16, every chain shifts | 16 of 16 | 16 of 16 | 16 of 16 on the routed netlist, tail latches included | 16 of 16 on the routed netlist, chains of 847 to 867 flops | own scan flush |
-| electrical, routing, DRC, LVS | no violation, no marker | pass | pass | pass | pass | sign-off `electrical`, `routing`, `drc`, `lvs` |
-| static IR drop | 3% (2% design target) | 1.47% | 1.47% (10.3 mV) | 1.46% (10.2 mV) | 1.46% (10.2 mV) | sign-off `ir` |
-| equivalence, RTL match, crossings, structure | pass | pass | pass | pass (against 1.1's patched RTL) | pass (against 1.1's patched RTL) | sign-off `equiv`, `rtl`, `crossings`, `structure` |
-| hand-off views | equal to the committed views | 8 of 8 (`views/`) | 8 of 8 (`views/1.1`) | 8 of 8 (`views/1.2`) | 8 of 8 (`views/2.0`) | sign-off `rebuilt` |
+| target | limit | 1.2 (1.0 GHz) | 2.1 (1.1 GHz) | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | not signed off: 30 checks pass, `goals` fails on power and nets rerouted (open in `signoff/pending`) | recorded runs |
+| power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.1: at most 2.0's 256.2108 plus the planned spare leakage, 256.2135 mW | 228.44 mW | 256.2180 mW, missed by 0.0045 mW (leakage +0.0023, switching of the tie wires' neighbours +0.0047) | sign-off `power`, `goals` |
+| standard-cell area | 1.2: at most 10,154 um2; 2.1: at most 11,067.8 um2 | 10,153.7 um2 | 11,067.75 um2 (2.0's 10,841.6 plus 226.1 of spares, 2.09%) | sign-off `placement`, `goals` |
+| size of the change | 1.2: at most 100 added, 0 moved; 2.1: at most 1,974 added, 0 moved, removed or resized, 94 nets rerouted | 22 added, 225 removed, 8,249 resized, 0 moved | 1,880 added (the 94 open tie-high cells aside), 0 moved, removed or resized, 250 nets rerouted (missed: 156 nets of 2.0 moved for the tie wires) | sign-off `frozen`, `goals` |
+| frozen against the start | unchanged but the listed cells | pass against 1.1 (logic, placement, clock tree, ports, pins) | pass against 2.0's DEF (ports, pins, pin order, outline, placement, clock tree, logic, netlist; `spare_*` excepted) | sign-off `frozen` |
+| setup WNS, func, SS / TT / FF | 0; 2.1: not under 2.0's less 2 ps in each mode and corner | +14.2 / +82.1 / +114.5 ps at 1,000 ps | +15.3 / +73.6 / +103.6 ps at 909 ps | sign-off `slack`, `make spare_slack` |
+| hold WNS, func, SS / TT / FF | as for setup | +19.9 / +14.9 / +3.0 ps | +17.5 / +13.2 / +9.1 ps | sign-off `slack` |
+| setup / hold WNS, shift, SS | as for setup | +93.6 / +29.7 ps (hold +10.5 ps at FF) | +18.0 / +28.3 ps (hold +11.6 ps at FF) | sign-off `slack` |
+| endpoints within 10 ps, SS setup / FF hold | reported | 0 / 195 | 0 / 2 (2.0: 0 / 23) | `scripts/slack_histogram.py` on the sign-off runs |
+| lane rate, workload | at least 95 | 96.75 | 96.75 | sign-off `bench` |
+| four starts after an open; busy source beside seven idle ones | at least 87; at least 0.35 | 87.70; 0.48 | 87.70; 0.48 | sign-off `bench` |
+| bench, gate-level runs | all pass | 12 of 12 (19 cases), pass | 12 of 12 (19 cases), pass | sign-off `bench`, `gatesim` |
+| coverage, mutants all / control, planted faults | 90%, 85% / 70%, each caught | 100% lines, 99.43% branches, 96.7% / 90%, 5 of 5 | as 1.2 | sign-off `coverage`, `mutants`, `faults` |
+| insertion delay at SS, `core_clk`, `txf_clk` | 350 ps | 333.4 ps, 176.2 ps | 327.5 ps, 117.7 ps | own clock tree check |
+| skew at SS, sinks without offset | 80 ps | 33.3 ps, 10.9 ps | 33.2 ps, 0.9 ps | own clock tree check |
+| skew schedule at SS, macros, issue registers, reset synchronizer | each group within 15 ps of plan | -55.1, -121.0 ps (plan -50, -120) | -51.7, -120.3, -112.9 ps (plan -50, -115, -105) | own clock tree check |
+| hold buffers; SLVT share | under 10% of area; at most 28% | 2.80%; 8.97% | 2.74%; 25.14% of 66,492 cells | own cell check |
+| scan chains | 16, every chain shifts | 16 of 16 | 16 of 16, the 188 spare flops outside them | own scan flush |
+| spare cells | as planned, inputs tied, outputs open, clear of straps and band, reach 35 um | - | 94 of 94 clusters, 4,042 inputs tied, reach 25.5 um | own spare check |
+| electrical, routing, DRC, LVS, equivalence, RTL, crossings, structure | pass | pass | pass | sign-off |
+| static IR drop | 3% (2% design target) | 1.46% (10.2 mV) | 1.46% (10.2 mV) | sign-off `ir` |
+| hand-off views | equal to the committed views | 8 of 8 (`views/1.2`) | 8 of 8 (`views/2.1`) | sign-off `rebuilt` |
 
 ## Open
 
+- Release 2.1 misses two goals, listed in `signoff/pending`: power is
+  256.2180 mW against 256.2135 (the plan counted the spares' leakage, +0.0023
+  mW as measured, but not the switching power that the tie wires add to
+  their neighbours, +0.0047 mW), and 156 nets of release 2.0 were moved for
+  the tie wires against a goal of none. Holding those wires left 6 spare
+  pins without access; no fix was found in this pass.
+- A clean `make signoff` with release 2.1 (five releases) was started from
+  `cdd6be4`; see the release note's Clean sign-off for what it gave.
+- The spare check compares the database with the whole plan, so the first
+  metal-only change must list the cells it uses for the check to leave out.
 - Three mutants survive, `issue_realigner.sv:172` (unreachable in a model
   check of the realigner), `register_port.sv:91` (line 99 in the ECO's copy,
   needs a write the interface forbids) and `release_engine.sv:535` (changes
@@ -110,12 +123,13 @@ clean run above gave the same figures.
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks, with the ECO copy's bench and the grade's early sign-off run (`.ci/run` runs them in three lanes side by side: 10 of 10 in 10.0 minutes on a clean clone of `2e9ab76` with an empty HOME, and 9 of 9 in 12.8 minutes at `7b6687e` beside two sign-off runs, within CI's 20-minute aim) |
+| `ci` | the landing checks, with the ECO copy's bench, the grade's early sign-off run and the spare and slack checks' bad inputs (`.ci/run` runs them in three lanes side by side: 12 of 12 in 9.3 minutes on a clean clone of `4aad8ab` with an empty HOME, beside a sign-off run, within CI's 20-minute aim) |
 | `final`, `eco_final`, `recovery_final` | release 1.0 through the routed GDS, the ECO of 1.1 on it, the recovery of 1.2 on that |
 | `views`, `eco_views`, `recovery_views` | hand-off views (the `_commit` targets copy the text views to `views/`, `views/1.1`, `views/1.2`) |
 | `grade_final`, `grade_views` | release 2.0, the 1.1 GHz grade, from synthesis to GDS, and its views (`grade_views_commit` copies them to `views/2.0`) |
 | `grade_analysis`, `grade_analysis_final` | release 1.2's or the grade's routed database timed at 909 ps, failing endpoints by class |
-| `signoff` | all four releases from a clean checkout, their sign-off configurations and the own checks on each database |
+| `spare_plan`, `spares_final`, `spares_views`, `spares_checks`, `spares_picture` | release 2.1: the spare plan from release 2.0's DEF (writes `flow/spare_clusters.csv` and `runs/spare_plan.rst`), the spare stage to GDS, its views (`spares_views_commit` copies them to `views/2.1`), its own checks (spare check, slack against 2.0, floorplan, clock tree, cells, scan flush) and its picture |
+| `signoff` | all five releases from a clean checkout, their sign-off configurations and the own checks on each database |
 | `model`, `eco_model` | the Murphi models (outside CI) |
 
 The project needs the machine's `signoff` command, whose SIGNOFF PASS is the
@@ -127,7 +141,7 @@ sign-off, and the tools that `tools/README.rst` lists with their versions.
 design review, the protocol models, the notes for the adapter top
 (`integration.rst`) and the release note (`release.rst`, with each release's
 views and pictures and the open points in full). `runs/` holds the run
-records, every sign-off figure (`signoff.csv`), the excerpt of the clean
+records (release 2.1's in `spare_cells.rst` and `spare_plan.rst`), every sign-off figure (`signoff.csv`), the excerpt of the clean
 sign-off run (`clean_signoff.txt`) and the ten worst paths of each
 mode and corner of 1.0 (`paths/`) and of 2.0 (`paths/2.0`). `tools/` holds the tool-specific scripts,
 hooks and log excerpts.
