@@ -154,7 +154,7 @@ Sign-off
 ``signoff run signoff/rx_deaggregator_spares.toml -j 10 --record`` on the
 build of ``f9e81c5`` (final DEF ``3a350f41...``) passed 30 checks, with
 antenna and levels not applicable and record not compared in the run that
-wrote it, and failed two of the eleven goals:
+wrote it, and failed two of the eleven goals (the run that wrote the record):
 
 .. code-block:: text
 
@@ -250,4 +250,19 @@ none committed, looked for a way to hold them:
 
 So the spares under release 2.0's M2 wires need those wires moved, and the
 goal of 94 nets, which the review asked for (row SP5), cannot be met with the
-clusters where they are. Both misses stand in ``signoff/pending``.
+clusters where they are. The power goal, as the change defines it, leaves
+0.0004 mW after the measured leakage for all the wire that the spares add
+beside switching nets, which the tie wires alone are likely to exceed; it was
+kept as set, and missed.
+
+Both misses stand in ``signoff/pending``. A second full run on the same build
+and commit ``cdd6be4``, ``signoff run signoff/rx_deaggregator_spares.toml -j
+10``, read them as open and compared every figure with the record:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 304 s
+   OPEN  goals        9 of 11 items passed, 0 s
+           fail nets_rerouted: 250 (at most 94) [open: ...]
+           fail power_mw: 256.22 (at most 256.21) [open: ...]
+   SIGNOFF OPEN rx_deaggregator_spares (not signed off): 31 passed; open: goals; not applicable: antenna, levels

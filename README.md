@@ -29,9 +29,9 @@ Releases 1.0 to 2.0 are signed off with SIGNOFF PASS (1.0 also with
 `--release`) and the project's own checks; one clean `make -j2 signoff` of
 `8e791f9` rebuilt all four with the recorded DEFs and views and passed
 (`doc/release.rst`, Clean sign-off). Release 2.1 is not signed off: its
-sign-off run passes 30 checks and misses two of its goals, power by 0.0045
-mW and nets rerouted (250 against 94), which stand open in
-`signoff/pending` with their causes (`runs/spare_cells.rst`). The adapter top
+sign-off gives SIGNOFF OPEN, with 31 checks passing and two of its goals
+missed, power by 0.0045 mW and nets rerouted (250 against 94), which stand
+open in `signoff/pending` with their causes (`runs/spare_cells.rst`). The adapter top
 can take release 1.2 at 1.0 GHz or, at 1.1 GHz, release 2.0 or 2.1 in the
 same slot; it follows release 1.2's scan timing with either grade
 (`doc/integration.rst`).
@@ -58,7 +58,7 @@ stand in `doc/release.rst`, Targets and results by release.
 
 | target | limit | 1.2 (1.0 GHz) | 2.1 (1.1 GHz) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | not signed off: 30 checks pass, `goals` fails on power and nets rerouted (open in `signoff/pending`) | recorded runs |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN, not signed off: 31 checks pass, `goals` open on power and nets rerouted (`signoff/pending`) | recorded runs; 2.1 also `signoff run signoff/rx_deaggregator_spares.toml -j 10` at `cdd6be4` |
 | power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.1: at most 2.0's 256.2108 plus the planned spare leakage, 256.2135 mW | 228.44 mW | 256.2180 mW, missed by 0.0045 mW (leakage +0.0023, switching of the tie wires' neighbours +0.0047) | sign-off `power`, `goals` |
 | standard-cell area | 1.2: at most 10,154 um2; 2.1: at most 11,067.8 um2 | 10,153.7 um2 | 11,067.75 um2 (2.0's 10,841.6 plus 226.1 of spares, 2.09%) | sign-off `placement`, `goals` |
 | size of the change | 1.2: at most 100 added, 0 moved; 2.1: at most 1,974 added, 0 moved, removed or resized, 94 nets rerouted | 22 added, 225 removed, 8,249 resized, 0 moved | 1,880 added (the 94 open tie-high cells aside), 0 moved, removed or resized, 250 nets rerouted (missed: 156 nets of 2.0 moved for the tie wires) | sign-off `frozen`, `goals` |
