@@ -252,8 +252,15 @@ So the spares under release 2.0's M2 wires need those wires moved, and the
 goal of 94 nets, which the review asked for (row SP5), cannot be met with the
 clusters where they are. The power goal, as the change defines it, leaves
 0.0004 mW after the measured leakage for all the wire that the spares add
-beside switching nets, which the tie wires alone are likely to exceed; it was
-kept as set, and missed.
+beside switching nets. The flow's parasitics of the two builds
+(``build/grade/final`` and ``build/spares/final``, ``rx_deaggregator.spef``)
+show where the new capacitance lies: 4,882 nets of release 2.0 that the
+router did not move gained 62.3 fF in all beside the new wires, the 156 moved
+nets 10.0 fF, and the tie nets themselves hold 218.9 fF that never switches.
+So even with no net moved, the tie wires would add most of the switching
+power, and the clusters as planned cannot meet the goal; shorter tie wires,
+such as a tie cell beside each spare, would need a new plan. The goal was kept
+as set, and missed.
 
 Both misses stand in ``signoff/pending``. A second full run on the same build
 and commit ``cdd6be4``, ``signoff run signoff/rx_deaggregator_spares.toml -j
