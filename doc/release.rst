@@ -618,6 +618,29 @@ empty HOME, it exited 0 after 172 minutes:
 The grade's shift-mode exception audit took 87 minutes of that run, beside
 the three 1.x runs, within the configurations' ``patience = 3``.
 
+From release 2.1 on, ``make signoff`` also builds the spare cells on the
+grade's database and runs release 2.1's configuration and own checks after
+release 2.0's, in the grade's lane. Run as ``make -j2 signoff`` from a fresh
+clone of ``cdd6be4`` with an empty HOME, it exited 0 after 189 minutes:
+
+* All five releases rebuilt with the recorded DEFs (1.0 ``2d60fe17...``, 1.1
+  ``93ab230c...``, 1.2 ``7ce4c8e9...``, 2.0 ``6814434d...``, 2.1
+  ``3a350f41...``) within 32 minutes, and all 40 committed views (8 for each
+  release) came out byte for byte.
+* SIGNOFF PASS for ``rx_deaggregator`` (30 checks), ``rx_deaggregator_eco``,
+  ``rx_deaggregator_recovery`` and ``rx_deaggregator_1100mhz`` (31 each),
+  and every own check of the four passed with the figures of the targets
+  tables.
+* ``rx_deaggregator_spares`` gave SIGNOFF OPEN, as in the project's
+  workspace: 30 checks pass (lock not applicable in a clone, record 41 of 41
+  figures equal) and ``goals`` is open on power and nets rerouted, as
+  ``signoff/pending`` lists. Release 2.1's own checks passed: spare check
+  (reach 25.5 um), slack against release 2.0 (24 items within 2 ps), floorplan,
+  clock tree, cells and the scan flush of 16 chains.
+
+Release 2.1 is therefore built and judged from a clean checkout, but not
+signed off. ``runs/clean_signoff.txt`` holds the verdicts of both runs.
+
 Open points
 ===========
 

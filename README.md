@@ -27,8 +27,11 @@ north band, the issue bus on the east edge and the frame input on the west.
 
 Releases 1.0 to 2.0 are signed off with SIGNOFF PASS (1.0 also with
 `--release`) and the project's own checks; one clean `make -j2 signoff` of
-`8e791f9` rebuilt all four with the recorded DEFs and views and passed
-(`doc/release.rst`, Clean sign-off). Release 2.1 is not signed off: its
+`8e791f9` rebuilt all four with the recorded DEFs and views and passed, and
+one of `cdd6be4` rebuilt all five with the recorded DEFs and all 40 views
+byte for byte in 189 minutes, gave SIGNOFF PASS for 1.0 to 2.0 and SIGNOFF
+OPEN for 2.1, passed every own check and exited 0 (`doc/release.rst`, Clean
+sign-off); later commits change records and documents. Release 2.1 is not signed off: its
 sign-off gives SIGNOFF OPEN, with 31 checks passing and two of its goals
 missed, power by 0.0045 mW and nets rerouted (250 against 94), which stand
 open in `signoff/pending` with their causes (`runs/spare_cells.rst`). The adapter top
@@ -89,8 +92,6 @@ stand in `doc/release.rst`, Targets and results by release.
   their neighbours, +0.0047 mW), and 156 nets of release 2.0 were moved for
   the tie wires against a goal of none. Holding those wires left 6 spare
   pins without access; no fix was found in this pass.
-- A clean `make signoff` with release 2.1 (five releases) was started from
-  `cdd6be4`; see the release note's Clean sign-off for what it gave.
 - The spare check compares the database with the whole plan, so the first
   metal-only change must list the cells it uses for the check to leave out.
 - Three mutants survive, `issue_realigner.sv:172` (unreachable in a model
