@@ -12,6 +12,7 @@
 source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/spare_settings.tcl
+if {[info exists ::env(SPARE_TRIAL_SETTINGS)]} { source $::env(SPARE_TRIAL_SETTINGS) }
 set_thread_count $thread_count
 read_db $::env(START_DB)
 set block [ord::get_db_block]
@@ -115,12 +116,38 @@ proc m2_tracks_near {y0 y1 reach} {
 set shape_itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set m2_shapes 0
+# Release 2.0's M2 and M3 wire length over bins of two sites across and a row up, each net weighted
+# by how often it switches without a workload (the quiet points below)
+set quiet_bin_x [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set quiet_bin_y $row_height
+proc quiet_add {shape weight} {
+  set layer [[$shape getTechLayer] getName]
+  if {$layer eq "M2"} {
+    set iy [expr {(([$shape yMin] + [$shape yMax]) / 2) / $::quiet_bin_y}]
+    set a [$shape xMin]
+    set b [$shape xMax]
+    for {set ix [expr {$a / $::quiet_bin_x}]} {$ix * $::quiet_bin_x < $b} {incr ix} {
+      set overlap [expr {min($b, ($ix + 1) * $::quiet_bin_x) - max($a, $ix * $::quiet_bin_x)}]
+      set ::quiet($ix,$iy) [expr {[info exists ::quiet($ix,$iy)] ? $::quiet($ix,$iy) + $overlap * $weight : $overlap * $weight}]
+    }
+  } elseif {$layer eq "M3"} {
+    set ix [expr {(([$shape xMin] + [$shape xMax]) / 2) / $::quiet_bin_x}]
+    set a [$shape yMin]
+    set b [$shape yMax]
+    for {set iy [expr {$a / $::quiet_bin_y}]} {$iy * $::quiet_bin_y < $b} {incr iy} {
+      set overlap [expr {min($b, ($iy + 1) * $::quiet_bin_y) - max($a, $iy * $::quiet_bin_y)}]
+      set ::quiet($ix,$iy) [expr {[info exists ::quiet($ix,$iy)] ? $::quiet($ix,$iy) + $overlap * $weight : $overlap * $weight}]
+    }
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
+  set weight [expr {[$net getSigType] eq "CLOCK" ? $spare_clock_weight : 1}]
   $shape_itr begin $wire
   while {[$shape_itr next $shape]} {
+    if {![$shape isVia]} { quiet_add $shape $weight }
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} { error "spare cells: a via of [$net getName] is not a technology via" }
@@ -239,7 +266,8 @@ set via_height [dbu $spare_via_height]
 set via_pad [dbu $spare_via_pad]
 
 # The nearest free place for the master to the point (x, y), within the window: the cost is the
-# Manhattan distance from the cell's middle to the point
+# distance from the cell's middle to the point across plus spare_row_weight times the distance up
+# or down
 proc free_place {x y master window_x window_y} {
   set width [$master getWidth]
   set best {}
@@ -247,7 +275,9 @@ proc free_place {x y master window_x window_y} {
   set high [expr {$x + $window_x}]
   dict for {row_y segments} $::rows {
     set dy [expr {abs($row_y + $::row_height / 2.0 - $y)}]
-    if {$dy > $window_y || ($best ne "" && $dy >= [lindex $best 0])} { continue }
+    if {$dy > $window_y} { continue }
+    set dy [expr {$dy * $::spare_row_weight}]
+    if {$best ne "" && $dy >= [lindex $best 0]} { continue }
     foreach segment $segments {
       set place [segment_place $segment $row_y $x $master $width $low $high $dy [lindex $best 0]]
       if {$place ne "" && ($best eq "" || [lindex $place 0] < [lindex $best 0])} {
@@ -325,8 +355,7 @@ proc place_clusters {} {
   set removed_fillers {}
   foreach cluster $clusters {
     set name [dict get $cluster cluster]
-    set x [dbu [dict get $cluster x_um]]
-    set y [dbu [dict get $cluster y_um]]
+    lassign [dict get $::quiet_points $name] x y
     # Widest first, so that the flops take the places nearest the point
     set cells {}
     foreach cell $cluster_cells {
@@ -368,8 +397,9 @@ proc place_clusters {} {
         dict set fillers $row_y $kept
       }
       incr created
+      set distance [expr {abs($x0 + $width / 2.0 - $x) + abs($row_y + $::row_height / 2.0 - $y)}]
       puts $placed [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.3f" $name $inst_name [$master getName] \
-        [microns $x0] [microns $row_y] $orient [microns $cost]]
+        [microns $x0] [microns $row_y] $orient [microns $distance]]
       if {$tie eq "-"} {
         if {[$master getName] eq $tie_lo_master} {
           [$inst findITerm L] connect $tie_net
@@ -419,6 +449,84 @@ foreach net [$block getNets] {
   dict set old_wires [$net getName] [wire_shapes $net]
 }
 puts "spare cells: [dict size $old_wires] routed nets of release 2.0 held"
+
+# Quiet points (flow/spare_settings.tcl): each cluster's point moves, within the radius, to the box
+# with the least weighted M2 and M3 wiring of release 2.0 that holds enough fillers; ties go to the
+# point nearer the plan's
+scan_rows
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+dict for {row_y stretches} $fillers {
+  set iy [expr {$row_y / $quiet_bin_y}]
+  foreach filler $stretches {
+    lassign $filler a b
+    for {set ix [expr {$a / $quiet_bin_x}]} {$ix * $quiet_bin_x < $b} {incr ix} {
+      set overlap [expr {double(min($b, ($ix + 1) * $quiet_bin_x) - max($a, $ix * $quiet_bin_x)) / $site_width}]
+      set free($ix,$iy) [expr {[info exists free($ix,$iy)] ? $free($ix,$iy) + $overlap : $overlap}]
+    }
+  }
+}
+set cluster_sites 0
+foreach cell $cluster_cells {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} { error "spare cells: no master [dict get $cell master]" }
+  incr cluster_sites [expr {[dict get $cell count] * [$master getWidth] / $site_width}]
+}
+set quiet_need [expr {$spare_quiet_free * $cluster_sites}]
+lassign $spare_quiet_box box_w box_h
+set half_x [expr {[dbu $box_w] / 2}]
+set half_y [expr {[dbu $box_h] / 2}]
+set radius [dbu $spare_quiet_radius]
+proc quiet_box {cx cy} {
+  set wiring 0.0
+  set sites 0.0
+  for {set ix [expr {($cx - $::half_x) / $::quiet_bin_x}]} {$ix * $::quiet_bin_x < $cx + $::half_x} {incr ix} {
+    for {set iy [expr {($cy - $::half_y) / $::quiet_bin_y}]} {$iy * $::quiet_bin_y < $cy + $::half_y} {incr iy} {
+      if {[info exists ::quiet($ix,$iy)]} { set wiring [expr {$wiring + $::quiet($ix,$iy)}] }
+      if {[info exists ::free($ix,$iy)]} { set sites [expr {$sites + $::free($ix,$iy)}] }
+    }
+  }
+  return [list [expr {$wiring / [$::block getDbUnitsPerMicron]}] $sites]
+}
+set quiet_points {}
+set points_report [open $reports/spare_points.tsv w]
+puts $points_report "cluster\tplan_x_um\tplan_y_um\tx_um\ty_um\tmoved_um\tplan_wiring_um\twiring_um\tfree_sites"
+set wiring_plan_total 0.0
+set wiring_total 0.0
+foreach cluster $clusters {
+  set name [dict get $cluster cluster]
+  set px [dbu [dict get $cluster x_um]]
+  set py [dbu [dict get $cluster y_um]]
+  lassign [quiet_box $px $py] plan_wiring plan_sites
+  set best {}
+  set steps_x [expr {$radius / $quiet_bin_x}]
+  set steps_y [expr {$radius / $quiet_bin_y}]
+  for {set j -$steps_y} {$j <= $steps_y} {incr j} {
+    for {set i -$steps_x} {$i <= $steps_x} {incr i} {
+      set moved [expr {abs($i) * $quiet_bin_x + abs($j) * $quiet_bin_y}]
+      if {$moved > $radius} { continue }
+      set cx [expr {$px + $i * $quiet_bin_x}]
+      set cy [expr {$py + $j * $quiet_bin_y}]
+      if {$cx + $half_x > $band_x || $cx - $half_x < [$core xMin] || $cy - $half_y < [$core yMin] || $cy + $half_y > [$core yMax]} { continue }
+      lassign [quiet_box $cx $cy] wiring sites
+      if {$sites < $quiet_need} { continue }
+      if {$best eq "" || $wiring < [lindex $best 0] || ($wiring == [lindex $best 0] && $moved < [lindex $best 1])} {
+        set best [list $wiring $moved $cx $cy $sites]
+      }
+    }
+  }
+  if {$best eq ""} { set best [list $plan_wiring 0 $px $py $plan_sites] }
+  lassign $best wiring moved cx cy sites
+  dict set quiet_points $name [list $cx $cy]
+  set wiring_plan_total [expr {$wiring_plan_total + $plan_wiring}]
+  set wiring_total [expr {$wiring_total + $wiring}]
+  puts $points_report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.1f\t%.1f\t%.0f" $name [microns $px] [microns $py] \
+    [microns $cx] [microns $cy] [microns $moved] $plan_wiring $wiring $sites]
+}
+close $points_report
+puts [format "spare cells: quiet points, weighted M2 and M3 wiring over the boxes %.0f um at the plan's points, %.0f um at the quiet points" \
+  $wiring_plan_total $wiring_total]
+array unset quiet
+array unset free
 
 # Rounds: place, tie and route; where the router moved a wire of release 2.0 to reach a spare,
 # the round is taken back, the stretch of row around the moved wire's changed shapes is kept free

@@ -37,3 +37,17 @@ set spare_access_tracks 2
 # the row stretch within 0.5 um of the moved shapes keeps no spare in the next; at most 6 rounds.
 set spare_rounds 6
 set spare_moved_margin 0.5
+
+# Quiet points and compact clusters, a trial against the switching power that the tie wires add
+# (flow/spare_quiet_trial.tcl, make spare_quiet_trial; runs/spare_cells.rst): release 2.1 keeps
+# the plan's points (a radius of 0) and counts a row up or down as its distance (a weight of 1).
+# Each cluster's point may move by at most spare_quiet_radius um (Manhattan) to where release
+# 2.0's M2 and M3 wiring over a box of spare_quiet_box um (across, up) is least, clock nets
+# weighted by spare_clock_weight against 1 for the others, in a box that holds at least
+# spare_quiet_free times the cluster's sites in fillers. A cell one row up or down costs
+# spare_row_weight times the row height.
+set spare_quiet_radius 0
+set spare_quiet_box {6.0 1.62}
+set spare_clock_weight 20
+set spare_quiet_free 1.5
+set spare_row_weight 1

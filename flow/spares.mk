@@ -6,7 +6,7 @@
 SPARE_DIR := build/spares
 SPARE_START := $(GRADE_FINAL)/rx_deaggregator.odb
 SPARE_FINAL := $(SPARE_DIR)/final
-SPARE_INPUTS := flow/spare_settings.tcl flow/spare_cluster.csv flow/spare_clusters.csv
+SPARE_INPUTS := flow/spare_settings.tcl flow/spare_cluster.csv flow/spare_clusters.csv $(SPARE_TRIAL_SETTINGS)
 # The plan's settings: grid pitch, the reach that every site outside the east band must be within,
 # the band, and the units around whose control logic the clusters lie closer
 SPARE_PITCH := 40
@@ -16,7 +16,7 @@ SPARE_UNITS := u_register_port,u_ordering_engine.u_grant_allocator,u_ordering_en
 SPARE_DATA_PATHS := u_frame_input.g_port_data,u_frame_input.g_beat_data,u_release_engine.g_slot
 
 spare_stage = mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports && GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
-	START_DB=$(SPARE_START) SPARE_DIR=$(SPARE_DIR) RESULTS_DIR=$(SPARE_DIR) \
+	$(if $(SPARE_TRIAL_SETTINGS),SPARE_TRIAL_SETTINGS=$(SPARE_TRIAL_SETTINGS)) START_DB=$(SPARE_START) SPARE_DIR=$(SPARE_DIR) RESULTS_DIR=$(SPARE_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(SPARE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(SPARE_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: spare_plan spares_final
@@ -139,6 +139,19 @@ spare_wire_cap: $(SPARE_FINAL)/rx_deaggregator.spef
 	python3 scripts/spef_compare.py $(GRADE_FINAL)/rx_deaggregator.spef $< --prefix spare_ \
 	  > $(SPARE_CHECKS_DIR)/wire_cap.txt
 	cat $(SPARE_CHECKS_DIR)/wire_cap.txt
+
+# Trial: quiet points and compact clusters (flow/spare_quiet_trial.tcl), built beside release 2.1
+# in a folder of its own, with the spare check, its tie wires' capacitance against release 2.0's,
+# and the sign-off command's power check alone on it (runs/spare_cells.rst, Trials)
+SPARE_QUIET_DIR := build/spares_quiet
+.PHONY: spare_quiet_trial
+spare_quiet_trial:
+	$(MAKE) $(SPARE_QUIET_DIR)/final/rx_deaggregator.spef spare_check SPARE_DIR=$(SPARE_QUIET_DIR) \
+	  SPARE_TRIAL_SETTINGS=flow/spare_quiet_trial.tcl
+	python3 scripts/spef_compare.py $(GRADE_FINAL)/rx_deaggregator.spef $(SPARE_QUIET_DIR)/final/rx_deaggregator.spef \
+	  --prefix spare_ > $(SPARE_QUIET_DIR)/reports/wire_cap.txt
+	signoff run $(SPARES_SIGNOFF_CONFIG) -D flow=$(SPARE_QUIET_DIR) --only power --out build/signoff/spare_quiet_power \
+	  -j $(SIGNOFF_JOBS)
 
 # The spares over the block
 spares_picture: doc/images/2.1/spares.png
