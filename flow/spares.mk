@@ -142,16 +142,23 @@ spare_wire_cap: $(SPARE_FINAL)/rx_deaggregator.spef
 
 # Trial: quiet points and compact clusters (flow/spare_quiet_trial.tcl), built beside release 2.1
 # in a folder of its own, with the spare check, its tie wires' capacitance against release 2.0's,
-# and the sign-off command's power check alone on it (runs/spare_cells.rst, Trials)
+# and the sign-off command's power check alone on it (runs/spare_cells.rst, Trials). Each part runs
+# whatever the others give, and any failure fails the target at the end.
 SPARE_QUIET_DIR := build/spares_quiet
 .PHONY: spare_quiet_trial
 spare_quiet_trial:
-	$(MAKE) $(SPARE_QUIET_DIR)/final/rx_deaggregator.spef spare_check SPARE_DIR=$(SPARE_QUIET_DIR) \
+	$(MAKE) $(SPARE_QUIET_DIR)/final/rx_deaggregator.spef SPARE_DIR=$(SPARE_QUIET_DIR) \
 	  SPARE_TRIAL_SETTINGS=flow/spare_quiet_trial.tcl
+	status=0; \
+	$(MAKE) spare_check SPARE_DIR=$(SPARE_QUIET_DIR) SPARE_TRIAL_SETTINGS=flow/spare_quiet_trial.tcl \
+	  > $(SPARE_QUIET_DIR)/reports/spare_check.txt 2>&1 || status=1; \
 	python3 scripts/spef_compare.py $(GRADE_FINAL)/rx_deaggregator.spef $(SPARE_QUIET_DIR)/final/rx_deaggregator.spef \
-	  --prefix spare_ > $(SPARE_QUIET_DIR)/reports/wire_cap.txt
+	  --prefix spare_ > $(SPARE_QUIET_DIR)/reports/wire_cap.txt || status=1; \
 	signoff run $(SPARES_SIGNOFF_CONFIG) -D flow=$(SPARE_QUIET_DIR) --only power --out build/signoff/spare_quiet_power \
-	  -j $(SIGNOFF_JOBS)
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	grep "^check_spares: \(reach\|FAIL\|pass\)" $(SPARE_QUIET_DIR)/reports/spare_check.txt; \
+	cat $(SPARE_QUIET_DIR)/reports/wire_cap.txt; \
+	exit $$status
 
 # The spares over the block
 spares_picture: doc/images/2.1/spares.png
