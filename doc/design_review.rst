@@ -691,7 +691,7 @@ the project's own checks on its database.
        leakage (256.2135 mW). The tie nets do not switch, and a rerouted
        net of release 2.0 would show in ``nets_rerouted`` (SP5).
      - sign-off ``power`` and ``goals``
-     - open: power 256.2184 mW against 256.2135 in the clean ``make signoff`` of ``f0015f0``; leakage +0.0023 mW as planned, switching +0.0052 mW from the tie wires' neighbours, with no net of release 2.0 moved (``signoff/pending``)
+     - open: power 256.2184 mW against 256.2135 in the clean ``make signoff`` of ``f0015f0``; leakage +0.0023 mW as planned, switching +0.0052 mW from the tie wires' neighbours, with no net of release 2.0 moved (``signoff/pending``); a trial at quieter points (``make spare_quiet_trial``) read 256.2169 mW and broke the reach bound
    * - SP5
      - Slack was bounded only as the worst over all modes and corners, and
        no goal bounded the nets that the router touches.

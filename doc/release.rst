@@ -681,7 +681,11 @@ Release 2.1's goals
    the plan did not count. The goal leaves a few fF for all such wire, so
    clusters with their inputs on one tie net each cannot meet it; the first
    build's second miss, nets rerouted, is met since the stage keeps release
-   2.0's wiring (``runs/spare_cells.rst``).
+   2.0's wiring (``runs/spare_cells.rst``). A trial that moved each cluster
+   up to 6 um to quieter wiring and packed it into fewer rows (``make
+   spare_quiet_trial``) cut the switching rise to +0.0037 mW, still over
+   the 0.0027 mW that the goal allows in all, moved one net of release 2.0
+   and broke the reach bound (35.9 um against 35).
 
 Surviving mutants
    Three mutants survive the sign-off runs: the realigner's tail-lane append

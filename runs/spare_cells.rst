@@ -322,6 +322,79 @@ release 2.0 that the router moved:
   1,618 nets of release 2.0 and then found no place for
   ``spare_c01_sdfh_0``, so the rule was dropped.
 
+Trial: quiet points and compact clusters
+----------------------------------------
+
+Since the switching power comes from the tie wires' neighbours, a trial
+moved the clusters to quieter wiring and packed them into fewer rows
+(``make spare_quiet_trial``, settings ``flow/spare_quiet_trial.tcl``, run on
+the workspace build of ``50a2893``; release 2.1 keeps these settings off and
+still rebuilds to ``1fb6cc50...``). In the build of release 2.1 a cluster
+spans a median of 10 rows and 2.6 um across, so its tie net runs up and down
+M3 beside long signal routes. In the trial each cluster's point moves by up
+to 6 um (Manhattan) to the 6 by 1.62 um box with the least M2 and M3 wiring
+of release 2.0, with clock nets counted 20 times (twice a cycle against the
+usual vectorless 0.1 a cycle), among boxes that hold 1.5 times the cluster's
+sites in fillers; and a row up or down costs four times its height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - trial
+   * - points moved (mean, largest)
+     - 0
+     - 4.2 um, 6.0 um (8 of 94 stay)
+   * - weighted wiring over the 94 boxes
+     - 16,101 um
+     - 10,323 um
+   * - rows a cluster spans (median, largest)
+     - 10, 18
+     - 5.5, 13
+   * - tie nets (flow's parasitics)
+     - 244.4 fF
+     - 213.4 fF
+   * - gained by nets of release 2.0
+     - 66.16 fF on 5,327 nets
+     - 52.48 fF on 4,131 nets
+   * - nets of release 2.0 moved
+     - 0 (round 2)
+     - 1 in each of the 6 rounds (``_018233_``), kept
+   * - reach (spare check, at most 35 um)
+     - 30.0 um, pass
+     - 35.9 um, fail
+   * - power (sign-off ``power`` alone, at most 256.2135 mW)
+     - 256.2184 mW
+     - 256.2169 mW
+   * - rise over release 2.0: leakage, switching, internal
+     - +0.00227, +0.00517, +0.00019 mW
+     - +0.00227, +0.00369, +0.00016 mW
+
+From the trial's log (spare check, then the sign-off command's power check
+alone):
+
+.. code-block:: text
+
+   check_spares: reach outside the band 35.9 um (bound 35.0 um)
+   check_spares: FAIL the site at (149.6, 91.1) um lies 35.9 um from the farthest cell of its nearest full cluster, over 35.0 um
+   PASS  power        4 of 4 items passed, 432 s
+   figures: power_mw=256.22
+   SIGNOFF PARTIAL rx_deaggregator_spares (not signed off): 1 passed; not run: ...
+
+The report's ``power_mw`` is 256.2169; the parts come from its
+``power/instances.tsv`` against release 2.0's of the clean run.
+
+The trial cut the switching rise by 29% and still missed the power goal by
+0.0034 mW. Its rounds did not converge: the net that moved lies on the M2
+track of ``spare_c63_lo``'s wire at about (102.3, 243.8) um, away from any
+spare's place, so keeping the row stretch free of spares does not help.
+Moving the points 6 um broke the reach bound at (149.6, 91.1) um, so the
+points cannot move much further without more clusters. The trial is not
+release 2.1, and its figures bound what placement alone can give: even with
+no leakage at all, its dynamic rise (+0.0039 mW) is more than the 0.0027 mW
+that the goal allows above release 2.0 in all.
+
 First build
 -----------
 

@@ -32,7 +32,8 @@ one of `f0015f0` rebuilt all five with the recorded DEFs and all 40 views
 byte for byte in 197 minutes, gave SIGNOFF PASS for 1.0 to 2.0 and SIGNOFF
 OPEN for 2.1, passed every own check and exited 0 (`doc/release.rst`, Clean
 sign-off); later commits add the spare check's used list, a parasitics
-comparison, records and documents. Release 2.1 is not signed off: its
+comparison, the spare stage's trial settings (off for release 2.1, whose
+stage at `50a2893` rebuilt its DEF byte for byte), records and documents. Release 2.1 is not signed off: its
 sign-off gives SIGNOFF OPEN, with 30 checks passing and one goal missed,
 power by 0.0049 mW, which stands open in `signoff/pending` with its cause
 (`runs/spare_cells.rst`); no wire of release 2.0 moves, so nets rerouted
@@ -98,7 +99,10 @@ stand in `doc/release.rst`, Targets and results by release.
   to their neighbours, +0.0052 mW, with no wire of release 2.0 moved). The
   goal leaves a few fF for all such wire, so clusters with their inputs on
   one tie net each cannot meet it; a tie cell beside each spare would need a
-  new plan.
+  new plan. A trial with clusters moved to quieter wiring and packed into
+  fewer rows (`make spare_quiet_trial`, workspace build of `50a2893`) read
+  256.2169 mW, its switching rise alone over the goal's whole allowance, and
+  broke the reach bound (`runs/spare_cells.rst`).
 - A used spare flop stays outside the scan chains unless a change restitches
   them, and is then an unknown state for the pattern generator.
 - Three mutants survive, `issue_realigner.sv:172` (unreachable in a model
@@ -136,7 +140,7 @@ stand in `doc/release.rst`, Targets and results by release.
 | `views`, `eco_views`, `recovery_views` | hand-off views (the `_commit` targets copy the text views to `views/`, `views/1.1`, `views/1.2`) |
 | `grade_final`, `grade_views` | release 2.0, the 1.1 GHz grade, from synthesis to GDS, and its views (`grade_views_commit` copies them to `views/2.0`) |
 | `grade_analysis`, `grade_analysis_final` | release 1.2's or the grade's routed database timed at 909 ps, failing endpoints by class |
-| `spare_plan`, `spares_final`, `spares_views`, `spares_checks`, `spares_picture`, `spare_wire_cap` | release 2.1: the spare plan from release 2.0's DEF (writes `flow/spare_clusters.csv` and `runs/spare_plan.rst`), the spare stage to GDS, its views (`spares_views_commit` copies them to `views/2.1`), its own checks (spare check, with `SPARE_USED=<list>` for a change's used spares, slack against 2.0, floorplan, clock tree, cells, scan flush), its picture and the parasitics of 2.1 against 2.0 |
+| `spare_plan`, `spares_final`, `spares_views`, `spares_checks`, `spares_picture`, `spare_wire_cap` | release 2.1: the spare plan from release 2.0's DEF (writes `flow/spare_clusters.csv` and `runs/spare_plan.rst`), the spare stage to GDS, its views (`spares_views_commit` copies them to `views/2.1`), its own checks (spare check, with `SPARE_USED=<list>` for a change's used spares, slack against 2.0, floorplan, clock tree, cells, scan flush), its picture and the parasitics of 2.1 against 2.0; `spare_quiet_trial` builds the quiet-point trial beside it (`runs/spare_cells.rst`) |
 | `signoff` | all five releases from a clean checkout, their sign-off configurations and the own checks on each database |
 | `model`, `eco_model` | the Murphi models (outside CI) |
 
