@@ -12,6 +12,7 @@ include flow/eco.mk
 include flow/recovery.mk
 include flow/grade.mk
 include flow/spares.mk
+include flow/metal_eco.mk
 
 .PHONY: all model_test cases bench fourstate ci scan_ci signoff clean
 
@@ -50,6 +51,7 @@ ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
 SPARES_SIGNOFF_CONFIG := signoff/rx_deaggregator_spares.toml
+METAL_ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_metal_eco.toml
 OWN_CHECKS := check_floorplan check_clock_tree check_cells scan_flush
 
 .PHONY: releases_1x

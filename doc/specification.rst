@@ -550,6 +550,162 @@ every mode and corner not below release 2.0's sign-off figure less 2 ps,
 standard-cell area at most release 2.0's plus the spare area (11,067.8 um2),
 and power at most release 2.0's plus the planned leakage (256.2135 mW).
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds bit 1 of ``STATUS``, ``frames_dropped``, to release 2.1 by
+rewiring spare cells, with release 2.1's base layers unchanged. The edit is
+listed pin by pin in ``flow/metal_eco_change.csv``, and ``make
+metal_eco_plan`` times it on release 2.1's routed database (DEF
+``1fb6cc50...``) before any layout run, with placement estimates for the nets
+that it adds or changes and release 2.1's extracted parasitics for the rest
+(``runs/metal_eco_plan.rst``).
+
+The change needs six signals of release 2.1's netlist, all found in the
+register port's corner of the north band. The drop events are registered
+pulses, and their flops have only ``QN``, so we take them low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - signal
+     - net
+     - found as
+   * - ``count_behind``, ``count_outside``, ``count_duplicate``, ``count_error``
+       (low)
+     - ``_012549_``, ``_012550_``, ``_012551_``, ``_012552_``
+     - ``QN`` of the frame input's four count flops, at (53.1 to 54.9, 286.7
+       to 291.6) um
+   * - ``count_malformed`` (low)
+     - ``_012553_``
+     - ``QN`` of ``u_boundary_tracker.count_malformed``, at (54.8, 289.2) um
+   * - ``count_overflow``
+     - none
+     - a constant 0 in this build, since the boundary tracker is built
+       without its descriptor FIFO, so synthesis left no net
+   * - ``status_hit`` (the ``STATUS`` read select)
+     - ``_033501_``
+     - ``AND3x1`` ``_066636_`` of the decoded address bits, which already
+       feeds bit 0 and the credit bits of the read data
+   * - write strobe (``access`` and ``captured_write``)
+     - ``net15581``
+     - ``BUFx2`` ``rebuffer17141`` of ``_020544_``, the ``NOR2`` of the two
+       flops' ``QN``
+   * - write data bit 1 (low)
+     - ``_000561_``
+     - ``QN`` of ``u_register_port.captured_data[1]``
+   * - core reset (low)
+     - ``net24166``
+     - a branch of the register port's reset tree, which already gates the
+       read data registers
+   * - read data bit 1, before its register's enable
+     - ``_033531_``
+     - ``OR5x1`` ``_066666_``, into pin ``A1`` of ``AO32x1`` ``_066667_``
+       in front of ``u_register_port.reg_read_data[1]``
+
+All of it is taken from cluster ``c84`` (point (61.6, 304.2) um, placed for
+the register port), 13 of its 19 spares and its ``TIEHIx1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - cell
+     - function
+     - inputs
+   * - ``spare_c84_nand2_0``
+     - behind or outside
+     - ``_012549_``, ``_012550_``
+   * - ``spare_c84_nand2_1``
+     - duplicate or error
+     - ``_012551_``, ``_012552_``
+   * - ``spare_c84_or2``
+     - a frame input drop
+     - the two NAND2 outputs
+   * - ``spare_c84_inv_0``
+     - malformed
+     - ``_012553_``
+   * - ``spare_c84_and2``
+     - a write to ``STATUS``
+     - ``net15581``, ``_033501_``
+   * - ``spare_c84_inv_1``
+     - its complement
+     - the AND2 output
+   * - ``spare_c84_nor2_0``
+     - clear (the write with bit 1 set)
+     - the complement, ``_000561_``
+   * - ``spare_c84_nor2_1``
+     - bit set and not cleared
+     - the flop's ``QN``, clear
+   * - ``spare_c84_ao21``
+     - kept or malformed
+     - the NOR2 output and the ``TIEHIx1`` (``A1``, ``A2``), malformed (``B``)
+   * - ``spare_c84_oa21``
+     - next state, reset low
+     - frame input drop, kept or malformed, ``net24166`` (``B``)
+   * - ``spare_c84_sdfh_0``
+     - ``frames_dropped``
+     - next state, ``clock_leaf_167_output``, scan input ``_003835_``,
+       scan enable ``net175``
+   * - ``spare_c84_inv_2``
+     - the bit, true
+     - the flop's ``QN``
+   * - ``spare_c84_ao22``
+     - read data bit 1
+     - ``_033501_`` and the bit, ``_033531_`` and the ``TIEHIx1``
+
+So the flop takes ``reset ? 0 : drop | (bit & !clear)``, where a drop in the
+clearing cycle wins, and read data bit 1 becomes the old value or the bit
+under ``status_hit``. No other register reads bit 1 as 1 under that select,
+so the OR leaves every other read as it was. The cells lie within 1.4 um of
+each other, so the 14 new nets need about 53 um of wire in all, 23.6 um of it
+for the one from the ``AO22x1`` to ``_066667_``. The nets of release 2.1 gain
+about 130 um, most of it from the five event nets, which run 8.5 to 21.3 um
+from the cluster, and from ``_000561_`` (19.4 um) and ``_033531_`` (18.5 um).
+``_033501_``, ``net15581`` and ``net175`` pass within 3 um.
+
+The estimates leave every new path with room. The flop's ``D`` has 418 ps of
+setup at SS and 55 ps of hold at FF, the hold path coming from the reset
+synchronizer's second stage, which the skew schedule clocks 105 ps early.
+Read data bit 1 loses 80 ps of its 341 ps of setup at SS and keeps its hold
+(37 ps at FF). The new scan link holds 18.3 ps at FF, as the link that it
+splits did.
+
+The flop's clock is ``clock_leaf_167_output``, an ungated ``BUFx12f`` leaf
+outside the offset groups that clocks 15 bits of the register port's counters
+around (59.7, 303.9) um, 3.1 um from the flop, with 16 registers once the flop
+joins. The estimates put the new sink 0.1 ps before the leaf's latest sink at
+SS, and the leaf's spread from 1.0 to 0.3 ps, so the tree's insertion (327.5
+ps of 350 in release 2.1) and skew (33.2 ps of 80) stay as they were. The
+flop's hold against its launching registers is the 55 ps above.
+
+The block is full scan, so the flop joins chain ``scan_in[7]`` between
+``u_register_port.counter[26]`` and ``counter[44]``, the chain of its leaf,
+which then shifts 866 flops (865 before) and turns from inverted to true
+polarity. The other 15 chains keep their lengths (847 to 867 flops). The chain
+view, the scan flush and the shift mode's timing run again on release 2.2.
+
+The change routes 28 nets: the 14 new ones and 14 of release 2.1 whose pins
+change (the five event nets, ``_033501_``, ``net15581``, ``_000561_``,
+``net24166``, ``_033531_``, the clock leaf, ``net175``, ``_003835_`` and the
+tie net ``spare_c84_lo``). The new logic is idle in the power workload, which
+has no drop and no register access, so the power that it adds is the flop's
+clock, 0.00154 mW at 1.1 GHz at TT with the leaf's added wire, and the
+switching that the new wire adds to its neighbours, 0.0007 mW for 183 um at
+release 2.1's measured rate (0.00517 mW for its 1,366 um of tie wire): 0.00224
+mW in all.
+
+The goals of release 2.2 (``signoff/rx_deaggregator_metal_eco.toml``): no
+cell added, removed, moved or resized, at most the 28 planned nets rerouted,
+no more standard-cell area than release 2.1's 11,067.75 um2, setup and hold
+worst slack in every mode and corner not below release 2.1's sign-off figure
+less 2 ps, and power at most release 2.1's 256.2184 mW plus twice the
+estimate, 256.2229 mW. The frozen check keeps ports, pins, pin order, the
+outline, the base layers (every cell and filler in its place) and the clock
+tree, the used flop excepted as a new sink, and lets the signal layers M1 to
+M7 with their vias change.
+
 Power
 -----
 
