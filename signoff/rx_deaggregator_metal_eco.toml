@@ -1,0 +1,76 @@
+include = ["signoff/rx_deaggregator_1100mhz.limits.toml", "signoff/rx_deaggregator_common.toml"]
+design = "build/metal_eco/design.json"
+
+# The shift mode's exception audit walks every port on one thread and took over an hour under a
+# loaded machine, past the default time-out.
+patience = 3
+
+# Release 2.2: release 2.1 with the frames_dropped bit of STATUS, made from release 2.1's spare
+# cells by metal and via changes alone (flow/metal_eco.mk; doc/specification.rst, Floorplan,
+# Metal-only changes). The limits and the constraints are release 2.0's.
+[vars]
+func_constraints = "constraints/release_2.0/func.sdc"
+shift_constraints = "constraints/release_2.0/shift.sdc"
+flow = "build/metal_eco"
+
+[files]
+synth = "$flow/synth/rx_deaggregator.v"
+def = "$flow/final/rx_deaggregator.def"
+gds = "$flow/final/rx_deaggregator.gds"
+
+[power]
+workload = "test=workload,cases="
+from_ns = "workload_begin_ns"
+to_ns = "workload_end_ns"
+
+# Every cell and filler of release 2.1 stays where it is with its master; only the signal layers
+# change. The logic is not kept: the equivalence check against the resynthesized patched RTL
+# proves the function.
+[frozen]
+start = "build/spares/final/rx_deaggregator.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["spare_c84_sdfh_0"]
+reason = "The spare flop spare_c84_sdfh_0 of cluster c84 holds the new frames_dropped bit, so its clock pin moves from the cluster's tie net to the core_clk leaf clock_leaf_167 of the register port's counter bits beside it, as a new sink of release 2.1's tree; no other sink, buffer or clock wire changes."
+
+# Goals of the change, set before its first run from release 2.1's sign-off figures (runs/signoff.csv,
+# runs/slack_2.1.csv) and the plan (runs/metal_eco_plan.rst): no cell added, removed, moved or
+# resized, the 28 planned nets routed, no more cell area, setup and hold at most 2 ps under
+# release 2.1's (+15.3 and +8.3 ps, the worst over both modes and all corners; make metal_eco_slack
+# compares each mode and corner), and power at most release 2.1's 256.2184 mW plus twice the
+# planned 0.00224 mW.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11067.7509
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.013261
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006325
+
+[[goal]]
+figure = "power_mw"
+max = 256.2229
