@@ -259,6 +259,28 @@ start with full frames must give each request class more crossbar credits
 than seven times the larger cap, or accept that a busy source can wait while
 quiet sources hold every credit.
 
+Release 2.2: frames_dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds bit 1 of ``STATUS``, ``frames_dropped``, so that the firmware
+can poll one register instead of six counters. The bit is set by every frame
+that ``FRAMES_BEHIND``, ``FRAMES_OUTSIDE``, ``FRAMES_DUPLICATE``,
+``FRAMES_ERROR``, ``FRAMES_MALFORMED`` or ``FRAMES_OVERFLOW`` counts, and is 0
+after a core reset. Writing ``STATUS`` with bit 1 set clears it. The other bits
+of ``STATUS`` are read-only, so the firmware can write ``0x00000002`` without
+reading the register first.
+
+When a poll reads the bit as 1, the firmware first writes ``0x00000002`` to
+``STATUS`` and then reads the six counters, comparing each with its previous
+reading (they wrap at 2^32). The order matters. A frame dropped between the
+last counter read and a later clear would be counted but leave the bit at 0,
+and the firmware would not look again until the next drop. With the clear
+first, a drop during the counter reads sets the bit again, and at worst the
+next poll finds nothing new in the counters.
+
+A drop in the same cycle as the clearing write is not lost, because the drop
+wins over the clear (interface document, section Where requests meet).
+
 The crossbar and the transmit framer
 ------------------------------------
 

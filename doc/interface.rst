@@ -393,9 +393,14 @@ listed reads as zero and ignores writes.
      - ``0x52584431``
    * - ``0x0004``
      - ``STATUS``
-     - RO
-     - bit 0: ``credit_ready``; bits 15:8: posted credits; bits 23:16:
-       non-posted credits; bits 31:24: completion credits
+     - RO, bit 1 RW1C
+     - bit 0: ``credit_ready``; bit 1: ``frames_dropped``, reset value 0;
+       bits 15:8: posted credits; bits 23:16: non-posted credits; bits 31:24:
+       completion credits. ``frames_dropped`` is set by every frame that one
+       of the counters ``FRAMES_BEHIND`` to ``FRAMES_OVERFLOW`` counts. A
+       write with bit 1 set clears it, and the other bits ignore writes. The
+       bit is clear from the cycle in which ``reg_acknowledge`` rises for the
+       write.
    * - ``0x0008``
      - ``GRANT_CAPS``
      - RW
@@ -458,7 +463,8 @@ it.
 
 After a core reset ``GRANT_CAPS`` reads ``0x00000420``, so the block grants
 exactly as it did with fixed caps of 32 and 4. Release 1.0 has those fixed
-caps, and reads ``0x0008`` as zero.
+caps, and reads ``0x0008`` as zero. Releases before 2.2 read bit 1 of
+``STATUS`` as zero.
 
 Opening and closing a source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,6 +526,8 @@ Where requests meet
      - outcome
    * - a register write to a counter and a counted event
      - the counter takes the written value plus the event
+   * - a ``STATUS`` write that clears ``frames_dropped`` and a dropped frame
+     - the drop wins, and the bit stays set
    * - two frames for one slot
      - the first accepted frame keeps the slot; the second is a duplicate
    * - a frame and the slot's release
