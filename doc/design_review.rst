@@ -751,3 +751,103 @@ the project's own checks on its database.
        11,067.8 um2.
      - ``runs/spare_plan.rst``; sign-off ``goals``
      - closed: area 11,067.75 um2 against 11,067.8
+
+Metal-only change
+-----------------
+
+The plan of release 2.2 (the specification's Metal-only changes part,
+``runs/metal_eco_plan.rst``, ``flow/metal_eco_change.csv``, the stage
+scripts and the sign-off configuration at ``d2c2216``) was read against
+release 2.1's netlist and DEF before the first ECO run, with scripts of the
+review's own that trace each named net's cone to its registers and evaluate
+it with the Liberty pin functions (the address decode over all 65,536
+addresses, the read value by 200,000 random vectors), and a timing session of
+its own at func SS, func FF and shift FF. Rows ME1 to ME9 are its findings.
+The function's faults are planted in the change's copy
+(``eco/faults/dropped_*.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - ME1
+     - Nothing pairs the spare flop ``spare_c84_sdfh_0`` with the RTL's
+       ``u_register_port.frames_dropped``, which has another name and is
+       built from a flop with ``QN`` alone.
+     - high
+     - None before the run: the equivalence check matches renamed
+       registers by structure, and an undecided point fails it.
+     - sign-off ``equiv`` and ``rtl``
+     - @ME1@
+   * - ME2
+     - The nets-rerouted goal equals the plan's 28 nets exactly, so a single
+       neighbour that the router moves fails it.
+     - medium
+     - The goal stays as planned; the stage holds release 2.1's other nets
+       and lists every net that moved.
+     - the stage's "other nets moved" line; sign-off ``frozen`` and ``goals``
+     - @ME2@
+   * - ME3
+     - A pin that leaves a net (31 spare pins off ``spare_c84_lo``,
+       ``_066667_/A1`` off ``_033531_``, ``counter[44]/SI`` off
+       ``_003835_``) keeps that net's old wire on it unless the wire goes,
+       which would short the two nets.
+     - medium
+     - The stage takes the wires of the 14 changed nets off and routes them
+       again whole.
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+     - @ME3@
+   * - ME4
+     - The plan timed four endpoints and the paths through the new nets, not
+       the other loads of the changed nets. The review's estimate puts
+       ``_000561_`` into ``below_cap[7]`` at 118.9 ps of setup at SS (from
+       152.8) and the event nets at 209 ps or more.
+     - low
+     - None: the room is large.
+     - sign-off ``slack``; ``make metal_eco_slack``
+     - @ME4@
+   * - ME5
+     - The slack goals hold the worst over all modes and corners; the
+       comparison mode by mode and corner by corner is outside the sign-off.
+     - low
+     - ``make metal_eco_slack`` is one of the own checks.
+     - ``make metal_eco_checks``
+     - @ME5@
+   * - ME6
+     - The specification put the flop's FF hold path on the reset
+       synchronizer; it starts at ``count_duplicate``. It also put the
+       cells within 1.4 um of each other; they span about 2 by 3 um.
+     - low
+     - Both corrected before the first run.
+     - the specification's Metal-only changes part
+     - closed in the text
+   * - ME7
+     - The tie-high cell now drives logic (``AO21`` ``A2``, ``AO22``
+       ``B2``), which no check of release 2.1 saw.
+     - low
+     - None: a constant input of a gate is no constant output of the block.
+     - sign-off ``structure``
+     - @ME7@
+   * - ME8
+     - The configuration kept none of release 2.1's planted faults and had
+       none for the new bit.
+     - medium
+     - Six faults of the bit: a class left out, a clear by any write, a
+       clear that ignores the data bit, a clear on a read, a clear that wins
+       over a same-cycle drop, and a bit that a reset leaves set.
+     - sign-off ``faults``
+     - @ME8@
+   * - ME9
+     - The named nets, the pin functions of the masters, the clock leaf (7
+       ``BUFx12f`` to the ``core_clk`` mux, no gate, no offset group), the
+       scan enable and the chain position were found as the plan says.
+     - none
+     - None.
+     - the review's tracing
+     - closed

@@ -658,16 +658,16 @@ the register port), 13 of its 19 spares and its ``TIEHIx1``:
 So the flop takes ``reset ? 0 : drop | (bit & !clear)``, where a drop in the
 clearing cycle wins, and read data bit 1 becomes the old value or the bit
 under ``status_hit``. No other register reads bit 1 as 1 under that select,
-so the OR leaves every other read as it was. The cells lie within 1.4 um of
-each other, so the 14 new nets need about 53 um of wire in all, 23.6 um of it
+so the OR leaves every other read as it was. The cells lie within about 2 by
+3 um, so the 14 new nets need about 53 um of wire in all, 23.6 um of it
 for the one from the ``AO22x1`` to ``_066667_``. The nets of release 2.1 gain
 about 130 um, most of it from the five event nets, which run 8.5 to 21.3 um
 from the cluster, and from ``_000561_`` (19.4 um) and ``_033531_`` (18.5 um).
 ``_033501_``, ``net15581`` and ``net175`` pass within 3 um.
 
 The estimates leave every new path with room. The flop's ``D`` has 418 ps of
-setup at SS and 55 ps of hold at FF, the hold path coming from the reset
-synchronizer's second stage, which the skew schedule clocks 105 ps early.
+setup at SS and 55 ps of hold at FF, the hold path coming from the
+``count_duplicate`` flop through the NAND2, the OR2 and the OA21.
 Read data bit 1 loses 80 ps of its 341 ps of setup at SS and keeps its hold
 (37 ps at FF). The new scan link holds 18.3 ps at FF, as the link that it
 splits did.
@@ -689,7 +689,9 @@ view, the scan flush and the shift mode's timing run again on release 2.2.
 The change routes 28 nets: the 14 new ones and 14 of release 2.1 whose pins
 change (the five event nets, ``_033501_``, ``net15581``, ``_000561_``,
 ``net24166``, ``_033531_``, the clock leaf, ``net175``, ``_003835_`` and the
-tie net ``spare_c84_lo``). The new logic is idle in the power workload, which
+tie net ``spare_c84_lo``). Each net of release 2.1 whose pins change loses its
+wire and is routed again whole, because a pin that leaves a net would keep
+that net's old wire on it. The new logic is idle in the power workload, which
 has no drop and no register access, so the power that it adds is the flop's
 clock, 0.00154 mW at 1.1 GHz at TT with the leaf's added wire, and the
 switching that the new wire adds to its neighbours, 0.0007 mW for 183 um at

@@ -42,8 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 # Edit and route
+# A pin that leaves a net would keep that net's old wire on it, so the changed nets lose their
+# wires and are routed again whole.
 global_route -start_incremental
 source flow/metal_eco_edit.tcl
+foreach name $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 global_route -end_incremental
 set metal_eco_held_nets [lmap name [dict keys $old_wires] {expr {$name in $changed_nets ? [continue] : $name}}]
 set metal_eco_route_args [list -output_drc $reports/metal_eco_drc.rpt \

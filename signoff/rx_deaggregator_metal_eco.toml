@@ -74,3 +74,28 @@ min = 0.006325
 [[goal]]
 figure = "power_mw"
 max = 256.2229
+
+# Planted faults of the new bit, on the change's patched copy
+[[fault]]
+patch = "eco/faults/dropped_class_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_clear_by_any_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_clear_ignores_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_clear_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_kept_over_reset.patch"
+fails = "bench"
