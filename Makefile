@@ -40,13 +40,14 @@ scan_ci:
 
 # Every stage from a clean checkout to GDS and the hand-off views of release 1.0, then the ECO of
 # release 1.1 on that database and the recovery of release 1.2 on 1.1's, with their views, and
-# beside them the 1.1 GHz grade of release 2.0 from synthesis and the spare cells of release 2.1 on
-# its database; the five sign-off configurations, and on each database the targets that the
-# sign-off command does not measure. Every part runs; any failure fails the target. The two chains
-# share nothing, so make -j2 builds them side by side. The sign-off runs of 2.0 and 2.1 (each
-# exception audit takes over an hour on one thread) go one after the other beside the three runs
-# of the 1.x chain, which go one at a time, so that no more than two runs share the machine's
-# memory; their log is printed at the end.
+# beside them the 1.1 GHz grade of release 2.0 from synthesis, the spare cells of release 2.1 on
+# its database and the metal-only change of release 2.2 on 2.1's; the six sign-off
+# configurations, and on each database the targets that the sign-off command does not measure.
+# Every part runs; any failure fails the target. The two chains share nothing, so make -j2 builds
+# them side by side. The sign-off runs of 2.0 and 2.1 (each exception audit takes over an hour on
+# one thread) go one after the other beside the runs of 1.0, 1.1, 1.2 and 2.2, which go one at a
+# time, so that no more than two runs share the machine's memory; the first lane's log is printed
+# at the end.
 ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_eco.toml
 RECOVERY_SIGNOFF_CONFIG := signoff/rx_deaggregator_recovery.toml
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
@@ -65,6 +66,8 @@ releases_1x: final $(ECO_DIR)/design.json
 .PHONY: releases_2x
 releases_2x: grade_views
 	$(MAKE) spares_views
+	$(MAKE) metal_eco_synth
+	$(MAKE) metal_eco_views
 
 signoff: releases_1x releases_2x
 	mkdir -p build/signoff
@@ -81,6 +84,8 @@ signoff: releases_1x releases_2x
 	$(MAKE) -k eco_checks || status=1; \
 	signoff run $(RECOVERY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k recovery_checks || status=1; \
+	signoff run $(METAL_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k metal_eco_checks || status=1; \
 	wait $$grade || status=1; \
 	cat build/signoff/grade.log; \
 	exit $$status
@@ -89,4 +94,5 @@ clean:
 	rm -rf build/flow build/signoff build/murphi build/scan_flush build/checks build/eco build/views_1.1 \
 	  build/checks_eco build/scan_flush_eco build/recovery build/views_1.2 build/checks_recovery build/scan_flush_recovery \
 	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade \
-	  build/spares build/views_2.1 build/checks_spares build/scan_flush_spares
+	  build/spares build/views_2.1 build/checks_spares build/scan_flush_spares \
+	  build/metal_eco build/views_2.2 build/checks_metal_eco build/scan_flush_metal_eco

@@ -73,3 +73,68 @@ $(METAL_ECO_FINAL)/rx_deaggregator.gds: $(METAL_ECO_FINAL)/rx_deaggregator.def s
 endif
 
 metal_eco_final: $(METAL_ECO_FINAL)/rx_deaggregator.gds
+
+# Hand-off views of release 2.2, with release 2.0's constraints
+METAL_ECO_VIEWS_DIR := build/views_2.2
+METAL_ECO_VIEWS_COMMITTED := views/2.2
+metal_eco_make = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) $(MAKE) FLOW_DIR=$(METAL_ECO_DIR) CONSTRAINTS="$(GRADE_CONSTRAINTS)" \
+	GRADE_INPUTS="$(GRADE_SETTINGS_FILE) $(GRADE_SKEW_SCHEDULE) $(GRADE_PINS)" GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+	-o $(METAL_ECO_FINAL)/rx_deaggregator.def -o $(METAL_ECO_FINAL)/rx_deaggregator.gds
+
+.PHONY: metal_eco_views metal_eco_views_commit metal_eco_checks metal_eco_slack metal_eco_picture metal_eco_worst_paths
+
+metal_eco_views: metal_eco_final
+	$(metal_eco_make) views VIEWS_DIR=$(METAL_ECO_VIEWS_DIR) SDC_shift=$(GRADE_SHIFT_SDC)
+	python3 scripts/lef_symmetry.py $(METAL_ECO_VIEWS_DIR)/rx_deaggregator.lef X
+
+metal_eco_views_commit: metal_eco_views
+	mkdir -p $(METAL_ECO_VIEWS_COMMITTED)
+	cp $(addprefix $(METAL_ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(METAL_ECO_VIEWS_COMMITTED)/
+
+# Chain lengths of release 2.2: release 2.0's, with the new bit in the chain of its clock leaf
+METAL_ECO_SCAN_CHAIN := scan_in[7]
+$(METAL_ECO_DIR)/scan_chains.txt: $(GRADE_DIR)/scan_chains.txt flow/metal_eco.mk
+	mkdir -p $(METAL_ECO_DIR)
+	awk '$$1 == "$(METAL_ECO_SCAN_CHAIN)" { if (NF != 5) exit 1; $$3 += 1; $$5 += 1; found = 1 } { print } \
+	  END { if (!found) exit 1 }' $< > $@
+
+# Setup and hold of release 2.2's sign-off run against release 2.1's, mode by mode and corner by
+# corner (runs/slack_2.1.csv, from release 2.1's sign-off report), at most 2 ps under
+METAL_ECO_SIGNOFF_RUN ?= build/signoff/rx_deaggregator_metal_eco
+metal_eco_slack:
+	python3 scripts/spare_slack.py compare $(METAL_ECO_SIGNOFF_RUN)/report.json runs/slack_2.1.csv --allowance-ns 0.002
+
+# The project's own checks on release 2.2's database: the spares with the change's used list,
+# slack against release 2.1 (after the sign-off run), floorplan, clock tree, cells and the scan
+# flush with the restitched chain
+METAL_ECO_CHECKS_DIR := build/checks_metal_eco
+metal_eco_checks: metal_eco_final $(METAL_ECO_DIR)/scan_chains.txt
+	status=0; \
+	$(call check_spares,$(METAL_ECO_FINAL)/rx_deaggregator.def --cluster flow/spare_cluster.csv \
+	  --clusters flow/spare_clusters.csv) --band $(call SPARE_SETTING,issue_band_width) \
+	  --strap-min-length $(call SPARE_SETTING,strap_min_length) --max-reach $(SPARE_MAX_REACH) \
+	  --used $(METAL_ECO_DIR)/reports/spare_used.txt || status=1; \
+	$(MAKE) metal_eco_slack || status=1; \
+	python3 scripts/check_eco_floorplan.py $(METAL_ECO_FINAL)/rx_deaggregator.def || status=1; \
+	$(metal_eco_make) -k check_clock_tree check_cells CHECKS_DIR=$(METAL_ECO_CHECKS_DIR) \
+	  ROUTED_DB=$(METAL_ECO_FINAL)/rx_deaggregator.odb || status=1; \
+	$(metal_eco_make) -k scan_flush SCAN_NETLIST=$(METAL_ECO_FINAL)/rx_deaggregator.v \
+	  SCAN_CHAINS=$(METAL_ECO_DIR)/scan_chains.txt SCAN_DIR=build/scan_flush_metal_eco || status=1; \
+	exit $$status
+
+# The used spares and the new wires over the block, and around the change
+METAL_ECO_ZOOM := 30,280,90,316
+metal_eco_picture: IMAGES_DIR := doc/images/2.2
+metal_eco_picture: PICTURES_DIR := build/pictures_2.2
+metal_eco_picture: $(METAL_ECO_FINAL)/rx_deaggregator.def scripts/layout_drawing.py
+	mkdir -p doc/images/2.2
+	$(call run_picture,$(DRAW) metal_eco $< $(PICTURES_DIR)/metal_eco.png --lef $(PICTURE_LEF) --width 600 \
+	  --nets $(METAL_ECO_DIR)/reports/rerouted_nets.txt --used $(METAL_ECO_DIR)/reports/spare_used.txt \
+	  --title "Release 2.2",metal_eco)
+	$(call run_picture,$(DRAW) metal_eco $< $(PICTURES_DIR)/metal_eco_detail.png --lef $(PICTURE_LEF) --width 700 \
+	  --nets $(METAL_ECO_DIR)/reports/rerouted_nets.txt --used $(METAL_ECO_DIR)/reports/spare_used.txt \
+	  --mark 0.6 --wire-width 0.1 --zoom $(METAL_ECO_ZOOM) --title "Release 2.2",metal_eco_detail)
+
+metal_eco_worst_paths:
+	$(MAKE) worst_paths SIGNOFF_RUN=$(METAL_ECO_SIGNOFF_RUN) PATHS_DIR=runs/paths/2.2 \
+	  BUILD_NAME="metal ECO build of $(shell git rev-parse --short HEAD)"

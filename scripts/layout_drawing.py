@@ -691,9 +691,85 @@ def spares(args, masters):
           + f", from {args.def_file}")
 
 
+def read_names(path):
+    with open(path) as text:
+        names = [line.strip() for line in text if line.strip()]
+    if not names:
+        raise Failure(f"{path} names nothing")
+    return names
+
+
+def metal_eco(args, masters):
+    design = read_def(args.def_file, clock_routes=True)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    um = lambda value: round(value * dbu)
+    used = read_names(args.used)
+    nets = read_names(args.nets)
+    for name in used:
+        if name not in design["components"]:
+            raise Failure(f"{args.def_file} has no cell {name}")
+    for name in nets:
+        if name not in design["routes"] or not design["routes"][name]:
+            raise Failure(f"{args.def_file} has no wire on {name}")
+
+    drawing = Drawing(dbu)
+    die = drawing.layer("#ffffff", "#000000", 2, 1)
+    macros = drawing.layer("#e8e8e8", "#808080", 1, 0)
+    spare = drawing.layer("#c8c8c8")
+    changed = drawing.layer("#ff7f0e")
+    new = drawing.layer("#2ca02c")
+    kinds = {"flops": drawing.layer("#d62728"), "gates": drawing.layer("#1f77b4")}
+    text = drawing.layer("#000000")
+    drawing.box(die, x0, y0, x1, y1)
+    for name, (master, _, _, _) in design["components"].items():
+        if master in MACRO_COLOURS:
+            drawing.box(macros, *macro_box(design, masters, name)[2])
+    mark = um(args.mark) // 2
+    for name, (master, x, y, _) in design["components"].items():
+        if name.startswith("spare_") and name not in used:
+            width, height = (um(value) for value in masters[master]["size"])
+            drawing.box(spare, x + width // 2 - mark // 2, y + height // 2 - mark // 2,
+                        x + width // 2 + mark // 2, y + height // 2 + mark // 2)
+
+    # Wires of the rerouted nets, then the used cells over them
+    wire = um(args.wire_width)
+    length = {"new": 0.0, "changed": 0.0}
+    for name in nets:
+        kind = "new" if name.startswith("frames_dropped") else "changed"
+        for ax, ay, bx, by in design["routes"][name]:
+            drawing.line(new if kind == "new" else changed, ax, ay, bx, by, wire)
+            length[kind] += (abs(bx - ax) + abs(by - ay)) / dbu
+    for name in used:
+        master, x, y, _ = design["components"][name]
+        width, height = (um(value) for value in masters[master]["size"])
+        kind = "flops" if master.startswith("SDFH") else "gates"
+        drawing.box(kinds[kind], x + width // 2 - mark, y + height // 2 - mark, x + width // 2 + mark, y + height // 2 + mark)
+
+    area = (x0 - um(4), y0 - um(4), x1 + um(70), y1 + um(4))
+    if args.zoom:
+        zx0, zy0, zx1, zy1 = (um(float(value)) for value in args.zoom.split(","))
+        area = (zx0, zy0, zx1 + (zx1 - zx0) // 3, zy1)
+        lx, ly = zx1 + um(2), zy1 - um(2)
+        scale = (zx1 - zx0) / (x1 - x0)
+    else:
+        lx, ly = x1 + um(8), y1 - um(6)
+        scale = 1.0
+    step = round(um(10) * scale)
+    drawing.label(text, args.title, lx, ly, 4.5 * scale, anchor="left")
+    for layer, label in ((kinds["flops"], "used spare flop"), (kinds["gates"], "used spare gates"), (spare, "other spares"),
+                         (new, f"new nets, {length['new']:.0f} um"), (changed, f"changed nets, {length['changed']:.0f} um")):
+        ly -= step
+        drawing.box(layer, lx, ly - step * 2 // 5, lx + step * 4 // 5, ly + step * 2 // 5)
+        drawing.label(text, label, lx + step * 11 // 10, ly, 4 * scale, anchor="left")
+    drawing.save(args.output, args.width, area)
+    print(f"metal ECO picture: {len(used)} used cells, {len(nets)} nets, new wire {length['new']:.1f} um, "
+          f"changed nets' wire {length['changed']:.1f} um, from {args.def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco", "recovery", "spares"])
+    parser.add_argument("picture", choices=["floorplan", "clock_tree", "heatmap", "eco", "recovery", "spares", "metal_eco"])
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -708,11 +784,14 @@ def main():
     parser.add_argument("--start", help="the DEF that an ECO or the recovery started from")
     parser.add_argument("--band", type=float, default=0.0, help="width of the east band to shade, um")
     parser.add_argument("--core-margin", type=float, default=0.0, help="from the die's edge to the core's, um")
+    parser.add_argument("--nets", help="file naming the nets to draw with their wires")
+    parser.add_argument("--used", help="file naming the cells to mark")
+    parser.add_argument("--zoom", help="x0,y0,x1,y1 in um: draw that window alone")
     args = parser.parse_args()
     try:
         masters = read_lef(args.lef)
         {"floorplan": floorplan, "clock_tree": clock_tree, "heatmap": heatmap, "eco": eco,
-         "recovery": recovery, "spares": spares}[args.picture](args, masters)
+         "recovery": recovery, "spares": spares, "metal_eco": metal_eco}[args.picture](args, masters)
     except (Failure, OSError, KeyError) as error:
         sys.exit(f"layout_drawing: {error}")
 

@@ -99,3 +99,36 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/dropped_kept_over_reset.patch"
 fails = "bench"
+
+# Hand-off views of release 2.2 (make metal_eco_views metal_eco_views_commit)
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator.lef"
+built = "build/views_2.2/rx_deaggregator.lef"
+
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator_SS.lib"
+built = "build/views_2.2/rx_deaggregator_SS.lib"
+
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator_TT.lib"
+built = "build/views_2.2/rx_deaggregator_TT.lib"
+
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator_FF.lib"
+built = "build/views_2.2/rx_deaggregator_FF.lib"
+
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator_func.sdc"
+built = "build/views_2.2/rx_deaggregator_func.sdc"
+
+[[rebuilt]]
+committed = "views/2.2/rx_deaggregator_shift.sdc"
+built = "build/views_2.2/rx_deaggregator_shift.sdc"
+
+[[rebuilt]]
+committed = "views/2.2/skew_schedule.csv"
+built = "build/views_2.2/skew_schedule.csv"
+
+[[rebuilt]]
+committed = "views/2.2/scan_chains.txt"
+built = "build/views_2.2/scan_chains.txt"
