@@ -26,10 +26,17 @@ to_ns = "workload_end_ns"
 # Every cell and filler of release 2.1 stays where it is with its master; only the signal layers
 # change. The logic is not kept: the equivalence check against the resynthesized patched RTL
 # proves the function.
+#
+# The check holds the wires, vias and fill of every layer named in `layers` unchanged, so the list
+# names the layers that the change must not touch: V7 and everything above it. The signal routes
+# (M2 to M7, flow/settings.tcl) and the power grid (M1 to M7, flow/pdn.tcl) stay below V7, so this
+# guards only that the change puts nothing above M7; its own layers, M1 to M7 and V1 to V6, are
+# left out, and what changes on them is judged by the nets_rerouted figure, routing, drc and lvs.
+# A first run listed M1 to M7 here, read as the layers that may change, and failed on each of them.
 [frozen]
 start = "build/spares/final/rx_deaggregator.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_c84_sdfh_0"]
 reason = "The spare flop spare_c84_sdfh_0 of cluster c84 holds the new frames_dropped bit, so its clock pin moves from the cluster's tie net to the core_clk leaf clock_leaf_167 of the register port's counter bits beside it, as a new sink of release 2.1's tree; no other sink, buffer or clock wire changes."
 
