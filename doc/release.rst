@@ -368,7 +368,8 @@ signoff/rx_deaggregator_1100mhz.toml -j 10 --record``, own checks ``make
 grade_checks``; record ``runs/speed_grade.rst``). Each has its sign-off run
 with ``--record`` (in ``runs/signoff.csv``, for 1.2 ``signoff run
 signoff/rx_deaggregator_recovery.toml -j 10 --record``) and its own checks
-(``make recovery_checks`` for 1.2). The clean ``make signoff`` of ``8e791f9`` (Clean sign-off, below) gave the same figures. Release 2.1's figures stand in the README.
+(``make recovery_checks`` for 1.2). The clean ``make signoff`` of ``8e791f9`` (Clean sign-off, below) gave the same figures. Release 2.1's figures follow the table, and release
+2.2's stand in the README.
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +578,111 @@ signoff/rx_deaggregator_recovery.toml -j 10 --record``) and its own checks
      - 8 of 8 (``views/2.0``)
      - sign-off ``rebuilt``
 
+
+Release 2.1's figures
+----------------------
+
+Release 2.1's figures come from the clean ``make -j2 signoff`` of ``f0015f0`` (final DEF sha256
+``1fb6cc50...``, its sign-off run ``signoff run signoff/rx_deaggregator_spares.toml -j 4`` and
+``make spares_checks``); its rows of ``runs/signoff.csv`` come from ``signoff run
+signoff/rx_deaggregator_spares.toml -j 6 --record`` on the workspace build of ``23a76a0``, with the same
+DEF and figures (record ``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 2.1 (1.1 GHz)
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, not signed off: 30 checks pass (lock not applicable in a clone), ``goals`` open on power alone (``signoff/pending``)
+     - 1.2 recorded run; 2.1 clean ``make signoff`` of ``f0015f0``
+   * - power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz)
+     - 1.2: at most 229.03 mW; 2.1: at most 2.0's 256.2108 plus the planned spare leakage, 256.2135 mW
+     - 256.2184 mW, missed by 0.0049 mW (leakage +0.0023, switching of the tie wires' neighbours +0.0052)
+     - sign-off ``power``, ``goals``
+   * - standard-cell area
+     - 1.2: at most 10,154 um2; 2.1: at most 11,067.8 um2
+     - 11,067.75 um2 (2.0's 10,841.6 plus 226.1 of spares, 2.09%)
+     - sign-off ``placement``, ``goals``
+   * - size of the change
+     - 1.2: at most 100 added, 0 moved; 2.1: at most 1,974 added, 0 moved, removed or resized, 94 nets rerouted
+     - 1,880 added (the 94 open tie-high cells aside), 0 moved, removed or resized, 94 nets rerouted (the tie nets; no wire of 2.0 moved)
+     - sign-off ``frozen``, ``goals``
+   * - frozen against the start
+     - unchanged but the listed cells
+     - pass against 2.0's DEF (ports, pins, pin order, outline, placement, clock tree, logic, netlist; ``spare_*`` excepted)
+     - sign-off ``frozen``
+   * - setup WNS, func, SS / TT / FF
+     - 0; 2.1: not under 2.0's less 2 ps in each mode and corner
+     - +15.3 / +73.6 / +103.5 ps at 909 ps
+     - sign-off ``slack``, ``make spare_slack``
+   * - hold WNS, func, SS / TT / FF
+     - as for setup
+     - +17.9 / +13.2 / +8.3 ps
+     - sign-off ``slack``
+   * - setup / hold WNS, shift, SS
+     - as for setup
+     - +18.1 / +28.3 ps (hold +11.6 ps at FF)
+     - sign-off ``slack``
+   * - endpoints within 10 ps, SS setup / FF hold
+     - reported
+     - 0 / 17 (2.0: 0 / 23)
+     - ``scripts/slack_histogram.py`` on the sign-off runs
+   * - lane rate, workload
+     - at least 95
+     - 96.75
+     - sign-off ``bench``
+   * - four starts after an open; busy source beside seven idle ones
+     - at least 87; at least 0.35
+     - 87.70; 0.48
+     - sign-off ``bench``
+   * - bench, gate-level runs
+     - all pass
+     - 12 of 12 (19 cases), pass
+     - sign-off ``bench``, ``gatesim``
+   * - coverage, mutants all / control, planted faults
+     - 90%, 85% / 70%, each caught
+     - as 1.2
+     - sign-off ``coverage``, ``mutants``, ``faults``
+   * - insertion delay at SS, ``core_clk``, ``txf_clk``
+     - 350 ps
+     - 327.5 ps, 117.6 ps
+     - own clock tree check
+   * - skew at SS, sinks without offset
+     - 80 ps
+     - 33.2 ps, 0.9 ps
+     - own clock tree check
+   * - skew schedule at SS, macros, issue registers, reset synchronizer
+     - each group within 15 ps of plan
+     - -51.7, -120.3, -112.9 ps (plan -50, -115, -105)
+     - own clock tree check
+   * - hold buffers; SLVT share
+     - under 10% of area; at most 28%
+     - 2.74%; 25.14% of 66,492 cells
+     - own cell check
+   * - scan chains
+     - 16, every chain shifts
+     - 16 of 16, the 188 spare flops outside them
+     - own scan flush
+   * - spare cells
+     - as planned, inputs tied, outputs open, clear of straps and band, reach 35 um
+     - 94 of 94 clusters, 4,042 inputs tied, reach 30.0 um
+     - own spare check
+   * - electrical, routing, DRC, LVS, equivalence, RTL, crossings, structure
+     - pass
+     - pass
+     - sign-off
+   * - static IR drop
+     - 3% (2% design target)
+     - 1.46% (10.2 mV)
+     - sign-off ``ir``
+   * - hand-off views
+     - equal to the committed views
+     - 8 of 8 (``views/2.1``)
+     - sign-off ``rebuilt``
 
 Clean sign-off
 ==============
