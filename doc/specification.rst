@@ -691,7 +691,16 @@ change (the five event nets, ``_033501_``, ``net15581``, ``_000561_``,
 ``net24166``, ``_033531_``, the clock leaf, ``net175``, ``_003835_`` and the
 tie net ``spare_c84_lo``). Each net of release 2.1 whose pins change loses its
 wire and is routed again whole, because a pin that leaves a net would keep
-that net's old wire on it. The new logic is idle in the power workload, which
+that net's old wire on it. The router moves wires that are already in the
+design to make way, whatever their wire type, so the stage runs in three
+sessions (``flow/metal_eco.mk``): the edit on release 2.1's database
+(``flow/metal_eco.tcl``); the route of the 28 nets in a scratch session read
+from the edited DEF, in which every other routed net is a special net whose
+shapes are special wires that the router neither routes nor moves
+(``flow/metal_eco_route.tcl``); and the splice of the 28 nets' wiring into the
+edited database, which lists any other net whose wire changed, runs the
+router's rule check and the wiring check on the whole design, and stops if a
+cell moved (``flow/metal_eco_splice.tcl``). The new logic is idle in the power workload, which
 has no drop and no register access, so the power that it adds is the flop's
 clock, 0.00154 mW at 1.1 GHz at TT with the leaf's added wire, and the
 switching that the new wire adds to its neighbours, 0.0007 mW for 183 um at
@@ -705,8 +714,9 @@ worst slack in every mode and corner not below release 2.1's sign-off figure
 less 2 ps, and power at most release 2.1's 256.2184 mW plus twice the
 estimate, 256.2229 mW. The frozen check keeps ports, pins, pin order, the
 outline, the base layers (every cell and filler in its place) and the clock
-tree, the used flop excepted as a new sink, and lets the signal layers M1 to
-M7 with their vias change.
+tree, the used flop excepted as a new sink, and holds V7 and every layer above
+it unchanged, so that the signal layers M1 to M7 with their vias V1 to V6 are
+the ones that may change.
 
 Power
 -----

@@ -55,9 +55,27 @@ metal_eco_stage = mkdir -p $(METAL_ECO_DIR)/logs $(METAL_ECO_DIR)/reports && GRA
 
 .PHONY: metal_eco_final
 ifneq ($(METAL_ECO_DIR),$(FLOW_DIR))
-$(METAL_ECO_DIR)/19_metal_eco.odb: $(METAL_ECO_START) $(METAL_ECO_INPUTS) $(ROUTE_COMMON) $(GRADE_SETTINGS_FILE) flow/metal_eco.tcl
+# Three sessions: the edit, the route of the changed and new nets with every other wire held as a
+# special wire in a scratch session read from the edited DEF, and the splice of their wiring into
+# the edited database
+$(METAL_ECO_DIR)/18_metal_eco_edit.def: $(METAL_ECO_START) $(METAL_ECO_INPUTS) $(ROUTE_COMMON) $(GRADE_SETTINGS_FILE) \
+	flow/metal_eco.tcl flow/metal_eco_wires.tcl
 	$(call metal_eco_stage,metal_eco)
 	grep "^metal ECO:" $(METAL_ECO_DIR)/logs/metal_eco.log
+
+$(METAL_ECO_DIR)/18_metal_eco_edit.odb: $(METAL_ECO_DIR)/18_metal_eco_edit.def
+
+$(METAL_ECO_DIR)/18_metal_eco_route.def: $(METAL_ECO_DIR)/18_metal_eco_edit.def flow/metal_eco_route.tcl
+	$(call metal_eco_stage,metal_eco_route)
+	grep "^metal ECO route:" $(METAL_ECO_DIR)/logs/metal_eco_route.log
+
+$(METAL_ECO_DIR)/18_metal_eco_nets.def: $(METAL_ECO_DIR)/18_metal_eco_route.def scripts/def_nets.py
+	python3 scripts/def_nets.py $< --nets $(METAL_ECO_DIR)/reports/route_nets.txt -o $@
+
+$(METAL_ECO_DIR)/19_metal_eco.odb: $(METAL_ECO_DIR)/18_metal_eco_edit.odb $(METAL_ECO_DIR)/18_metal_eco_nets.def \
+	flow/metal_eco_splice.tcl flow/metal_eco_wires.tcl
+	$(call metal_eco_stage,metal_eco_splice)
+	grep "^metal ECO" $(METAL_ECO_DIR)/logs/metal_eco_splice.log
 
 $(METAL_ECO_FINAL)/rx_deaggregator.def: $(METAL_ECO_DIR)/19_metal_eco.odb $(ROUTE_COMMON) flow/metal_eco_final.tcl
 	$(call metal_eco_stage,metal_eco_final)
