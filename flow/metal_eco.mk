@@ -92,6 +92,22 @@ endif
 
 metal_eco_final: $(METAL_ECO_FINAL)/rx_deaggregator.gds
 
+# The built change timed one mode and corner a session with the flow's parasitics: the plan's
+# endpoints and leaf (runs/metal_eco_built.rst) and the worst paths through the new nets
+METAL_ECO_TIMING_DIR := $(METAL_ECO_DIR)/timing
+METAL_ECO_BUILD_NAME ?= metal ECO build of $(shell git rev-parse --short HEAD)
+
+$(METAL_ECO_TIMING_DIR)/timing_%.tsv: $(METAL_ECO_FINAL)/rx_deaggregator.def flow/metal_eco_timing.tcl $(GRADE_SETTINGS_FILE)
+	mkdir -p $(METAL_ECO_TIMING_DIR) && GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) DATABASE=$(METAL_ECO_FINAL)/rx_deaggregator.odb \
+	  SPEF=$(METAL_ECO_FINAL)/rx_deaggregator.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  OUTPUT_DIR=$(METAL_ECO_TIMING_DIR) $(LAYOUT) flow/metal_eco_timing.tcl > $(METAL_ECO_TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_TIMING_DIR)/$*.log; exit 1; }
+
+.PHONY: metal_eco_timing
+metal_eco_timing: $(foreach run,$(METAL_ECO_PLAN_RUNS),$(METAL_ECO_TIMING_DIR)/timing_$(run).tsv) scripts/metal_eco_built.py
+	python3 scripts/metal_eco_built.py $(METAL_ECO_TIMING_DIR) --runs $(METAL_ECO_PLAN_RUNS) \
+	  --report runs/metal_eco_built.rst --paths-dir runs/paths/2.2 --build "$(METAL_ECO_BUILD_NAME)"
+
 # Hand-off views of release 2.2, with release 2.0's constraints
 METAL_ECO_VIEWS_DIR := build/views_2.2
 METAL_ECO_VIEWS_COMMITTED := views/2.2
