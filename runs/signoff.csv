@@ -113,6 +113,45 @@ rx_deaggregator_eco,setup_slack_ns,0.013737
 rx_deaggregator_eco,synth_cells,46833
 rx_deaggregator_eco,timed_endpoints,64266
 rx_deaggregator_eco,wire_length_um,964826
+rx_deaggregator_metal_eco,bench_beat_rate_pct,96.75
+rx_deaggregator_metal_eco,bench_busy_source_read_rate,0.48
+rx_deaggregator_metal_eco,bench_cycles,5536
+rx_deaggregator_metal_eco,bench_four_starts_input_pct,77.15
+rx_deaggregator_metal_eco,bench_four_starts_lane_pct,83.89
+rx_deaggregator_metal_eco,bench_four_starts_open_input_pct,87.7
+rx_deaggregator_metal_eco,bench_four_starts_open_lane_pct,84.86
+rx_deaggregator_metal_eco,bench_frames_overflow,0
+rx_deaggregator_metal_eco,bench_mixed_input_pct,100
+rx_deaggregator_metal_eco,bench_mixed_lane_pct,85.75
+rx_deaggregator_metal_eco,bench_one_beat_input_pct,86.5
+rx_deaggregator_metal_eco,bench_one_beat_lane_pct,72.25
+rx_deaggregator_metal_eco,bench_one_unit_input_pct,52.73
+rx_deaggregator_metal_eco,bench_one_unit_lane_pct,93.75
+rx_deaggregator_metal_eco,bench_paired_classes_input_pct,100
+rx_deaggregator_metal_eco,bench_paired_classes_lane_pct,96.88
+rx_deaggregator_metal_eco,bench_posted_stream_input_pct,100
+rx_deaggregator_metal_eco,bench_posted_stream_lane_pct,96.78
+rx_deaggregator_metal_eco,bench_quiet_holders_busy_read_rate,0.035
+rx_deaggregator_metal_eco,bench_single_source_beat_rate_pct,96.88
+rx_deaggregator_metal_eco,bench_single_source_input_pct,100
+rx_deaggregator_metal_eco,bench_three_beat_input_pct,100
+rx_deaggregator_metal_eco,bench_three_beat_lane_pct,83.4
+rx_deaggregator_metal_eco,bench_workload_begin_ns,442.3
+rx_deaggregator_metal_eco,bench_workload_end_ns,2305.9
+rx_deaggregator_metal_eco,bench_workload_input_pct,100
+rx_deaggregator_metal_eco,cell_area_um2,11067.8
+rx_deaggregator_metal_eco,core_area_um2,64049.4
+rx_deaggregator_metal_eco,die_area_um2,68584.3
+rx_deaggregator_metal_eco,excepted_endpoints,11178
+rx_deaggregator_metal_eco,exceptions,25
+rx_deaggregator_metal_eco,hold_slack_ns,0.007743
+rx_deaggregator_metal_eco,max_delays_ns,0.909
+rx_deaggregator_metal_eco,period_ns,0.909
+rx_deaggregator_metal_eco,power_mw,256.22
+rx_deaggregator_metal_eco,setup_slack_ns,0.015261
+rx_deaggregator_metal_eco,synth_cells,46551
+rx_deaggregator_metal_eco,timed_endpoints,64526
+rx_deaggregator_metal_eco,wire_length_um,961831
 rx_deaggregator_recovery,bench_beat_rate_pct,96.75
 rx_deaggregator_recovery,bench_busy_source_read_rate,0.48
 rx_deaggregator_recovery,bench_cycles,5534
