@@ -784,15 +784,16 @@ The function's faults are planted in the change's copy
      - None before the run: the equivalence check matches renamed
        registers by structure, and an undecided point fails it.
      - sign-off ``equiv`` and ``rtl``
-     - @ME1@
+     - closed: ``equiv`` 6 of 6 and ``rtl`` 6 of 6 pass in the sign-off run of the build of ``387fa67``'s stage
    * - ME2
      - The nets-rerouted goal equals the plan's 28 nets exactly, so a single
        neighbour that the router moves fails it.
      - medium
-     - The goal stays as planned; the stage holds release 2.1's other nets
-       and lists every net that moved.
+     - The goal stays as planned; the stage routes the 28 nets with release
+       2.1's other nets held as special wires, and lists every net that
+       moved.
      - the stage's "other nets moved" line; sign-off ``frozen`` and ``goals``
-     - @ME2@
+     - closed: 28 nets rerouted and no other net moved (``runs/metal_eco.rst``); the first build, which routed in the edited database with the other nets routed first, moved two
    * - ME3
      - A pin that leaves a net (31 spare pins off ``spare_c84_lo``,
        ``_066667_/A1`` off ``_033531_``, ``counter[44]/SI`` off
@@ -802,7 +803,7 @@ The function's faults are planted in the change's copy
      - The stage takes the wires of the 14 changed nets off and routes them
        again whole.
      - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
-     - @ME3@
+     - closed: ``routing`` 5 of 5, ``drc`` 3 of 3 and ``lvs`` 7 of 7 pass in the sign-off run of the build of ``387fa67``'s stage; ``antenna`` is not applicable (the kit has no antenna rules)
    * - ME4
      - The plan timed four endpoints and the paths through the new nets, not
        the other loads of the changed nets. The review's estimate puts
@@ -811,14 +812,14 @@ The function's faults are planted in the change's copy
      - low
      - None: the room is large.
      - sign-off ``slack``; ``make metal_eco_slack``
-     - @ME4@
+     - closed: ``slack`` 36 of 36 in the sign-off run of the build of ``387fa67``'s stage; every item of ``make metal_eco_slack`` within 2 ps of release 2.1's
    * - ME5
      - The slack goals hold the worst over all modes and corners; the
        comparison mode by mode and corner by corner is outside the sign-off.
      - low
      - ``make metal_eco_slack`` is one of the own checks.
      - ``make metal_eco_checks``
-     - @ME5@
+     - closed: ``make metal_eco_checks`` passes, ``metal_eco_slack`` among them
    * - ME6
      - The specification put the flop's FF hold path on the reset
        synchronizer; it starts at ``count_duplicate``. It also put the
@@ -833,7 +834,7 @@ The function's faults are planted in the change's copy
      - low
      - None: a constant input of a gate is no constant output of the block.
      - sign-off ``structure``
-     - @ME7@
+     - closed: ``structure`` 7 of 7 in the sign-off run of the build of ``387fa67``'s stage
    * - ME8
      - The configuration kept none of release 2.1's planted faults and had
        none for the new bit.
@@ -842,7 +843,7 @@ The function's faults are planted in the change's copy
        clear that ignores the data bit, a clear on a read, a clear that wins
        over a same-cycle drop, and a bit that a reset leaves set.
      - sign-off ``faults``
-     - @ME8@
+     - closed: ``faults`` 6 of 6, each caught by the bench, in the sign-off run of the build of ``387fa67``'s stage
    * - ME9
      - The named nets, the pin functions of the masters, the clock leaf (7
        ``BUFx12f`` to the ``core_clk`` mux, no gate, no offset group), the

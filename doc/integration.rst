@@ -692,8 +692,7 @@ where a cluster has two (``spare_c07_nand2_1``), and each cluster's tie net
 planned point and ``build/spares/reports/spare_cells.tsv`` every cell's place.
 
 A metal-only change on release 2.1 is made as a stage on its routed database,
-in the router's incremental session, the way ``flow/spare_cells.tcl`` added
-the spares:
+as release 2.2's (``flow/metal_eco.mk``) is:
 
 1. Choose the cluster nearest the logic to be changed that still holds the
    cells needed, and keep a far change's wire on its ``BUFx4``, since a
@@ -706,10 +705,16 @@ the spares:
    bit's own, never from an issue-band or ``txf_clk`` leaf. Its reset goes
    through the cluster's AND2 and an inverter, as every flop resets
    synchronously.
-4. Destroy the wires of every net whose pins changed, end the incremental
-   session and route. No cell is placed, moved or resized, so the change is
-   judged with ``[frozen]`` keeping ``base_layers`` against release 2.1's
-   DEF.
+4. Destroy the wires of every net whose pins changed and write the edited
+   design as DEF. Route those nets and the new ones in a scratch session read
+   from that DEF, with every other routed net made special and its wire
+   turned into special wires, since the router otherwise moves neighbouring
+   wires to make way whatever their wire type; then read the routed nets'
+   wiring into the edited database (``flow/metal_eco_route.tcl``,
+   ``flow/metal_eco_splice.tcl``). No cell is placed, moved or resized, so
+   the change is judged with ``[frozen]`` keeping ``base_layers`` against
+   release 2.1's DEF, and its nets-rerouted figure is the changed and new
+   nets alone.
 5. Run the clock tree check and the timing of every mode and corner again
    where a flop was used, and, if the flop joins a chain, the scan chain view
    and the shift-mode hold. A used flop left out of the chains must be masked
@@ -721,6 +726,39 @@ spare_check SPARE_USED=<list>``: the listed cells must still be in the plan,
 in place and with their masters, but their pins may leave the tie net and
 their outputs may drive logic; a listed cell that is still fully tied, or a
 name outside the plan, fails the check (``make spare_check_bad`` shows both).
+
+Release 2.2, a metal-only change
+--------------------------------
+
+Release 2.2 is release 2.1 with ``STATUS`` bit 1, ``frames_dropped`` (see
+`Release 2.2: frames_dropped`_ for the firmware's use), made from 14 spare
+cells of cluster ``c84`` by metal and via changes alone. Every cell and
+filler of release 2.1 keeps its master and place, and the outline, pins, pin
+order, supply grid, constraints and clock tree are release 2.1's, with the
+spare flop ``spare_c84_sdfh_0`` a new sink of the ``core_clk`` leaf
+``clock_leaf_167``. The top takes release 2.2's views (``views/2.2``) in
+place of 2.1's with no other change:
+
+- The LEF abstract, the SDC of both modes and the skew schedule are 2.1's
+  but for their header lines and one measured figure of the schedule (the
+  macros' SS insertion 254.9 ps against 254.8).
+- In the Liberty models the arcs of two ports move by up to 0.9 ps
+  (``reg_read_data[6]`` at SS, ``frame_valid`` 0.7 ps); every other value
+  is 2.1's within 0.3 ps.
+- The scan chain list puts the new flop into chain 7 (``scan_in[7]``), whose
+  length goes from 865 to 866 flops and whose polarity from inverted to
+  true, since the flop's ``QN`` continues the chain. 187 spare flops stay
+  out of the chains. A pattern generator and a tester take the new chain
+  list; the shift-mode timing was signed off again.
+- The other 93 clusters and the rest of cluster ``c84`` stay spare for a
+  later change.
+
+.. figure:: images/2.2/metal_eco.png
+   :width: 60%
+
+   Release 2.2's used spares and the 28 routed nets over the block (``make
+   metal_eco_picture``); ``images/2.2/metal_eco_detail.png`` shows cluster
+   ``c84`` with the new wires.
 
 Hand-off views
 --------------

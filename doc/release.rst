@@ -357,6 +357,79 @@ wires add switching power to their neighbours (+0.0052 mW). It stands in
      - ``build/views_2.1/``
      - ``make spares_views``
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with ``STATUS`` bit 1, ``frames_dropped``, a sticky
+bit that any of the six drop counters' events sets and a write of 1 clears
+(interface document, Registers; integration notes, Release 2.2:
+frames_dropped). It is made from 14 spare cells of cluster ``c84`` (a scan flop,
+12 gates and the tie-high cell) by metal and via changes alone: every cell and
+filler of release 2.1 keeps its master and place, the outline, pins, supply
+grid, constraints and clock tree are release 2.1's, and the flop is a new sink
+of the ``core_clk`` leaf ``clock_leaf_167`` and joins scan chain 7, which then
+holds 866 flops. The function is ``eco/frames_dropped/rtl.patch`` on release
+2.0's patched RTL, the plan is the specification's Metal-only changes part
+(``runs/metal_eco_plan.rst``), the stage is ``flow/metal_eco.mk`` and the
+record is ``runs/metal_eco.rst``. Its configuration,
+``signoff/rx_deaggregator_metal_eco.toml``, takes the grade's limits
+unchanged, holds ports, pins, pin order, outline, base layers, the clock tree
+(the flop excepted) and every layer from V7 up to release 2.1's DEF, and sets
+the change's goals.
+
+The stage routes the 14 new nets and the 14 nets of release 2.1 whose pins
+change in a scratch session with every other routed net held as special
+wires, and splices their wiring into the edited database, so no other net
+moves: the build of ``387fa67``'s stage (final DEF ``be9aab28...``) reroutes
+28 nets, the plan's count.
+
+Release 2.2 is not signed off. Its sign-off run passes 30 checks, frozen,
+equivalence against the resynthesized patched RTL, slack, power (256.2204
+mW against at most 256.2229), DRC, LVS, mutants and the six planted faults
+among them, and misses one goal: ``cells_added`` reads 1 against at most 0
+although no instance was added, since the figure counts one of the used
+spares as added. It stands in ``signoff/pending`` and under `Open points`_.
+The own checks pass (spare check with the used list, slack within 2 ps of
+release 2.1's in every mode and corner, ECO floorplan, clock tree, cells and
+the scan flush of 16 chains).
+
+.. figure:: images/2.2/metal_eco.png
+   :width: 60%
+
+   Release 2.2's used spares and routed nets over the block (``make
+   metal_eco_picture``); ``images/2.2/metal_eco_detail.png`` shows cluster
+   ``c84``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/metal_eco/final/rx_deaggregator.gds`` (copy in
+       ``build/views_2.2``)
+     - ``make metal_eco_final``, then ``make metal_eco_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/2.2/rx_deaggregator.lef``
+     - ``make metal_eco_views metal_eco_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/2.2/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make metal_eco_views metal_eco_views_commit``
+   * - SDC of the functional and shift modes, from
+       ``constraints/release_2.0``
+     - ``views/2.2/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make metal_eco_views metal_eco_views_commit``
+   * - skew schedule, planned and measured at each corner
+     - ``views/2.2/skew_schedule.csv``
+     - ``make metal_eco_views metal_eco_views_commit``
+   * - scan chain list, chain 7 with the new flop
+     - ``views/2.2/scan_chains.txt``
+     - ``make metal_eco_views metal_eco_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_2.2/``
+     - ``make metal_eco_views``
+
 Targets and results by release
 ==============================
 
@@ -778,6 +851,16 @@ checks.
 
 Open points
 ===========
+
+Release 2.2's goals
+   ``cells_added`` reads 1 against the goal's 0, although both DEFs hold the
+   same 209,232 components with equal ``COMPONENTS`` sections and cells
+   removed, moved and resized are 0. The report does not name the cell; the
+   figure stays 1 with the clock tree left out of ``keep``, so it counts one
+   of the 14 used spares as added (most likely the flop that takes a clock,
+   or the tie-high cell whose output was open). The goal was set before the
+   first run and is kept; the miss stands in ``signoff/pending``
+   (``runs/metal_eco.rst``).
 
 Release 2.1's goals
    The spare population misses its power goal by 0.0049 mW (256.2184 against

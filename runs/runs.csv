@@ -34,3 +34,4 @@ grade_2.0_build_d,speed_grade.rst,routed,20.4,0,9.5,258,0,10841.6,55.5
 release_2.0_signoff,speed_grade.rst,signoff,15.3,0,8.0,258,0,10841.6,55.5
 release_2.1_first_build,spare_cells.rst,signoff,15.3,0,9.1,-,0,11067.8,55.8
 release_2.1_signoff,spare_cells.rst,signoff,15.3,0,8.3,-,0,11067.8,55.8
+release_2.2_signoff,metal_eco.rst,signoff,15.3,0,7.7,-,0,11067.8,55.8
