@@ -172,3 +172,24 @@ metal_eco_picture: $(METAL_ECO_FINAL)/rx_deaggregator.def scripts/layout_drawing
 metal_eco_worst_paths:
 	$(MAKE) worst_paths SIGNOFF_RUN=$(METAL_ECO_SIGNOFF_RUN) PATHS_DIR=runs/paths/2.2 \
 	  BUILD_NAME="metal ECO build of $(shell git rev-parse --short HEAD)"
+
+# The splice's DEF reader and the built-timing tables on bad inputs: a listed net that the DEF
+# lacks, a listed net without wiring, and a slack that is no number
+METAL_ECO_CASE := tests/cases/metal_eco
+.PHONY: metal_eco_bad
+metal_eco_bad:
+	mkdir -p build/checks_metal_eco
+	python3 scripts/def_nets.py $(METAL_ECO_CASE)/routed.def --nets $(METAL_ECO_CASE)/nets_good.txt \
+	  -o build/checks_metal_eco/nets_good.def
+	grep -q "^NETS 2 ;" build/checks_metal_eco/nets_good.def
+	grep -q "NEW M1 ( 3200 1350 ) RECT" build/checks_metal_eco/nets_good.def
+	python3 scripts/def_nets.py $(METAL_ECO_CASE)/routed.def --nets $(METAL_ECO_CASE)/nets_missing.txt \
+	  -o build/checks_metal_eco/nets_bad.def > build/checks_metal_eco/nets_missing.txt 2>&1; test $$? -eq 1
+	grep -q "1 nets are not in .*: no_such_net" build/checks_metal_eco/nets_missing.txt
+	python3 scripts/def_nets.py $(METAL_ECO_CASE)/routed.def --nets $(METAL_ECO_CASE)/nets_open.txt \
+	  -o build/checks_metal_eco/nets_bad.def > build/checks_metal_eco/nets_open.txt 2>&1; test $$? -eq 1
+	grep -q "1 nets have no wiring: open_c" build/checks_metal_eco/nets_open.txt
+	python3 scripts/metal_eco_built.py $(METAL_ECO_CASE)/timing_bad --runs func_SS --report build/checks_metal_eco/bad.rst \
+	  --paths-dir build/checks_metal_eco/paths_bad --build case > build/checks_metal_eco/timing_bad.txt 2>&1; test $$? -eq 1
+	grep -q "x is no number" build/checks_metal_eco/timing_bad.txt
+	@echo "the splice's net reader and the built-timing tables reject their bad inputs"
