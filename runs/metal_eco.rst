@@ -199,6 +199,23 @@ skew 33.2 ps; schedule -51.6, -120.3 and -112.9 ps), the cells (hold buffers
 
 Endpoints within 10 ps of their limit in that run (``scripts/slack_histogram.py``):
 setup at func SS 0 (release 2.1: 0), hold at func FF 28 (release 2.1: 17).
+All 28 are frame-input paths (``frame_data`` and ``frame_valid`` into
+``u_frame_input``), and the worst, ``g_port_data[6].data[28]`` from
+``frame_data[796]``, reads +7.7 ps against +8.3 ps in release 2.1 and +8.0
+ps in release 2.0 (the clean run's sign-off of release 2.0, below). Endpoint
+by endpoint against release 2.1's sign-off run in the clean ``make signoff``
+of ``657d00a`` (same DEF ``1fb6cc50...``, same +8.3 ps), func FF hold moved
+by more than 0.3 ps at 1,202 of 32,202 endpoints, 1,108 of them worse, by at
+most 2.3 ps (``u_descriptor_store.g_lane[3].u_regfile.u_macro/wen_in``), the
+frame inputs by at most 1.1 ps. The sign-off's parasitics differ from
+release 2.1's on 1,289 nets besides the 28 (coupling to the new wires, up to
+0.75 fF more and 1.5 fF less where an old wire went), among them
+``clknet_leaf_144_clock_root_output`` (+0.07 fF), which drives the leaf
+that took the new sink and nine others. The frame inputs' registers hang on
+other leaves, and the flow's own timing of the two databases gives their
+clock arrival unchanged (194.62 ps at FF for ``data[28]``, a session of its
+own, not committed), so the cause of their move was not found; it stays
+within the 2 ps that the goals allow.
 
 First build
 -----------
