@@ -383,7 +383,7 @@ wires, and splices their wiring into the edited database, so no other net
 moves: the build of ``387fa67``'s stage (final DEF ``be9aab28...``) reroutes
 28 nets, the plan's count.
 
-Release 2.2 is not signed off. Its sign-off run passes 30 checks, frozen,
+Release 2.2 is not signed off. Its sign-off run gives SIGNOFF OPEN and passes 31 checks, frozen,
 equivalence against the resynthesized patched RTL, slack, power (256.2204
 mW against at most 256.2229), DRC, LVS, mutants and the six planted faults
 among them, and misses one goal: ``cells_added`` reads 1 against at most 0

@@ -171,7 +171,7 @@ metal_eco_picture: $(METAL_ECO_FINAL)/rx_deaggregator.def scripts/layout_drawing
 
 metal_eco_worst_paths:
 	$(MAKE) worst_paths SIGNOFF_RUN=$(METAL_ECO_SIGNOFF_RUN) PATHS_DIR=runs/paths/2.2 \
-	  BUILD_NAME="metal ECO build of $(shell git rev-parse --short HEAD)"
+	  BUILD_NAME="$(METAL_ECO_BUILD_NAME)"
 
 # The splice's DEF reader and the built-timing tables on bad inputs: a listed net that the DEF
 # lacks, a listed net without wiring, and a slack that is no number

@@ -189,6 +189,17 @@ was open in release 2.1. The goal was set before the first run to mean that
 no cell is added, and it is kept as set; the miss stands in
 ``signoff/pending``, and release 2.2 is not signed off.
 
+A second run, ``signoff run signoff/rx_deaggregator_metal_eco.toml -j 4``
+at ``07eb474`` on the same build (17:15 to 18:55 UTC), with the miss in
+``signoff/pending``, gave SIGNOFF OPEN: 31 checks pass, ``record`` 41 of 41
+figures equal to the first run's rows, and ``goals`` open on ``cells_added``
+alone. Its checks and figures are the first run's: lines 100%, branches
+99.43%, mutants 96.7% of all and 90% of the control mutants (the three
+survivors of release 2.1, ``register_port.sv`` now at line 101), 12 bench
+runs, 24 gate-level runs and 6 of 6 planted faults caught. The ten worst
+paths of each mode and corner of that run are in ``runs/paths/2.2`` (``make
+metal_eco_worst_paths``).
+
 ``make metal_eco_checks`` on the same database passed: the spare check with
 the 14 used cells (94 of 94 clusters, reach 30.0 um), slack against release
 2.1 mode by mode and corner by corner (every item within 2 ps: func FF hold
