@@ -849,6 +849,35 @@ The grade's exception audit took 90 minutes and release 2.1's 81 minutes of
 that run. ``runs/clean_signoff.txt`` holds its verdicts and release 2.1's own
 checks.
 
+From release 2.2 on, ``make signoff`` also builds the metal ECO on release
+2.1's database and runs release 2.2's configuration and own checks at the end
+of the 1.x lane. Run as ``make -j2 signoff`` from a fresh clone of
+``657d00a`` with an empty HOME, from 15:27 to 20:18 UTC (291 minutes, beside
+other runs), it exited with an error:
+
+* All six releases rebuilt with the recorded DEFs (1.0 ``2d60fe17...``, 1.1
+  ``93ab230c...``, 1.2 ``7ce4c8e9...``, 2.0 ``6814434d...``, 2.1
+  ``1fb6cc50...``, 2.2 ``be9aab28...``), and all 48
+  committed views came out byte for byte (``cmp`` of each against its build
+  folder).
+* SIGNOFF PASS for ``rx_deaggregator`` (30 checks), ``rx_deaggregator_eco``,
+  ``rx_deaggregator_recovery`` and ``rx_deaggregator_1100mhz`` (31 each, each
+  ``record`` equal), and SIGNOFF OPEN for ``rx_deaggregator_spares`` (30
+  checks, record 41 of 41, goals open on power as ``signoff/pending`` lists).
+* SIGNOFF FAIL for ``rx_deaggregator_metal_eco``: 29 checks pass with the
+  figures of the workspace runs, ``goals`` fails on ``cells_added`` (1), which
+  ``signoff/pending`` lists from ``07eb474``, and ``record`` fails because
+  that commit held no rows of release 2.2, which ``07eb474`` added. The
+  workspace run at ``07eb474`` on the same DEF gave SIGNOFF OPEN with record
+  41 of 41 (``runs/metal_eco.rst``).
+* Every own check of the six passed: floorplan, clock tree, cells and scan
+  flush of each; the spare check and slack comparisons of 2.1 and 2.2; 2.2's
+  chain 7 shifts 866 flops.
+
+No clean run of all six has been made at a commit that holds release 2.2's
+pending row and record rows. ``runs/clean_signoff.txt`` holds the verdicts
+and own checks of this run.
+
 Open points
 ===========
 

@@ -228,6 +228,20 @@ clock arrival unchanged (194.62 ps at FF for ``data[28]``, a session of its
 own, not committed), so the cause of their move was not found; it stays
 within the 2 ps that the goals allow.
 
+Clean sign-off
+--------------
+
+The clean ``make -j2 signoff`` of ``657d00a`` (fresh clone, empty HOME, 15:27
+to 20:18 UTC; ``doc/release.rst``, Clean sign-off) rebuilt release 2.2's DEF
+as ``be9aab28...`` and its 8 views byte for byte from a rebuilt release 2.1
+(``1fb6cc50...``). Its run of release 2.2 gave SIGNOFF FAIL with the same
+figures as the workspace runs (cells added 1, nets rerouted 28, power
+256.2204 mW, setup +15.261 ps, hold +7.743 ps): ``goals`` failed on
+``cells_added``, which that commit did not yet list in ``signoff/pending``,
+and ``record`` failed because that commit held no rows of release 2.2. Its
+release 2.0 run read func FF hold +8.0 ps and its release 2.1 run +8.3 ps.
+``make metal_eco_checks`` passed in it.
+
 First build
 -----------
 

@@ -35,13 +35,18 @@ switching power to their neighbours. Release 2.2's `cells_added` reads 1
 against 0, although the change added no instance: the figure counts one of
 the reused spare cells as added. Every other check and goal of both passes.
 
-A clean `make -j2 signoff` of `657d00a` (fresh clone, empty HOME, from
-15:27 UTC) rebuilt all six releases with their recorded DEFs (1.0
+One clean `make -j2 signoff` of `657d00a` (fresh clone, empty HOME, 15:27
+to 20:18 UTC) rebuilt all six releases with their recorded DEFs (1.0
 `2d60fe17...`, 1.1 `93ab230c...`, 1.2 `7ce4c8e9...`, 2.0 `6814434d...`, 2.1
 `1fb6cc50...`, 2.2 `be9aab28...`), and all 48 committed views came out byte
-for byte. Its sign-off runs gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 2.0,
-and every own check of those four passed. Its runs of 2.1 and 2.2 had not
-ended when these figures were written (`doc/release.rst`, Clean sign-off).
+for byte. It gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 2.0 and SIGNOFF OPEN
+for 2.1, and every own check of all six passed. For 2.2 it gave SIGNOFF
+FAIL, with the figures of the workspace runs, on two items that later
+commits settle: the `cells_added` goal, listed in `signoff/pending` from
+`07eb474`, and `record`, whose rows were committed at `07eb474`. make
+therefore exited with an error (`doc/release.rst`, Clean sign-off;
+`runs/clean_signoff.txt`). No clean run of all six has been made at a
+commit that holds both.
 
 The adapter top can take release 1.2 at 1.0 GHz, or release 2.0, 2.1 or 2.2
 at 1.1 GHz in the same slot (`doc/integration.rst`).
