@@ -157,7 +157,7 @@ record `runs/metal_eco.rst`). Releases 1.0, 1.1, 2.0 and 2.1 stand in
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks, with the ECO copy's bench, the grade's early sign-off run and the bad inputs of the spare, slack, splice and built-timing checks (`.ci/run` runs them in three lanes side by side: 13 of 13 in 11.9 minutes on a clean clone of `1cd17d5` with an empty HOME, beside two sign-off runs, within CI's 20-minute aim) |
+| `ci` | the landing checks, with the ECO copy's bench, the grade's early sign-off run and the bad inputs of the spare, slack, splice and built-timing checks (`.ci/run` runs them in three lanes side by side: 13 of 13 in 11.3 minutes on a clean clone of `97146ee` with an empty HOME, within CI's 20-minute aim) |
 | `final`, `eco_final`, `recovery_final` | release 1.0 through the routed GDS, the ECO of 1.1 on it, the recovery of 1.2 on that |
 | `views`, `eco_views`, `recovery_views` | hand-off views (the `_commit` targets copy the text views to `views/`, `views/1.1`, `views/1.2`) |
 | `grade_final`, `grade_views` | release 2.0, the 1.1 GHz grade, from synthesis to GDS, and its views (`grade_views_commit` copies them to `views/2.0`) |
