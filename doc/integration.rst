@@ -817,4 +817,6 @@ The SDC views are the constraints as read on the routed layout, with each port
 budget tied to the register clock pin nearest the mean arrival at all three
 corners. The kit has one set of extraction rules, so the three SPEF files hold
 the same parasitics. The offsets of the skew schedule scale with the corner,
-so the table gives them at each one.
+so the table gives them at each one. Beside each group's mean offset it names
+the clock pin farthest from the plan, with that pin's own offset, because the
+plan's tolerance holds for every pin and not only for the mean.

@@ -18,18 +18,27 @@ check_clock_tree: $(ROUTED_DB)
 	$(call run_check,check_clock_tree,DATABASE=$(ROUTED_DB) SPEF=$(ROUTED_SPEF) \
 	  ESTIMATE_PARASITICS=$(ESTIMATE_PARASITICS) REPORTS_DIR=$(FLOW_DIR)/reports)
 
-# A plan far from the built tree must fail the schedule, and a run without SPEF or the
-# estimate option must stop.
+# A plan far from the built tree must fail the schedule, and so must a plan that the macros'
+# mean offset meets while some macro clock pins miss it, with the worst pin named. A run without
+# SPEF or the estimate option must stop.
 check_clock_tree_bad: $(CLOCK_TREE_DB)
 	mkdir -p $(CHECKS_DIR)/bad
 	! DATABASE=$(CLOCK_TREE_DB) ESTIMATE_PARASITICS=1 SKEW_SCHEDULE=tests/cases/skew_schedule_far.csv \
 	  REPORTS_DIR=$(CHECKS_DIR)/bad $(LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/bad/clock_tree_far.log 2>&1
 	grep -E "^skew schedule macros .*: FAIL$$" $(CHECKS_DIR)/bad/clock_tree_far.log
 	grep -E "^skew schedule issue_ports .*: FAIL$$" $(CHECKS_DIR)/bad/clock_tree_far.log
+	! DATABASE=$(CLOCK_TREE_DB) ESTIMATE_PARASITICS=1 SKEW_SCHEDULE=tests/cases/skew_schedule_member.csv \
+	  REPORTS_DIR=$(CHECKS_DIR)/bad $(LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/bad/clock_tree_member.log 2>&1
+	grep -E "^skew schedule macros .* worst pin [^ ]+/(clk|wclk|rclk) at -?[0-9.]+ ps, [1-9][0-9]* pins outside, .*: FAIL$$" \
+	  $(CHECKS_DIR)/bad/clock_tree_member.log
+	sed -n 's|^skew schedule macros .*mean offset \(-*[0-9.]*\) ps .*plan \(-*[0-9.]*\) ps +/- \([0-9]*\) ps: FAIL$$|\1 \2 \3|p' \
+	  $(CHECKS_DIR)/bad/clock_tree_member.log | awk '{ gap = $$1 - $$2; if (gap < 0) gap = -gap } \
+	  gap > $$3 { print "the macros mean offset is itself off the plan, so the case shows nothing"; exit 1 } \
+	  END { if (NR != 1) exit 1 }'
 	! DATABASE=$(CLOCK_TREE_DB) SPEF= ESTIMATE_PARASITICS=0 REPORTS_DIR=$(CHECKS_DIR)/bad \
 	  $(LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/bad/clock_tree_no_spef.log 2>&1
 	grep -q "check_clock_tree: no SPEF given" $(CHECKS_DIR)/bad/clock_tree_no_spef.log
-	@echo "the clock tree check rejects a far-off skew schedule and a run without parasitics"
+	@echo "the clock tree check rejects a far-off skew schedule, a plan met by the macros mean alone and a run without parasitics"
 
 # Hold-buffer area and SLVT share of the standard cells
 check_cells: $(ROUTED_DB)

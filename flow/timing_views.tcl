@@ -133,9 +133,10 @@ foreach row $schedule {
   dict set groups [dict get $row group] [list [llength $members] $pins]
 }
 
+# The worst pin of a group is the one farthest from the plan.
 set table $views/schedule/skew_schedule_$corner.csv
 set channel [open $table w]
-puts $channel "group,clock,members,instances,clock_pins,planned_offset_ps,reference_latency_ps,latency_ps,offset_ps"
+puts $channel "group,clock,members,instances,clock_pins,planned_offset_ps,reference_latency_ps,latency_ps,offset_ps,worst_pin,worst_offset_ps"
 foreach row $schedule {
   set group [dict get $row group]
   set clock [dict get $row clock]
@@ -152,9 +153,23 @@ foreach row $schedule {
   set reference [mean $others]
   set latency [mean [lmap pin $pins {lindex [dict get $sinks $pin] 1}]]
   set offset [expr {$latency - $reference}]
+
+  set plan [dict get $row offset_ps]
+  set worst ""
+  set worst_distance -1
+  foreach pin [lsort $pins] {
+    set distance [expr {abs([lindex [dict get $sinks $pin] 1] - $reference - $plan)}]
+    if {$distance > $worst_distance} {
+      set worst $pin
+      set worst_distance $distance
+    }
+  }
+  set worst_offset [expr {[lindex [dict get $sinks $worst] 1] - $reference}]
+
   puts $channel [join [list $group $clock "\"[dict get $row members]\"" $count [llength $pins] \
-    [dict get $row offset_ps] [format %.1f $reference] [format %.1f $latency] [format %.1f $offset]] ,]
-  puts [format "skew schedule %s at %s: %d pins at %.1f ps, %.1f ps from the other %s sinks (plan %s ps)" \
-    $group $corner [llength $pins] $latency $offset $clock [dict get $row offset_ps]]
+    $plan [format %.1f $reference] [format %.1f $latency] [format %.1f $offset] \
+    "\"[string map {\" \"\"} $worst]\"" [format %.1f $worst_offset]] ,]
+  puts [format "skew schedule %s at %s: %d pins at %.1f ps, %.1f ps from the other %s sinks, worst pin %s at %.1f ps (plan %s ps)" \
+    $group $corner [llength $pins] $latency $offset $clock $worst $worst_offset $plan]
 }
 close $channel

@@ -31,7 +31,7 @@ if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
 set schedule [read_skew_schedule]
 
 # Design at the slow corner
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREAD_COUNT)] ? $::env(THREAD_COUNT) : 4}]
 read_db $database
 source flow/libraries.tcl
 read_sdc $func_sdc
@@ -192,6 +192,8 @@ foreach clock $functional_clocks {
 }
 
 # Skew schedule
+# A group passes only when every one of its clock pins lies within tolerance of the plan,
+# because a mean within it can hide a macro or register clocked well off the plan.
 set rows {}
 foreach row $schedule {
   set group [dict get $row group]
@@ -207,19 +209,36 @@ foreach row $schedule {
   set earliest [tcl::mathfunc::min {*}$latencies]
   set latest [tcl::mathfunc::max {*}$latencies]
   set offset [expr {$average - $base}]
-  puts [format "skew schedule %s (%s, %d members, %d pins): mean offset %.1f ps (min %.1f, max %.1f), plan %s ps +/- %d ps: %s" \
+
+  set worst ""
+  set worst_distance -1
+  set outside 0
+  foreach pin [lsort $pins] {
+    set distance [expr {abs([lindex [dict get $sinks $pin] 1] - $base - $plan)}]
+    if {$distance > $schedule_tolerance} {
+      incr outside
+    }
+    if {$distance > $worst_distance} {
+      set worst $pin
+      set worst_distance $distance
+    }
+  }
+  set worst_offset [expr {[lindex [dict get $sinks $worst] 1] - $base}]
+
+  puts [format "skew schedule %s (%s, %d members, %d pins): mean offset %.1f ps (min %.1f, max %.1f), worst pin %s at %.1f ps, %d pins outside, plan %s ps +/- %d ps: %s" \
     $group $clock $members [llength $pins] $offset [expr {$earliest - $base}] [expr {$latest - $base}] \
-    $plan $schedule_tolerance [verdict [expr {abs($offset - $plan) <= $schedule_tolerance}]]]
+    $worst $worst_offset $outside $plan $schedule_tolerance [verdict [expr {$outside == 0}]]]
   lappend rows [list $group $clock $members [llength $pins] $plan \
     [format %.1f $base] [format %.1f $average] [format %.1f $earliest] [format %.1f $latest] \
-    [format %.1f $offset] [format %.1f [expr {$earliest - $base}]] [format %.1f [expr {$latest - $base}]] $parasitics]
+    [format %.1f $offset] [format %.1f [expr {$earliest - $base}]] [format %.1f [expr {$latest - $base}]] \
+    "\"[string map {\" \"\"} $worst]\"" [format %.1f $worst_offset] $outside $parasitics]
 }
 
 # Measured schedule for the hand-off
 file mkdir $::env(REPORTS_DIR)
 set table $::env(REPORTS_DIR)/clock_tree_schedule.csv
 set channel [open $table w]
-puts $channel "group,clock,members,pins,planned_offset_ps,reference_latency_ps,mean_latency_ps,min_latency_ps,max_latency_ps,mean_offset_ps,min_offset_ps,max_offset_ps,parasitics"
+puts $channel "group,clock,members,pins,planned_offset_ps,reference_latency_ps,mean_latency_ps,min_latency_ps,max_latency_ps,mean_offset_ps,min_offset_ps,max_offset_ps,worst_pin,worst_offset_ps,pins_outside,parasitics"
 foreach row $rows {
   puts $channel [join $row ,]
 }

@@ -42,14 +42,14 @@ def main():
 
     header = list(SHARED)
     for corner in measured:
-        header += [f"latency_{corner}_ps", f"offset_{corner}_ps"]
+        header += [f"latency_{corner}_ps", f"offset_{corner}_ps", f"worst_pin_{corner}", f"worst_offset_{corner}_ps"]
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(header)
         for group, row in first.items():
             line = [row[key] for key in SHARED]
             for corner in measured:
-                line += [measured[corner][group]["latency_ps"], measured[corner][group]["offset_ps"]]
+                line += [measured[corner][group][key] for key in ("latency_ps", "offset_ps", "worst_pin", "worst_offset_ps")]
             writer.writerow(line)
 
 
