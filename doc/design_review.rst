@@ -300,12 +300,15 @@ and fails ``caps_lowered`` and eight other runs.
    * - G2
      - A request sent beyond its grant while the sources hold every credit
        stands at the head of the shared queue, the granted requests behind
-       it cannot pass, and the class stalls; a close cannot clear it.
+       it cannot pass, and the class stalls until credits return or a source
+       that holds grants is closed and empty.
      - high
      - Stated as a fault of the sender, which must never send beyond its
        grant. Keeping a credit in reserve would change the granting at the
        reset caps, which must be that of the first release.
-     - Murphi counterexample ``pipeline_no_grants`` (one source); no bench run
+     - Murphi counterexample ``pipeline_no_grants`` (one source); bench run
+       ``beyond_grant`` (the request waits while another source holds every
+       credit as grants, and issues once that source is closed)
      - none
      - open: a sender rule, not enforced by the block
    * - G3

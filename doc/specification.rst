@@ -132,7 +132,11 @@ descriptor:
 ``STARTS_PER_BEAT`` sets how many descriptors are written per cycle. Below
 4, every start is still found, a 32-entry descriptor FIFO absorbs bursts, and
 a frame is dropped, and counted, only when that FIFO would overflow, never for
-its content. A frame is complete when its last descriptor has been written.
+its content. The FIFO writes up to ``STARTS_PER_BEAT`` descriptors a cycle
+across frame boundaries, so one write can end a frame and start the next,
+each lane of the descriptor store taking its own slot. When a frame's group
+of starts does not fit, the entries that the frame has already placed in the
+FIFO are taken back. A frame is complete when its last descriptor has been written.
 The tracker then hands the frame's TLP count and the class of each of its
 TLPs to the release engine, or drops a malformed frame.
 
@@ -242,7 +246,12 @@ counted issued posted TLPs would wrap once 256 of them had passed a read that
 waits for credit, and the read could then wait for ever.
 
 Each cycle the engine offers the realigner up to two TLPs, lane 0 being the
-older, from the eligible queue heads that have credit. The head that
+older, from the eligible queue heads that have credit. A request head whose
+source holds more unused grants of its class than it has TLPs of the class on
+offer has credit while the class has any. A head beyond its grant has credit
+only while the credits that no source holds exceed the TLPs on offer, the
+cycle's grant and a lane 0 TLP of its class, so a grant always stays backed
+by a credit. The head that
 continues the last offered TLP in its frame goes first, and otherwise an
 eligible non-posted or completion head goes before the posted head, since it
 is the older. Where both request heads are eligible and neither continues, the
@@ -262,7 +271,8 @@ takes a single continuing TLP only while the next posted entry is still being
 fetched from the queue's register file.
 
 Credits count TLPs per class and hold up to 255. Grants come from the part of
-the non-posted and completion credits that no source holds: each cycle one
+the non-posted and completion credits that no source holds and that no offered
+TLP beyond its grant will take: each cycle one
 open source in rotating order that holds fewer unused grants of a class than
 its cap is granted one credit of that class. The cap is the active cap of
 ``GRANT_CAPS`` while the source is active in the class and the idle cap while
@@ -403,6 +413,10 @@ as the sections on the boundary tracker and on throughput describe. Copies
 with either path one cycle longer (the patches ``start_carry_two_cycles`` and
 ``next_frame_one_cycle_late`` in ``tests/faults``) fail 12 and 10 of the 12
 bench runs on those assertions in the sign-off faults check.
+The assertions watch functional invariants, which shift mode does not keep,
+because it runs the logic on ``scan_clk`` with the macros' enables held low.
+``scan_mode`` therefore disarms them, and the first reset with ``scan_mode``
+low arms them again.
 
 Floorplan
 ---------
