@@ -237,20 +237,26 @@ other frame that is not accepted is dropped and counted. A frame inside the
 window whose slot already holds a frame is a duplicate, and is dropped and
 counted.
 
-A frame that ends with ``frame_error``, or is malformed, is dropped after
-acceptance, and its slot is free again. The window base, and with it the
-acknowledgement, moves past a frame only when every TLP of the frame has been
-issued. A frame inside the window therefore always finds its slot free unless
-it is a duplicate.
+A frame that ends with ``frame_error``, is malformed or finds the descriptor
+FIFO full is dropped after acceptance, and its slot is free again. After
+``frame_error`` the slot is free from the next cycle, and after the other two
+from the fifth cycle after the frame's last beat. The window base, and with
+it the acknowledgement, moves past a frame only when every TLP of the frame
+has been issued. A frame inside the window therefore always finds its slot
+free unless it is a duplicate.
 
 Issue bus
 ---------
 
-Each TLP starts at a lane boundary and takes consecutive lanes, half a lane of
-padding following a TLP of an odd number of units. Up to two TLPs start in
-one beat, lane 0 being the older. A lane carries data when it holds a TLP
+Each TLP starts at a lane boundary and takes consecutive lanes of the beats
+with ``issue_valid`` high, half a lane of padding following a TLP of an odd
+number of units. ``issue_valid`` may fall between the beats of a TLP, which
+then goes on in the next beat with ``issue_valid`` high. Up to two TLPs start
+in one beat, lane 0 being the older. A lane carries data when it holds a TLP
 start or continues a TLP that did not end in an earlier lane. A beat with
-``issue_valid`` low carries nothing, and every other output is then zero.
+``issue_valid`` low carries nothing, and every other output is then zero. In
+a beat with ``issue_valid`` high, a lane that carries nothing has class 0 and
+zero data.
 
 TLPs are issued in PCIe order with relaxed ordering and ID-based ordering off:
 
@@ -272,8 +278,17 @@ Credits count TLPs of each class and are zero after a core reset. The block
 raises ``credit_ready`` one cycle after its credit counters leave reset, and
 the crossbar returns credits only while ``credit_ready`` is high. Credits
 returned while it is low are ignored. Each counter holds up to 255 credits. A
-TLP issues only against a credit of its class, taken in the beat that starts
-it.
+TLP issues only against a credit of its class.
+
+A TLP is issued when the issue realigner, the stage that drives the issue
+bus, takes it, and its credit is taken then. The credit fields of
+``STATUS``, ``TLPS_ISSUED``, the unused grants and the idle state below
+follow this instant, not the issue bus. TLPs start on the bus in the order in
+which they issued, the first lane of each 6 or more cycles after its issue.
+The gap has no fixed bound. A TLP waits behind the beats of every TLP issued
+before it that has not yet started, and five or more TLPs of up to 16 beats
+each can be ahead of it. A run of one-beat frames that are not accepted, in
+consecutive cycles, can also stall the issue bus for as long as it lasts.
 
 A source may send a non-posted TLP or a completion only against a grant. The
 block grants, per source and class, crossbar credits that it holds and has not
@@ -283,7 +298,8 @@ cumulative, modulo 256, and reaches the sender in the acknowledgement. The
 sender numbers its non-posted TLPs and completions from zero when its source
 is opened, and may send number ``n`` only while ``n`` is below the grant in
 modulo-256 order; a retransmitted frame keeps its numbers. A TLP that arrives
-beyond its grant still issues, against an ungranted credit, once one is free.
+beyond its grant still issues, against an ungranted credit, once one is free
+that the cycle's grant does not take.
 Such a TLP is a fault of the sender. It holds its request queue until a credit
 that no source holds is free, so when the sources hold every credit of the
 class and their granted TLPs stand behind it, the class stalls. It is also
@@ -320,7 +336,8 @@ granted up to the idle cap and then issues becomes active, and gets no new
 grant until it holds fewer than the active cap.
 
 A busy source is granted whenever it is below its cap and the crossbar's
-credits of the class exceed the unused grants that all sources hold. The
+credits of the class exceed the unused grants that all sources hold and the
+offered TLPs beyond their grants. The
 other sources can hold up to the largest cap under which they were granted,
 and a source that was active and then went quiet, or that is closing, keeps
 what it holds. With seven other sources the busy source is therefore never
@@ -377,7 +394,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are byte addresses of 32-bit registers. An address that is not
-listed reads as zero and ignores writes.
+listed, and a bit that a register does not name, read as zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +423,9 @@ listed reads as zero and ignores writes.
      - ``GRANT_CAPS``
      - RW
      - bits 7:0: active cap, reset value 32; bits 15:8: idle cap, reset value
-       4. A field written with a value above 32 takes 32. Bits 31:16 read as
-       zero and ignore writes. Grants from the cycle in which
-       ``reg_acknowledge`` rises for the write use the new caps.
+       4. A field written with a value above 32 takes 32. Grants from the
+       cycle in which ``reg_acknowledge`` rises for the write use the new
+       caps.
    * - ``0x0100 + 16s``
      - ``SOURCE_CONTROL``
      - RW
@@ -422,7 +440,8 @@ listed reads as zero and ignores writes.
    * - ``0x0108 + 16s``
      - ``SOURCE_STATUS``
      - RO
-     - bit 0: open; bit 1: empty; bit ``4 + q``: slot ``q`` holds a frame; bits
+     - bit 0: open; bit 1: empty, no slot of the source holds a frame, one
+       in reception included; bit ``4 + q``: slot ``q`` holds a frame; bits
        23:16: non-posted grant; bits 31:24: completion grant
    * - ``0x0200``
      - ``FRAMES_ACCEPTED``
@@ -443,7 +462,8 @@ listed reads as zero and ignores writes.
    * - ``0x0210``
      - ``FRAMES_ERROR``
      - RW
-     - accepted frames ended with ``frame_error``
+     - accepted frames ended with ``frame_error``; a frame that is also
+       malformed counts here and not in ``FRAMES_MALFORMED``
    * - ``0x0214``
      - ``FRAMES_MALFORMED``
      - RW
@@ -475,20 +495,24 @@ register. Opening sets the grants to zero, makes the source idle in both
 request classes and marks the acknowledgement, which then carries the base
 minus one.
 
-Closing a source stops acceptance from the next frame that starts. A frame
-being received continues, and is discarded at its end. Frames that were
+A close or an open applies to frames whose first beat comes in or after the
+cycle in which ``reg_acknowledge`` rises for the write. A frame being received
+at a close continues, and is discarded at its end. Frames that were
 received and not yet handed to the ordering queues are discarded. TLPs
 already queued are issued, and when the last one has been issued the source's
 slots are free and ``SOURCE_STATUS`` shows it empty. Its unused grants then
 return to the pool. A source that is closed and not yet empty ignores a base
-write and an open.
+write and an open. A closed source keeps the base that it had at the close,
+and frames freed after the close do not advance it.
 
 Resets
 ------
 
 Each reset is synchronized, both when it is asserted and when it is released,
 into the clock domain that it resets, and into the other domain. Logic sees a
-reset two to three cycles of its own clock after the pin changes.
+reset two to three cycles of its own clock after the pin changes. Each reset
+pin must stay low for at least four ``txf_clk`` periods while ``core_clk`` and
+``txf_clk`` both run.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +535,10 @@ reset two to three cycles of its own clock after the pin changes.
        latest acknowledgement. When the reset ends, every open source's
        acknowledgement is sent again.
 
-A port accepts no transfer while the logic behind it is in reset. A beat, a
-credit or a register request in the first cycle after the reset ends is taken
-as usual.
+A port accepts no transfer while the logic behind it is in reset. The core
+leaves reset in the cycle before ``credit_ready`` rises. A beat or a register
+request from that cycle on is taken, and a credit from the first cycle in
+which ``credit_ready`` is high.
 
 Where requests meet
 -------------------
