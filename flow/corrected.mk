@@ -24,7 +24,7 @@ CORRECTED_TRIMMED := $(CORRECTED_TRIM_DIR)/12_clock_trim.odb
 corrected_spare_make = $(MAKE) SPARE_DIR=$(CORRECTED_SPARE_DIR) SPARE_START=$(CORRECTED_TRIMMED) \
 	GRADE_SETTINGS_FILE=$(CORRECTED_SETTINGS)
 
-.PHONY: corrected_source corrected_bench corrected_starts corrected_synth corrected_place corrected_clock_tree \
+.PHONY: corrected_source corrected_bench corrected_starts corrected_before corrected_synth corrected_place corrected_clock_tree \
 	corrected_global_route corrected_routed corrected_trim corrected_final corrected_views corrected_views_commit corrected_checks \
 	corrected_early corrected_signoff
 
@@ -54,6 +54,17 @@ corrected_bench: $(CORRECTED_DESIGN)
 # frame dropped
 corrected_starts: $(CORRECTED_DESIGN)
 	WORK=build/corrected_rate THREADS=2 scripts/sim_descriptor_rate.sh $(CORRECTED_SOURCE)
+
+# The runs that test the mends, on release 2.2's RTL with this release's bench, where each must
+# fail, and on this release's copy, where each must pass
+CORRECTED_BEFORE := build/corrected_before
+corrected_before: $(CORRECTED_DESIGN)
+	rm -rf $(CORRECTED_BEFORE) && cp -r $(CORRECTED_SOURCE) $(CORRECTED_BEFORE)
+	rm -rf $(CORRECTED_BEFORE)/rtl && cp -r $(METAL_ECO_SOURCE)/rtl $(CORRECTED_BEFORE)/rtl
+	WORK=build/bench_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 4 beyond_grant padding_beat scan_shift
+	WORK=build/bench_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 2 beyond_grant padding_beat paced_starts
+	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 4 beyond_grant padding_beat scan_shift
+	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 2 beyond_grant padding_beat paced_starts
 
 # Layout stages of flow/flow.mk in this release's folder
 corrected_synth: $(CORRECTED_DESIGN)
