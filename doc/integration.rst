@@ -281,6 +281,26 @@ next poll finds nothing new in the counters.
 A drop in the same cycle as the clearing write is not lost, because the drop
 wins over the clear (interface document, section Where requests meet).
 
+Release 2.3: the mended release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 takes release 2.2's slot with the same outline, pins, pin order,
+supply grid, constraints and spare clusters, and is a new layout, so the top
+reads its timing views and skew schedule from ``views/2.3``. Its schedule
+keeps the grade's groups at the offsets of its own tree: macros -55 ps, issue
+registers -124 ps and the reset synchronizer's second stage -120 ps at SS,
+with every clock pin within 15 ps of its group's plan (the worst pin of each
+group is in ``skew_schedule.csv``).
+
+Four changes can be seen at the ports. A non-posted TLP or completion sent
+beyond its grant waits until a credit that no source holds is free, so the
+grants of other sources stay backed (interface document, Credits and grants).
+A frame whose TLPs end exactly at the end of a beat may carry one more beat of
+padding. Below four starts per beat, which no release builds, the descriptor
+FIFO drains at the full rate across frames. The simulation checks are off
+while ``scan_mode`` is high, which matters only to a top that simulates the
+block's RTL through a scan test.
+
 The crossbar and the transmit framer
 ------------------------------------
 

@@ -178,6 +178,13 @@ of ``scan_clk``, and ``scan_out`` changes after the falling edge
 (``doc/integration.rst``, Release 1.2). The chains keep release 1.1's lengths
 and polarities.
 
+The clock tree check that judges every clock pin of an offset group (from
+``5aeb790``) finds 13 of release 1.2's 1,038 issue-register clock pins more
+than 15 ps off their plan, the worst at -136.0 ps against -120 ps, all on two
+issue leaves that timing repair downsized. Release 1.2 therefore misses the
+schedule tolerance, which ``signoff/pending`` lists, and is no longer counted
+as signed off.
+
 .. figure:: images/recovery.png
    :width: 60%
 
@@ -392,6 +399,9 @@ spares as added. It stands in ``signoff/pending`` and under `Open points`_.
 The own checks pass (spare check with the used list, slack within 2 ps of
 release 2.1's in every mode and corner, ECO floorplan, clock tree, cells and
 the scan flush of 16 chains).
+The clock tree check that judges every clock pin (from ``5aeb790``) finds two
+SRAM clock pins of slice 1 at -33.0 ps against the macros' plan of -50 ps, as
+in releases 2.0 and 2.1, which ``signoff/pending`` lists.
 
 .. figure:: images/2.2/metal_eco.png
    :width: 60%

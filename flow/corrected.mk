@@ -26,7 +26,7 @@ corrected_spare_make = $(MAKE) SPARE_DIR=$(CORRECTED_SPARE_DIR) SPARE_START=$(CO
 
 .PHONY: corrected_source corrected_bench corrected_starts corrected_before corrected_synth corrected_place corrected_clock_tree \
 	corrected_global_route corrected_routed corrected_trim corrected_final corrected_views corrected_views_commit corrected_checks \
-	corrected_early corrected_signoff
+	corrected_early corrected_signoff corrected_pictures
 
 # Release 2.2's patched copy with the mends on top, at the grade's core_clk period, and the planted
 # faults of releases 1.1 and 2.2 written for this copy
@@ -133,11 +133,11 @@ corrected_checks: corrected_final
 	$(corrected_make) check_clock_tree_bad CHECKS_DIR=$(CORRECTED_CHECKS_DIR) || status=1; \
 	exit $$status
 
-# Layout picture of release 2.3
+# Layout and clock tree pictures of release 2.3
 corrected_pictures:
 	mkdir -p doc/images/2.3
 	$(MAKE) doc/images/2.3/routed.png doc/images/2.3/clock_tree.png FLOW_DIR=$(CORRECTED_SPARE_DIR) \
-	  IMAGES_DIR=doc/images/2.3 PICTURES_DIR=build/pictures_2.3
+	  IMAGES_DIR=doc/images/2.3 PICTURES_DIR=build/pictures_2.3 -o $(CORRECTED_RELEASE)/rx_deaggregator.def
 
 # Sign-off of release 2.3 with its own checks
 corrected_signoff: corrected_views
