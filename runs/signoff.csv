@@ -74,6 +74,45 @@ rx_deaggregator_1100mhz,setup_slack_ns,0.015261
 rx_deaggregator_1100mhz,synth_cells,46609
 rx_deaggregator_1100mhz,timed_endpoints,64522
 rx_deaggregator_1100mhz,wire_length_um,960306
+rx_deaggregator_corrected,bench_beat_rate_pct,96.75
+rx_deaggregator_corrected,bench_busy_source_read_rate,0.48
+rx_deaggregator_corrected,bench_cycles,5536
+rx_deaggregator_corrected,bench_four_starts_input_pct,77.15
+rx_deaggregator_corrected,bench_four_starts_lane_pct,83.89
+rx_deaggregator_corrected,bench_four_starts_open_input_pct,87.7
+rx_deaggregator_corrected,bench_four_starts_open_lane_pct,84.86
+rx_deaggregator_corrected,bench_frames_overflow,0
+rx_deaggregator_corrected,bench_mixed_input_pct,100
+rx_deaggregator_corrected,bench_mixed_lane_pct,85.75
+rx_deaggregator_corrected,bench_one_beat_input_pct,86.5
+rx_deaggregator_corrected,bench_one_beat_lane_pct,72.25
+rx_deaggregator_corrected,bench_one_unit_input_pct,52.73
+rx_deaggregator_corrected,bench_one_unit_lane_pct,93.75
+rx_deaggregator_corrected,bench_paired_classes_input_pct,100
+rx_deaggregator_corrected,bench_paired_classes_lane_pct,96.88
+rx_deaggregator_corrected,bench_posted_stream_input_pct,100
+rx_deaggregator_corrected,bench_posted_stream_lane_pct,96.78
+rx_deaggregator_corrected,bench_quiet_holders_busy_read_rate,0.035
+rx_deaggregator_corrected,bench_single_source_beat_rate_pct,96.88
+rx_deaggregator_corrected,bench_single_source_input_pct,100
+rx_deaggregator_corrected,bench_three_beat_input_pct,100
+rx_deaggregator_corrected,bench_three_beat_lane_pct,83.4
+rx_deaggregator_corrected,bench_workload_begin_ns,442.3
+rx_deaggregator_corrected,bench_workload_end_ns,2305.9
+rx_deaggregator_corrected,bench_workload_input_pct,100
+rx_deaggregator_corrected,cell_area_um2,11090
+rx_deaggregator_corrected,core_area_um2,64049.4
+rx_deaggregator_corrected,die_area_um2,68584.3
+rx_deaggregator_corrected,excepted_endpoints,11178
+rx_deaggregator_corrected,exceptions,25
+rx_deaggregator_corrected,hold_slack_ns,0.01159
+rx_deaggregator_corrected,max_delays_ns,0.909
+rx_deaggregator_corrected,period_ns,0.909
+rx_deaggregator_corrected,power_mw,255.631
+rx_deaggregator_corrected,setup_slack_ns,0.009624
+rx_deaggregator_corrected,synth_cells,46747
+rx_deaggregator_corrected,timed_endpoints,64388
+rx_deaggregator_corrected,wire_length_um,959953
 rx_deaggregator_eco,bench_beat_rate_pct,96.75
 rx_deaggregator_eco,bench_busy_source_read_rate,0.48
 rx_deaggregator_eco,bench_cycles,5534

@@ -33,7 +33,8 @@ reason = "Release 2.3 is a new implementation of release 2.2's function with fou
 
 # Planted faults of the mends, and of releases 1.1 and 2.2's changes, whose patches make
 # corrected_source writes for this release's copy. The descriptor FIFO exists only below four
-# starts per beat, so its fault is caught by the runs at two and three.
+# starts per beat, so its fault is caught by the runs at two and three. They run from the script,
+# since make would write the patched copy anew from the patches and lose the fault.
 [[fault]]
 patch = "eco/faults/unused_grants_ignored.patch"
 fails = "bench"
@@ -52,7 +53,7 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/descriptor_writes_one_frame_a_cycle.patch"
-command = "make corrected_starts"
+command = "WORK=build/corrected_rate_fault THREADS=2 scripts/sim_descriptor_rate.sh build/corrected/source"
 says = "a run failed or dropped a frame"
 
 [[fault]]
