@@ -440,6 +440,68 @@ in releases 2.0 and 2.1, which ``signoff/pending`` lists.
      - ``build/views_2.2/``
      - ``make metal_eco_views``
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's function with four faults of the RTL mended,
+built anew from synthesis with the grade's stages in release 2.2's outline and
+pins, and with release 2.1's 94 spare clusters placed on it. A request beyond
+its grant no longer takes a credit that another source holds as a grant, a
+frame whose TLPs end at a beat's end may carry one beat of padding, the
+descriptor FIFO below four starts per beat drains at ``STARTS_PER_BEAT`` a
+cycle across frames, and the simulation checks are off in shift mode. The
+mends are the patches of ``eco/corrected`` on release 2.2's patched copy, each
+with its bench runs and planted faults, the stages are ``flow/corrected.mk``,
+the configuration is ``signoff/rx_deaggregator_corrected.toml`` and the record
+is ``runs/corrected.rst``.
+
+The release's skew schedule (``flow/corrected_1100_skew_schedule.csv``) keeps
+the grade's groups at the offsets of its own tree, macros -55 ps, issue
+registers -124 ps and the reset release -120 ps, and a trim on the routed
+database (``flow/clock_trim.tcl``) moves single macro buffers to other tree
+nets until every macro pin lies within 15 ps of the plan. From this release
+``make signoff`` builds release 2.0's routed DEF, whose outline and pins the
+release keeps, and release 2.3, and signs off release 2.3; releases 1.0 to 2.2
+build and sign off with ``make signoff`` at ``5fd97d2``, whose stages and
+patches stay in the tree.
+
+.. figure:: images/2.3/routed.png
+   :width: 60%
+
+   Release 2.3, routed (``make corrected_pictures``, workspace build of
+   ``d766da2``); ``images/2.3/clock_tree.png`` shows its ``core_clk`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/corrected_spares/final/rx_deaggregator.gds`` (copy in
+       ``build/views_2.3``)
+     - ``make corrected_final``, then ``make corrected_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/2.3/rx_deaggregator.lef``
+     - ``make corrected_views corrected_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/2.3/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make corrected_views corrected_views_commit``
+   * - SDC of the functional and shift modes, from
+       ``constraints/release_2.0``
+     - ``views/2.3/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make corrected_views corrected_views_commit``
+   * - skew schedule, planned and measured at each corner, with each
+       group's worst clock pin
+     - ``views/2.3/skew_schedule.csv``
+     - ``make corrected_views corrected_views_commit``
+   * - scan chain list
+     - ``views/2.3/scan_chains.txt``
+     - ``make corrected_views corrected_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_2.3/``
+     - ``make corrected_views``
+
 Targets and results by release
 ==============================
 
@@ -596,13 +658,14 @@ signoff/rx_deaggregator_recovery.toml -j 10 --record``) and its own checks
      - 33.3 ps, 10.9 ps
      - 33.2 ps, 0.9 ps
      - own clock tree check
-   * - skew schedule at SS, macros, issue registers
-     - plan -50 ps and -120 ps, each group within 15 ps
-     - -54.9 ps, -120.6 ps
-     - -55.0 ps, -120.8 ps
-     - -55.1 ps, -121.0 ps
+   * - skew schedule at SS, macros, issue registers: mean, and worst pin by
+       the member check of ``5aeb790``
+     - plan -50 ps and -120 ps, every clock pin within 15 ps
+     - -54.9 ps, -120.6 ps; issue pin -135.8 ps, 29 pins outside
+     - -55.0 ps, -120.8 ps; issue pin -136.1 ps, 17 pins outside
+     - -55.1 ps, -121.0 ps; issue pin -136.0 ps, 13 pins outside
      - -51.7 ps, -120.3 ps (plan -50 and -115 ps), reset synchronizer -112.9
-       ps (plan -105 ps)
+       ps (plan -105 ps); macro pin -33.0 ps, 2 pins outside
      - own clock tree check
    * - hold buffers
      - under 10% of standard-cell area
@@ -739,8 +802,9 @@ DEF and figures (record ``runs/spare_cells.rst``).
      - 33.2 ps, 0.9 ps
      - own clock tree check
    * - skew schedule at SS, macros, issue registers, reset synchronizer
-     - each group within 15 ps of plan
-     - -51.7, -120.3, -112.9 ps (plan -50, -115, -105)
+     - every clock pin within 15 ps of plan
+     - means -51.7, -120.3, -112.9 ps (plan -50, -115, -105); worst macro pin
+       -33.0 ps, 2 pins outside, by the member check of ``5aeb790``
      - own clock tree check
    * - hold buffers; SLVT share
      - under 10% of area; at most 28%

@@ -145,3 +145,10 @@ corrected_signoff: corrected_views
 	signoff run $(CORRECTED_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k corrected_checks || status=1; \
 	exit $$status
+
+# Worst paths of each mode and corner of release 2.3's sign-off run
+CORRECTED_BUILD_NAME ?= build of $(shell git rev-parse --short HEAD)
+.PHONY: corrected_worst_paths
+corrected_worst_paths:
+	$(MAKE) worst_paths SIGNOFF_RUN=build/signoff/rx_deaggregator_corrected PATHS_DIR=runs/paths/2.3 \
+	  BUILD_NAME="$(CORRECTED_BUILD_NAME)"

@@ -192,3 +192,40 @@ Own checks of the release (``make corrected_checks``, workspace build of
 
 The floorplan check, the spare check and the ECO floorplan check pass too.
 Synthesis gives 46,770 cells against release 2.0's 46,632.
+
+Sign-off
+--------
+
+The first run, ``signoff run signoff/rx_deaggregator_corrected.toml -j 4
+--record`` on the workspace build of ``d766da2`` (04:13 to 05:19 UTC), gave
+SIGNOFF FAIL with 29 checks passing and two failing:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 2074 s
+           fail final/test=resets,then=dropped_reset,write_cut_by_reset,scan_shift,cases=: fails from seed2, seed3: BENCH FAIL: 5 errors in run scan_shift, after: ERROR at 12323.8 ns, cycle 9070, step 83 (operation 2e): acknowledgement of source 0 went back from 0341 to fe9e
+   FAIL  faults       15 of 16 items passed, 496 s
+           fail descriptor_writes_one_frame_a_cycle: the command exited with 0 and did not print 'a run failed or dropped a frame'
+   SIGNOFF FAIL rx_deaggregator_corrected (not signed off): 29 passed; failed: gatesim, faults; not applicable: antenna, levels, record
+
+Both were faults of the project's tests, not of the design. In the netlist the
+shift fills the acknowledgement registers with scan data, which reaches the
+ack outputs until the reset lands in the ``txf_clk`` domain two to three of
+its cycles after the pins, and ``scan_shift`` judged the ports again after four
+``core_clk`` cycles. It now waits four ``txf_clk`` cycles (``4cc6883``); a
+scratch run of design, bench and gatesim on the changed copy passed 24 of 24
+gate-level runs. The descriptor FIFO's planted fault ran ``make
+corrected_starts``, which in the fault's copy of the project wrote the patched
+copy anew from the patches and so lost the fault; it now runs
+``scripts/sim_descriptor_rate.sh`` itself, and on a copy with the fault the
+script failed at two starts per beat (``3299762``).
+
+The run's other figures, recorded in ``runs/signoff.csv``: setup +10.1 ps
+(func, SS, on ``issue_data[713]``) and +9.6 ps (shift, SS, a ``core_reset_n``
+path held to 909 ps), hold +11.6 ps (FF), no endpoint within 10 ps of either
+limit (``scripts/slack_histogram.py``), power 255.63 mW at the workload
+against release 2.2's 256.2204, standard-cell area 11,090 um2 against
+11,067.75, and 46,747 cells at synthesis. The ``rtl`` check proves the netlist
+against the RTL except 16 of 45,476 compare points, the grant allocator's
+``credit_free`` count, which rest on 20,000 random cycles. The worst paths
+of each mode and corner are in ``runs/paths/2.3``.
