@@ -855,3 +855,58 @@ The function's faults are planted in the change's copy
      - None.
      - the review's tracing
      - closed
+
+Mended release
+--------------
+
+The four mends of release 2.3 (``eco/corrected`` at ``3299762``, with the
+specification's Ordering engine and Boundary tracker parts and the
+interface's grant rules) were read after the mends and their tests had been
+written, by a reviewer who had not written them. The review traced the grant
+allocator and ordering engine by hand and ran two scratch benches of its own:
+the boundary tracker at four, three and two starts per beat against a frame
+parser written from the interface (39 runs of 20,000 frames, about 40% of
+them malformed, cut or in error), and the ordering engine with senders that
+ignore their grants, checking every cycle that the credits cover the unused
+grants and the offered TLPs beyond their grants (16 seeds of 100,000 cycles).
+Both passed. Rows C1 and C2 are its findings. Cases that held: a grant left
+unbacked, both lanes taking the last free credit, a return, an issue, a grant
+and a close in one cycle, a request beyond its grant that waits while a credit
+is free, two frame ends in one write, a refused frame's take-back while part
+of it was written, class bits at frame ends, frames with padding in one and in
+two beats, 16 beats plus padding, and ``frame_error`` on the padding beat. Not
+read: the slot-free timing of the frame input with the FIFO's later writes,
+the timing of the new compares, and the shift-mode patch beyond its text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - Non-posted capacity 6, active cap 32, source 0 holding 5 unused
+       grants. Source 0 issues a granted TLP in cycle t: at t+1 the credits
+       are 5 and the unused grants 4, so the interface's rule grants, but the
+       registered count of free credits subtracts the unused grants from
+       before the issue and reads 0, and the grant comes at t+2.
+     - low
+     - The interface states the lag (Caps and starvation). Release 2.2's
+       registered total had the same lag. No grant is left unbacked.
+     - the review's ordering engine bench (0 to 187 such cycles a seed)
+     - closed in the text
+   * - C2
+     - Two starts per beat, a carried TLP 0 of frame B and B's TLPs 1 and 2
+       at the head: three descriptors are written in one cycle, where the
+       specification says up to ``STARTS_PER_BEAT``.
+     - low
+     - The specification states the carried entry on top of
+       ``STARTS_PER_BEAT``; each write takes a lane of its own.
+     - the review's boundary tracker bench (at most 3 writes a cycle at two
+       starts per beat, 4 at three)
+     - closed in the text
+

@@ -337,7 +337,9 @@ grant until it holds fewer than the active cap.
 
 A busy source is granted whenever it is below its cap and the crossbar's
 credits of the class exceed the unused grants that all sources hold and the
-offered TLPs beyond their grants. The
+offered TLPs beyond their grants. That sum is taken a cycle early, so after a
+granted TLP issues, or a source's grants return to the pool, the next grant
+can come one cycle later than the credits alone would allow. The
 other sources can hold up to the largest cap under which they were granted,
 and a source that was active and then went quiet, or that is closing, keeps
 what it holds. With seven other sources the busy source is therefore never

@@ -134,7 +134,10 @@ descriptor:
 a frame is dropped, and counted, only when that FIFO would overflow, never for
 its content. The FIFO writes up to ``STARTS_PER_BEAT`` descriptors a cycle
 across frame boundaries, so one write can end a frame and start the next,
-each lane of the descriptor store taking its own slot. When a frame's group
+each lane of the descriptor store taking its own slot. A descriptor whose
+lane is taken, or a second frame end, waits one cycle in a carry register and
+is written ahead of the next cycle's descriptors, so a cycle can write one
+more than ``STARTS_PER_BEAT``. When a frame's group
 of starts does not fit, the entries that the frame has already placed in the
 FIFO are taken back. A frame is complete when its last descriptor has been written.
 The tracker then hands the frame's TLP count and the class of each of its
