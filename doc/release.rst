@@ -465,6 +465,19 @@ release keeps, and release 2.3, and signs off release 2.3; releases 1.0 to 2.2
 build and sign off with ``make signoff`` at ``5fd97d2``, whose stages and
 patches stay in the tree.
 
+Release 2.3 is signed off. The clean ``make -j2 signoff`` of ``3299762``
+(fresh clone, empty HOME) rebuilt release 2.0's DEF ``6814434d...`` and
+release 2.3's final DEF ``576fefe1...``, gave SIGNOFF PASS with 31 checks
+passing and ``lock``, ``antenna`` and ``levels`` not applicable, and passed
+every own check: the clock tree (insertion 335.3 ps, skew 34.8 ps, every
+clock pin inside its group's tolerance, the worst macro pin 11.9 ps and the
+worst issue register 9.7 ps off the plan), hold buffers 2.60%, SLVT 25.42%,
+the spare check, the floorplan checks and the scan flush of 16 chains
+(``runs/clean_signoff.txt``). Setup is +10.1 ps at func SS and hold +11.6 ps
+at FF, power at the workload 255.63 mW and standard-cell area 11,090 um2.
+The release's first sign-off run had failed on two faults of the project's
+tests, both mended before the clean run (``runs/corrected.rst``).
+
 .. figure:: images/2.3/routed.png
    :width: 60%
 

@@ -229,3 +229,43 @@ against release 2.2's 256.2204, standard-cell area 11,090 um2 against
 against the RTL except 16 of 45,476 compare points, the grant allocator's
 ``credit_free`` count, which rest on 20,000 random cycles. The worst paths
 of each mode and corner are in ``runs/paths/2.3``.
+
+The clean ``make -j2 signoff`` of ``3299762`` (fresh clone, empty HOME, 05:21
+to 06:30 UTC) rebuilt release 2.0's DEF (``6814434d...``) and release 2.3
+with the same final DEF as the workspace build (``576fefe1...``) and the same
+figures, and gave:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2244 s
+   PASS  faults       16 of 16 items passed, 388 s
+   PASS  record       41 of 41 items passed, 0 s
+   SIGNOFF PASS rx_deaggregator_corrected: 31 passed; not applicable: lock, antenna, levels
+
+with every own check passing and make exiting 0 (``runs/clean_signoff.txt``).
+The worst paths of each mode and corner come from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3
+   * - setup WNS, func SS / shift SS
+     - +15.3 / +18.1 ps
+     - +10.1 / +9.6 ps
+   * - hold WNS, func FF
+     - +7.7 ps
+     - +11.6 ps
+   * - endpoints within 10 ps, SS setup / FF hold
+     - 0 / 28
+     - 0 / 0
+   * - power at the workload
+     - 256.2204 mW
+     - 255.63 mW
+   * - standard-cell area
+     - 11,067.75 um2
+     - 11,090 um2
+   * - worst clock pin off its plan, macros / issue registers
+     - 17.0 / 14.6 ps (2 macro pins outside)
+     - 11.9 / 9.7 ps
