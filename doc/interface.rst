@@ -221,6 +221,12 @@ TLP runs past the frame's last beat, when the last beat ends before the
 counted TLPs do, or when it has more than 16 beats. Units after the last
 counted TLP are padding, and must all lie in the last beat.
 
+A frame of more than 16 beats is dropped at its 17th beat, and its later beats
+are ignored: it counts in ``FRAMES_MALFORMED``, also when it ends with
+``frame_error``, and its slot is free from the fourth cycle after that beat.
+The rules below on ``FRAMES_ERROR`` and on when a dropped frame's slot is free
+apply to the other frames.
+
 Window and slots
 ----------------
 

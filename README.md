@@ -228,8 +228,9 @@ design review, the protocol models, the notes for the adapter top
 figures, views and pictures and the open points in full). `runs/` holds the
 run records (release 2.3's in `corrected.rst`, 2.2's in `metal_eco.rst`,
 `metal_eco_plan.rst` and `metal_eco_built.rst`, 2.1's in `spare_cells.rst` and
-`spare_plan.rst`), every sign-off figure (`signoff.csv`), the excerpts of the
-clean sign-off runs (`clean_signoff.txt`) and the worst paths of each mode and
-corner of 1.0 (`paths/`), 2.0, 2.2 and 2.3 (`paths/2.0`, `paths/2.2`,
-`paths/2.3`). `tools/` holds the tool-specific scripts, hooks and log
-excerpts.
+`spare_plan.rst`, and the check of frames of more than 16 beats behind the
+interface's Frames section in `long_frames.rst`), every sign-off figure
+(`signoff.csv`), the excerpts of the clean sign-off runs (`clean_signoff.txt`)
+and the worst paths of each mode and corner of 1.0 (`paths/`), 2.0, 2.2 and
+2.3 (`paths/2.0`, `paths/2.2`, `paths/2.3`). `tools/` holds the tool-specific
+scripts, hooks and log excerpts.
