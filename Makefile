@@ -31,7 +31,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Checks of a landing, through the stitched placement
-ci: model_test bench fourstate flow_ci scan_ci signoff_early eco_bench grade_classes_bad scan_ends_bad \
+ci: model_test bench fourstate counter_reset_bad flow_ci scan_ci signoff_early eco_bench grade_classes_bad scan_ends_bad \
 	spare_check_bad metal_eco_bench corrected_bench corrected_starts corrected_early corrected_before
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
