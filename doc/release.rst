@@ -1009,6 +1009,15 @@ Surviving mutants
    line. A second draw with another seed, run on the bench's own checkout,
    caught both that did.
 
+Counter events at a core reset
+   The ``resets`` run cuts runs of counted one-beat frames with a core reset,
+   so a frame-counter event register that kept its value through the reset
+   would leave its counter at 1. Each of the six such faults makes the run
+   fail (``make counter_reset_bad``). No run drops a frame for descriptor
+   FIFO overflow in the cycle before a core reset, so the same fault on
+   ``count_overflow`` would go unseen. That register exists only below four
+   starts per beat (``runs/counter_reset.rst``).
+
 Review rows without a run
    Review rows 8, 9, 11 and 12 have no planted fault, since only a layout
    rebuild would show theirs. R4's fault (an asynchronous reset into the setup

@@ -178,6 +178,11 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
   check of the realigner), `register_port.sv:91` (line 99 in the ECO's copy
   and 101 in release 2.2's, needs a write the interface forbids) and `release_engine.sv:535` (changes
   only an entry that is never read).
+- No run resets the core in the cycle after a frame is dropped for descriptor
+  FIFO overflow, so a `count_overflow` register that kept its value through
+  the reset would go unseen. That register exists only below four starts per
+  beat; the six frame-counter event registers are covered by the `resets`
+  run (`runs/counter_reset.rst`).
 - Review rows 8, 9, 11 and 12 have no planted fault, R4's fault and half of
   row 10 go uncaught, and caps rows G3 and G5 have no run.
 - Functional hold at FF is +2.9 ps (+3.0 ps in 1.0) on the frame inputs,
@@ -204,7 +209,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 15 of 15 in 13.5 minutes on a clean clone of `3395502` with an empty HOME, beside a sign-off run, within CI's 20-minute aim) |
+| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 16 of 16 in 12.9 minutes on a clean clone of `ed6d75c` with an empty HOME, beside a sign-off run, within CI's 20-minute aim) |
 | `corrected_source`, `corrected_bench`, `corrected_starts`, `corrected_before` | release 2.3's patched copy, its bench with coverage and mutants, its runs at three and two starts per beat, and its new runs on release 2.2's RTL and on its own |
 | `corrected_final`, `corrected_views`, `corrected_checks`, `corrected_pictures`, `corrected_worst_paths` | release 2.3 from synthesis through the clock trim and the spare stage to GDS, its views (`corrected_views_commit` copies them to `views/2.3`), its own checks (floorplan, spares, clock tree, cells, scan flush, the clock tree check's bad inputs), its pictures and its sign-off run's worst paths |
 | `grade_final` | release 2.0's routed build, the frozen start of release 2.3 |
@@ -228,8 +233,9 @@ design review, the protocol models, the notes for the adapter top
 figures, views and pictures and the open points in full). `runs/` holds the
 run records (release 2.3's in `corrected.rst`, 2.2's in `metal_eco.rst`,
 `metal_eco_plan.rst` and `metal_eco_built.rst`, 2.1's in `spare_cells.rst` and
-`spare_plan.rst`, and the check of frames of more than 16 beats behind the
-interface's Frames section in `long_frames.rst`), every sign-off figure
+`spare_plan.rst`, the check of frames of more than 16 beats behind the
+interface's Frames section in `long_frames.rst`, and the core resets that cut
+runs of counted frames in `counter_reset.rst`), every sign-off figure
 (`signoff.csv`), the excerpts of the clean sign-off runs (`clean_signoff.txt`)
 and the worst paths of each mode and corner of 1.0 (`paths/`), 2.0, 2.2 and
 2.3 (`paths/2.0`, `paths/2.2`, `paths/2.3`). `tools/` holds the tool-specific
