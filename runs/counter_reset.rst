@@ -122,6 +122,15 @@ Scratch runs at ``765365e``, the simulator, seed 1, 1 ns:
   16 targets passed in 774 s. ``make counter_reset_bad`` was among them, and
   so were the benches of releases 1.0, 1.1, 2.2 and 2.3, each with the new
   ``resets``, with coverage and mutants.
+* Clean ``make -j2 signoff`` of ``ed6d75c`` (fresh clone, empty HOME, 02:29
+  to 03:42 UTC, make exit 0). It rebuilt release 2.0's DEF ``6814434d...``
+  and release 2.3's final DEF ``576fefe1...`` and gave SIGNOFF PASS with 31
+  checks, every own check passing (``runs/clean_signoff.txt``). Its bench
+  passed 17 of 17 items and its gate-level runs 24 of 24, both with the new
+  ``resets``. Coverage stayed at 99.87% of lines and 99.64% of branches,
+  mutants at 96.7% and 90% (29 of 30 and 18 of 20 caught), with the same
+  three survivors. Setup is +9.6 ps, hold +11.6 ps and power 255.63 mW, as at
+  ``3299762``.
 * The four-state ``credit_start`` run passes with the duplicate fault. The
   register is unknown from power-up through the first reset, and the
   counter's update, an ``if`` on an unknown event, leaves the counter at

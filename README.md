@@ -45,8 +45,8 @@ sign-off configuration and own checks. Releases 1.0 to 2.2 build and sign off
 with `make signoff` at commit `5fd97d2`: their stages, patches and
 configurations stay in the tree, outside the build and CI.
 
-Release 2.3 is signed off. The clean `make -j2 signoff` of `3299762` (fresh
-clone, empty HOME, 05:21 to 06:30 UTC) rebuilt release 2.0's DEF
+Release 2.3 is signed off. The clean `make -j2 signoff` of `ed6d75c` (fresh
+clone, empty HOME, 02:29 to 03:42 UTC) rebuilt release 2.0's DEF
 (`6814434d...`) and release 2.3 (final DEF `576fefe1...`, the workspace
 build's), gave SIGNOFF PASS with 31 checks passing (`lock`, `antenna` and
 `levels` not applicable in a fresh clone), and every own check passed, the
@@ -72,8 +72,9 @@ Release 2.3's figures come from its workspace build of `d766da2` (final DEF
 sha256 `576fefe1...`), its first sign-off run `signoff run
 signoff/rx_deaggregator_corrected.toml -j 4 --record` (SIGNOFF FAIL on two
 test faults since mended, its figures recorded in `runs/signoff.csv`) and
-`make corrected_checks`, and from the clean `make -j2 signoff` of `3299762`,
-which gave the same DEF and figures with SIGNOFF PASS. Release 2.2's come from
+`make corrected_checks`, and from the clean `make -j2 signoff` runs of
+`3299762` and `ed6d75c`, which gave the same DEF and figures with SIGNOFF
+PASS. Release 2.2's come from
 the workspace build of `387fa67`'s stage (DEF `be9aab28...`), its sign-off run
 at `07eb474` and `make metal_eco_checks`; release 1.2's from the recovery build
 of `301bf71` (DEF `7ce4c8e9...`), its sign-off run and `make recovery_checks`.
@@ -83,7 +84,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | target | limit | 1.2 (1.0 GHz) | 2.2 (1.1 GHz) | 2.3 (1.1 GHz) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `3299762`) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `ed6d75c`) | sign-off |
 | power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.2: at most 256.2229 mW; 2.3: reported | 228.44 mW | 256.2204 mW | 255.63 mW | sign-off `power`, `goals` |
 | standard-cell area | 1.2: at most 10,154 um2; 2.2: at most 11,067.75 um2; 2.3: reported | 10,153.7 um2 | 11,067.75 um2 | 11,090 um2, 46,747 cells at synthesis | sign-off `placement`, `size` |
 | frozen against the start | unchanged but the listed cells | pass against 1.1 (logic, placement, clock tree, ports, pins) | pass against 2.1's DEF (ports, pins, pin order, outline, base layers, clock tree with the new sink excepted, V7 and above) | pass against 2.0's DEF (ports, pins, pin order, outline) | sign-off `frozen` |
