@@ -391,7 +391,7 @@ class Case:
         # The testbench's tables (MAX_BEATS, MAX_FRAMES, MAX_TLPS and MAX_STEPS) read no more than
         # these, and drop the rest with no more than a warning. The script ends with one more step.
         for what, count, limit in (("beats", len(self.beats), 8192), ("frames", len(self.frames), 1024),
-                                   ("TLPs", len(self.tlps), 8192), ("steps", len(self.script) + 1, 1024)):
+                                   ("TLPs", len(self.tlps), 8192), ("steps", len(self.script) + 1, 512)):
             if count > limit:
                 sys.exit(f"{self.name}: {count} {what}, more than the testbench's {limit}")
         folder.mkdir(parents=True, exist_ok=True)
@@ -752,39 +752,75 @@ def resets():
     case.wait_drain()
     case.check_counters()
     case.check_idle_state()
+    return case
 
-    # A core reset that cuts a run of one-beat frames of one kind, each frame counted. The pin falls
-    # after the cycle's falling edge, so the sender's last beat is a first beat that the block takes
-    # two cycles before the reset's first synchronized cycle, and its counter event is raised in the
-    # cycle before it. Every counter reads zero after the reset all the same. Each run is longer
-    # than the wait before the reset, so the sender is still in it when the pin falls.
+
+def counter_resets():
+    """Core resets that cut runs of counted one-beat frames, one kind of frame to a run.
+
+    The pin falls after the cycle's falling edge, so the sender's last beat is a first beat that the
+    block takes two cycles before the reset's first synchronized cycle, and its counter event is raised
+    in the cycle before it. Every counter reads zero after the reset all the same. Each run is longer
+    than the wait before the reset, so the sender is still in it when the pin falls.
+    """
+    case = Case("counter_resets", 16)
+    case.capacity(POSTED, 96)
+    case.capacity(NONPOSTED, 255)
+    case.capacity(COMPLETION, 255)
+    for cls in (POSTED, NONPOSTED, COMPLETION):
+        case.credit(cls, CREDIT_AT_ONCE)
+    traffic = list(range(7))
+    bases = [0x0100 * (source + 1) for source in traffic]
+    outside_sequence = [0]
+
+    def outside_frame():
+        frame = case.add_frame(7, outside_sequence[0], [(POSTED, 1)], verdict=OUTSIDE, inject_window=True,
+                               inject_grant=True)
+        outside_sequence[0] = (outside_sequence[0] + 1) & 0xFFFF
+        return frame
+
+    def reopen():
+        for source in traffic:
+            bases[source] = (bases[source] + 0x20) & 0xFFFF
+            case.open_and_expect(source, bases[source])
+
+    def after_core_reset():
+        for source in range(SOURCES):
+            case.read_check(source_register(REG_SOURCE_CONTROL, source), 0, comment=f"source {source} closed")
+            case.read_check(source_register(REG_SOURCE_BASE, source), 0, comment=f"source {source} base")
+            case.check_source_status(source, slots=0, mask=0xFFFFFFFF)
+        case.check_counters()
+        case.emit("check_status", "credits held equal the crossbar's capacity")
+
     def cut(runs, phase):
         case.interleave(runs)
         case.wait_cycles(12)
         case.core_reset(4, phase)
         after_core_reset()
-        reopen(0x20)
+        reopen()
 
-    def in_window(verdict, rounds, content, **flags):
-        return [[case.add_frame(source, (case.model.sources[source].base + k) & 0xFFFF, content, verdict=verdict,
-                                **flags)
-                 for _ in range(rounds) for k in range(WINDOW)] for source in traffic]
+    def in_window(verdict, content, **flags):
+        return [[case.add_frame(source, (bases[source] + k) & 0xFFFF, content, verdict=verdict, **flags)
+                 for k in range(WINDOW)] for source in traffic]
 
+    for source in traffic:
+        case.open_and_expect(source, bases[source])
+    case.pace(100)
     one_unit = [(POSTED, 1)]
     # Accepted at their start, then dropped on frame_error: FRAMES_ACCEPTED and FRAMES_ERROR
-    cut(in_window(ERROR, 1, one_unit, error=True), 600)
+    cut(in_window(ERROR, one_unit, error=True), 600)
     # No TLP counted: FRAMES_ACCEPTED and FRAMES_MALFORMED
-    cut(in_window(MALFORMED, 1, [], count=0), 700)
+    cut(in_window(MALFORMED, [], count=0), 700)
     # Behind the window of an open source: FRAMES_BEHIND
-    cut([[case.add_frame(0, (case.model.sources[0].base - 1 - k) & 0xFFFF, one_unit, verdict=BEHIND,
-                         inject_window=True, inject_grant=True) for k in range(32)]], 800)
+    cut([[case.add_frame(0, (bases[0] - 1 - k) & 0xFFFF, one_unit, verdict=BEHIND, inject_window=True,
+                         inject_grant=True) for k in range(32)]], 800)
     # For a closed source: FRAMES_OUTSIDE
     cut([[outside_frame() for _ in range(32)]], 650)
     # Copies of frames that hold their slots, since no posted credit comes: FRAMES_DUPLICATE
     case.credit(POSTED, CREDIT_HOLD)
     case.core_reset(4, 300)
     after_core_reset()
-    reopen(0x20)
+    reopen()
     held = case.stream(0, WINDOW, posted_content([1]))
     case.queue(held)
     case.wait_sent()
@@ -798,6 +834,11 @@ def resets():
     case.check_counters()
     case.check_idle_state()
     return case
+
+
+# Runs that the sign-off configurations give as an extra bench, beside design.json's twelve, the
+# most that design.json may hold; written and checked with RUNS
+EXTRA_RUNS = (counter_resets,)
 
 
 def credit_start():
@@ -1297,7 +1338,7 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
-    chosen = [run for run in RUNS if not arguments.runs or run.__name__ in arguments.runs]
+    chosen = [run for run in RUNS + EXTRA_RUNS if not arguments.runs or run.__name__ in arguments.runs]
     for run in chosen:
         case = run()
         case.write_files(arguments.out / case.name)

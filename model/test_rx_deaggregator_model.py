@@ -301,7 +301,7 @@ class Cases(unittest.TestCase):
     def test_committed_cases_match_the_generator(self):
         committed = Path(__file__).resolve().parent.parent / "tests" / "cases"
         with tempfile.TemporaryDirectory() as folder:
-            for run in generate_cases.RUNS:
+            for run in generate_cases.RUNS + generate_cases.EXTRA_RUNS:
                 case = run()
                 case.write_files(Path(folder) / case.name)
                 for name in ("beats.hex", "frames.hex", "tlps.hex", "script.hex"):

@@ -20,6 +20,13 @@ workload = "test=workload"
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
+# Runs beside design.json's twelve, the most that it holds: core resets that cut runs of counted
+# frames (EXTRA_RUNS of model/generate_cases.py)
+[[extra_bench]]
+top = "rx_deaggregator_tb"
+files = ["tb/rx_deaggregator_tb.sv"]
+plusargs = ["+test=counter_resets"]
+
 # Planted faults
 [[fault]]
 patch = "tests/faults/start_carry_two_cycles.patch"

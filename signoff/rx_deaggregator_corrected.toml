@@ -23,6 +23,13 @@ workload = "test=workload,cases="
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
+# Runs beside design.json's twelve, the most that it holds: core resets that cut runs of counted
+# frames (EXTRA_RUNS of model/generate_cases.py), on the patched copy's bench and cases
+[[extra_bench]]
+top = "rx_deaggregator_tb"
+files = ["build/corrected/source/tb/rx_deaggregator_tb.sv"]
+plusargs = ["+test=counter_resets +cases=build/corrected/source/tests/cases/"]
+
 # The release drops into the adapter top in place of release 2.2: same outline, ports, pins and pin
 # order. Release 2.0's routed DEF stands for them, since releases 2.1 and 2.2 kept its outline and
 # pins unchanged.

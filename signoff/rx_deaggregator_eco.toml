@@ -21,6 +21,13 @@ workload = "test=workload,cases="
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
+# Runs beside design.json's twelve, the most that it holds: core resets that cut runs of counted
+# frames (EXTRA_RUNS of model/generate_cases.py), on the patched copy's bench and cases
+[[extra_bench]]
+top = "rx_deaggregator_tb"
+files = ["build/eco/source/tb/rx_deaggregator_tb.sv"]
+plusargs = ["+test=counter_resets +cases=build/eco/source/tests/cases/"]
+
 # What the ECO may change in the routed database of release 1.0
 [frozen]
 start = "build/flow/final/rx_deaggregator.def"

@@ -23,6 +23,13 @@ workload = "test=workload,cases="
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
+# Runs beside design.json's twelve, the most that it holds: core resets that cut runs of counted
+# frames (EXTRA_RUNS of model/generate_cases.py), on the patched copy's bench and cases
+[[extra_bench]]
+top = "rx_deaggregator_tb"
+files = ["build/metal_eco/source/tb/rx_deaggregator_tb.sv"]
+plusargs = ["+test=counter_resets +cases=build/metal_eco/source/tests/cases/"]
+
 # Every cell and filler of release 2.1 stays where it is with its master; only the signal layers
 # change. The logic is not kept: the equivalence check against the resynthesized patched RTL
 # proves the function.

@@ -9,7 +9,7 @@ module rx_deaggregator_tb #(
   localparam int MAX_BEATS = 8192;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_TLPS = 8192;
-  localparam int MAX_STEPS = 1024;
+  localparam int MAX_STEPS = 512;
   localparam int QUEUE_DEPTH = 1024;
   localparam int SOURCES = 8;
   localparam int MAX_ERRORS = 20;
