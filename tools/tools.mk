@@ -68,8 +68,8 @@ fourstate_bad:
 	grep -q "credit_ready or reg_acknowledge is unknown" $(FOURSTATE_DIR)/bad/credit_start.log
 	@echo "the four-state run rejects an unreset credit_ready"
 
-# The resets run on copies whose counter-event register keeps its value through a core reset, one
-# planted fault each, must fail on the counter register that the fault's header names
+# The counter_resets run on copies whose counter-event register keeps its value through a core
+# reset, one planted fault each, must fail on the counter register that the fault's header names
 COUNTER_RESET_FAULTS := $(sort $(wildcard tests/faults/*_event_kept_over_reset.patch))
 COUNTER_RESET_DIR ?= build/counter_reset_bad
 
@@ -84,10 +84,10 @@ counter_reset_bad:
 	  [ -n "$$register" ] || { echo "$$name: the fault names no register"; exit 1; }; \
 	  mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$fault || exit 1; \
 	  if $(SIMULATE) $(call bench_files,$(addprefix $$copy/,$(RTL_FILES))) --top rx_deaggregator_tb --seed 1 \
-	      +test=resets +period_ns=1 > $$copy.log 2>&1; then \
-	    echo "$$name: the resets run passed"; exit 1; \
+	      +test=counter_resets +period_ns=1 > $$copy.log 2>&1; then \
+	    echo "$$name: the counter_resets run passed"; exit 1; \
 	  fi; \
 	  grep -q "register $$register reads 00000001, expected 00000000" $$copy.log \
-	    || { echo "$$name: the resets run did not fail on register $$register"; tail -5 $$copy.log; exit 1; }; \
-	  echo "$$name: the resets run fails on register $$register"; \
+	    || { echo "$$name: the counter_resets run did not fail on register $$register"; tail -5 $$copy.log; exit 1; }; \
+	  echo "$$name: the counter_resets run fails on register $$register"; \
 	done
