@@ -465,7 +465,7 @@ release keeps, and release 2.3, and signs off release 2.3; releases 1.0 to 2.2
 build and sign off with ``make signoff`` at ``5fd97d2``, whose stages and
 patches stay in the tree.
 
-Release 2.3 is signed off. The clean ``make -j2 signoff`` of ``ed6d75c``
+Release 2.3 is signed off. The clean ``make -j2 signoff`` of ``3299762``
 (fresh clone, empty HOME) rebuilt release 2.0's DEF ``6814434d...`` and
 release 2.3's final DEF ``576fefe1...``, gave SIGNOFF PASS with 31 checks
 passing and ``lock``, ``antenna`` and ``levels`` not applicable, and passed
@@ -1010,8 +1010,9 @@ Surviving mutants
    caught both that did.
 
 Counter events at a core reset
-   The ``resets`` run cuts runs of counted one-beat frames with a core reset,
-   so a frame-counter event register that kept its value through the reset
+   The ``counter_resets`` run, an extra bench of the sign-off
+   configurations, cuts runs of counted one-beat frames with a core reset, so
+   a frame-counter event register that kept its value through the reset
    would leave its counter at 1. Each of the six such faults makes the run
    fail (``make counter_reset_bad``). No run drops a frame for descriptor
    FIFO overflow in the cycle before a core reset, so the same fault on

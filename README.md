@@ -45,8 +45,8 @@ sign-off configuration and own checks. Releases 1.0 to 2.2 build and sign off
 with `make signoff` at commit `5fd97d2`: their stages, patches and
 configurations stay in the tree, outside the build and CI.
 
-Release 2.3 is signed off. The clean `make -j2 signoff` of `ed6d75c` (fresh
-clone, empty HOME, 02:29 to 03:42 UTC) rebuilt release 2.0's DEF
+Release 2.3 is signed off. The clean `make -j2 signoff` of `3299762` (fresh
+clone, empty HOME, 05:21 to 06:30 UTC) rebuilt release 2.0's DEF
 (`6814434d...`) and release 2.3 (final DEF `576fefe1...`, the workspace
 build's), gave SIGNOFF PASS with 31 checks passing (`lock`, `antenna` and
 `levels` not applicable in a fresh clone), and every own check passed, the
@@ -72,9 +72,8 @@ Release 2.3's figures come from its workspace build of `d766da2` (final DEF
 sha256 `576fefe1...`), its first sign-off run `signoff run
 signoff/rx_deaggregator_corrected.toml -j 4 --record` (SIGNOFF FAIL on two
 test faults since mended, its figures recorded in `runs/signoff.csv`) and
-`make corrected_checks`, and from the clean `make -j2 signoff` runs of
-`3299762` and `ed6d75c`, which gave the same DEF and figures with SIGNOFF
-PASS. Release 2.2's come from
+`make corrected_checks`, and from the clean `make -j2 signoff` of `3299762`,
+which gave the same DEF and figures with SIGNOFF PASS. Release 2.2's come from
 the workspace build of `387fa67`'s stage (DEF `be9aab28...`), its sign-off run
 at `07eb474` and `make metal_eco_checks`; release 1.2's from the recovery build
 of `301bf71` (DEF `7ce4c8e9...`), its sign-off run and `make recovery_checks`.
@@ -84,7 +83,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | target | limit | 1.2 (1.0 GHz) | 2.2 (1.1 GHz) | 2.3 (1.1 GHz) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `ed6d75c`) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `3299762`) | sign-off |
 | power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.2: at most 256.2229 mW; 2.3: reported | 228.44 mW | 256.2204 mW | 255.63 mW | sign-off `power`, `goals` |
 | standard-cell area | 1.2: at most 10,154 um2; 2.2: at most 11,067.75 um2; 2.3: reported | 10,153.7 um2 | 11,067.75 um2 | 11,090 um2, 46,747 cells at synthesis | sign-off `placement`, `size` |
 | frozen against the start | unchanged but the listed cells | pass against 1.1 (logic, placement, clock tree, ports, pins) | pass against 2.1's DEF (ports, pins, pin order, outline, base layers, clock tree with the new sink excepted, V7 and above) | pass against 2.0's DEF (ports, pins, pin order, outline) | sign-off `frozen` |
@@ -182,8 +181,8 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 - No run resets the core in the cycle after a frame is dropped for descriptor
   FIFO overflow, so a `count_overflow` register that kept its value through
   the reset would go unseen. That register exists only below four starts per
-  beat; the six frame-counter event registers are covered by the `resets`
-  run (`runs/counter_reset.rst`).
+  beat; the six frame-counter event registers are covered by the
+  `counter_resets` run (`runs/counter_reset.rst`).
 - Review rows 8, 9, 11 and 12 have no planted fault, R4's fault and half of
   row 10 go uncaught, and caps rows G3 and G5 have no run.
 - Functional hold at FF is +2.9 ps (+3.0 ps in 1.0) on the frame inputs,
@@ -210,7 +209,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 16 of 16 in 12.9 minutes on a clean clone of `ed6d75c` with an empty HOME, beside a sign-off run, within CI's 20-minute aim) |
+| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 16 of 16 in 14.5 minutes on a clean clone of `f0476be` with an empty HOME, within CI's 20-minute aim) |
 | `corrected_source`, `corrected_bench`, `corrected_starts`, `corrected_before` | release 2.3's patched copy, its bench with coverage and mutants, its runs at three and two starts per beat, and its new runs on release 2.2's RTL and on its own |
 | `corrected_final`, `corrected_views`, `corrected_checks`, `corrected_pictures`, `corrected_worst_paths` | release 2.3 from synthesis through the clock trim and the spare stage to GDS, its views (`corrected_views_commit` copies them to `views/2.3`), its own checks (floorplan, spares, clock tree, cells, scan flush, the clock tree check's bad inputs), its pictures and its sign-off run's worst paths |
 | `grade_final` | release 2.0's routed build, the frozen start of release 2.3 |
