@@ -465,7 +465,7 @@ release keeps, and release 2.3, and signs off release 2.3; releases 1.0 to 2.2
 build and sign off with ``make signoff`` at ``5fd97d2``, whose stages and
 patches stay in the tree.
 
-Release 2.3 is signed off. The clean ``make -j2 signoff`` of ``3299762``
+Release 2.3 is signed off. The clean ``make -j2 signoff`` of ``f0476be``
 (fresh clone, empty HOME) rebuilt release 2.0's DEF ``6814434d...`` and
 release 2.3's final DEF ``576fefe1...``, gave SIGNOFF PASS with 31 checks
 passing and ``lock``, ``antenna`` and ``levels`` not applicable, and passed

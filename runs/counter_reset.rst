@@ -152,6 +152,17 @@ These are scratch runs of ``82ff054``'s bench and case in the simulator, seed
   * With ``count_malformed``'s reset removed (line 679 of its
     ``boundary_tracker.sv``) it failed on ``0214``.
 
+* Clean ``make -j2 signoff`` of ``f0476be`` (fresh clone, empty HOME, 04:37
+  to 06:11 UTC, make exit 0). It rebuilt release 2.0's DEF ``6814434d...``
+  and release 2.3's final DEF ``576fefe1...``, and gave SIGNOFF PASS with 31
+  checks, every own check passing (``runs/clean_signoff.txt``).
+
+  * Its mutants check ran ``counter_resets`` on release 2.3's copy as the
+    extra bench, and it passed (4,006 cycles).
+  * Coverage: 99.87% of lines and 99.64% of branches.
+  * Mutants: 96.7% and 90%, with the same three survivors.
+  * Setup +9.6 ps, hold +11.6 ps, power 255.63 mW, as at ``3299762``.
+
 * The four-state ``credit_start`` run passes with the duplicate fault. The
   register is unknown from power-up through the first reset. The counter's
   update is an ``if`` on an unknown event, so it leaves the counter at zero.

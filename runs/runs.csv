@@ -38,3 +38,4 @@ release_2.2_signoff,metal_eco.rst,signoff,15.3,0,7.7,-,0,11067.8,55.8
 release_2.3_base_slack,corrected.rst,signoff,12.9,0,11.4,-,-,-,-
 release_2.3_signoff_run1,corrected.rst,signoff,9.6,0,11.6,-,0,11090,-
 release_2.3_clean_signoff,corrected.rst,signoff,9.6,0,11.6,-,0,11090,-
+release_2.3_clean_signoff_counter_resets,counter_reset.rst,signoff,9.6,0,11.6,-,0,11090,-

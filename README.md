@@ -45,8 +45,8 @@ sign-off configuration and own checks. Releases 1.0 to 2.2 build and sign off
 with `make signoff` at commit `5fd97d2`: their stages, patches and
 configurations stay in the tree, outside the build and CI.
 
-Release 2.3 is signed off. The clean `make -j2 signoff` of `3299762` (fresh
-clone, empty HOME, 05:21 to 06:30 UTC) rebuilt release 2.0's DEF
+Release 2.3 is signed off. The clean `make -j2 signoff` of `f0476be` (fresh
+clone, empty HOME, 04:37 to 06:11 UTC) rebuilt release 2.0's DEF
 (`6814434d...`) and release 2.3 (final DEF `576fefe1...`, the workspace
 build's), gave SIGNOFF PASS with 31 checks passing (`lock`, `antenna` and
 `levels` not applicable in a fresh clone), and every own check passed, the
@@ -72,8 +72,9 @@ Release 2.3's figures come from its workspace build of `d766da2` (final DEF
 sha256 `576fefe1...`), its first sign-off run `signoff run
 signoff/rx_deaggregator_corrected.toml -j 4 --record` (SIGNOFF FAIL on two
 test faults since mended, its figures recorded in `runs/signoff.csv`) and
-`make corrected_checks`, and from the clean `make -j2 signoff` of `3299762`,
-which gave the same DEF and figures with SIGNOFF PASS. Release 2.2's come from
+`make corrected_checks`, and from the clean `make -j2 signoff` runs of
+`3299762` and `f0476be`, which gave the same DEF and figures with SIGNOFF
+PASS. Release 2.2's come from
 the workspace build of `387fa67`'s stage (DEF `be9aab28...`), its sign-off run
 at `07eb474` and `make metal_eco_checks`; release 1.2's from the recovery build
 of `301bf71` (DEF `7ce4c8e9...`), its sign-off run and `make recovery_checks`.
@@ -83,7 +84,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | target | limit | 1.2 (1.0 GHz) | 2.2 (1.1 GHz) | 2.3 (1.1 GHz) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `3299762`) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `f0476be`) | sign-off |
 | power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.2: at most 256.2229 mW; 2.3: reported | 228.44 mW | 256.2204 mW | 255.63 mW | sign-off `power`, `goals` |
 | standard-cell area | 1.2: at most 10,154 um2; 2.2: at most 11,067.75 um2; 2.3: reported | 10,153.7 um2 | 11,067.75 um2 | 11,090 um2, 46,747 cells at synthesis | sign-off `placement`, `size` |
 | frozen against the start | unchanged but the listed cells | pass against 1.1 (logic, placement, clock tree, ports, pins) | pass against 2.1's DEF (ports, pins, pin order, outline, base layers, clock tree with the new sink excepted, V7 and above) | pass against 2.0's DEF (ports, pins, pin order, outline) | sign-off `frozen` |
@@ -97,7 +98,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 | bench, gate-level runs | all pass | 12 of 12, pass | 12 of 12, pass; 24 gate-level runs, pass | 12 of 12 runs with the mends' cases, pass; 24 gate-level runs, pass | sign-off `bench`, `gatesim` |
 | the mends' runs on release 2.2's RTL / on 2.3's | fail / pass | - | - | 6 of 6 fail / 6 of 6 pass, at four and two starts per beat | `make corrected_before` |
 | descriptor rate below four starts per beat, paced starts | no frame dropped | - | frames dropped | 1.904 and 1.905 starts a cycle at three and two starts per beat, none dropped | `make corrected_starts` |
-| coverage, mutants all / control, planted faults | 90%, 85% / 70%, each caught | 100% lines, 99.43% branches, 96.7% / 90%, 5 of 5 | 100% lines, 99.43% branches, 96.7% / 90%, 6 of 6 | 99.87% lines, 99.64% branches, 96.7% / 90%, 16 of 16 (the mends', 1.1's and 2.2's) | sign-off `coverage`, `mutants`, `faults` |
+| coverage, mutants all / control, planted faults | 90%, 85% / 70%, each caught | 100% lines, 99.43% branches, 96.7% / 90%, 5 of 5 | 100% lines, 99.43% branches, 96.7% / 90%, 6 of 6 | 99.87% lines, 99.64% branches, 96.7% / 90% with `counter_resets` as an extra bench, 16 of 16 (the mends', 1.1's and 2.2's) | sign-off `coverage`, `mutants`, `faults` |
 | insertion delay at SS, `core_clk`, `txf_clk` | 350 ps | 333.4 ps, 176.2 ps | 327.5 ps, 117.6 ps | 335.3 ps over 13,705 sinks, 139.8 ps | own clock tree check |
 | skew at SS, sinks without offset | 80 ps | 33.3 ps, 10.9 ps | 33.2 ps, 0.9 ps | 34.8 ps, 1.0 ps | own clock tree check |
 | skew schedule at SS, macros, issue registers, reset synchronizer: mean / worst pin | every clock pin within 15 ps of plan | -55.1 / -63.6, -121.0 / -136.0 ps (plan -50, -120): 13 issue pins outside, missed (`signoff/pending`) | -51.6 / -33.0, -120.3 / -129.6, -112.9 ps (plan -50, -115, -105): 2 macro pins outside, missed (`signoff/pending`) | -55.4 / -66.9, -123.2 / -133.7, -118.7 ps (plan -55, -124, -120): every pin inside | own clock tree check |
