@@ -32,18 +32,19 @@ bench:
 
 # Checks of a landing, through the stitched placement
 ci: model_test bench fourstate counter_reset_bad flow_ci scan_ci signoff_early eco_bench grade_classes_bad scan_ends_bad \
-	spare_check_bad metal_eco_bench corrected_bench corrected_starts corrected_early corrected_before
+	spare_check_bad metal_eco_bench corrected_bench corrected_starts corrected_early corrected_before \
+	source_turn_before
 
 # Scan shift simulation of the stitched netlist, and of copies with broken chains and with a
 # synchronizer stage that takes D while shifting
 scan_ci:
 	$(MAKE) scan_flush scan_flush_bad scan_capture_bad SCAN_NETLIST=$(FLOW_DIR)/4_scan_stitch.v
 
-# Every stage from a clean checkout to GDS and the hand-off views of release 2.3, with release 2.0's
+# Every stage from a clean checkout to GDS and the hand-off views of release 2.4, with release 2.0's
 # routed build, whose outline and pins the release keeps; the sign-off configuration, and on the
 # release's database the targets that the sign-off command does not measure. Every part runs; any
 # failure fails the target. Releases 1.0 to 2.2 are built and signed off by this target at commit
-# 5fd97d2, whose stages and patches stay in the tree.
+# 5fd97d2, and release 2.3 at commit 15c21d7; their stages and patches stay in the tree.
 GRADE_SIGNOFF_CONFIG := signoff/rx_deaggregator_1100mhz.toml
 SPARES_SIGNOFF_CONFIG := signoff/rx_deaggregator_spares.toml
 METAL_ECO_SIGNOFF_CONFIG := signoff/rx_deaggregator_metal_eco.toml
@@ -74,4 +75,4 @@ clean:
 	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade \
 	  build/spares build/views_2.1 build/checks_spares build/scan_flush_spares \
 	  build/metal_eco build/views_2.2 build/checks_metal_eco build/scan_flush_metal_eco \
-	  build/corrected build/corrected_spares build/views_2.3 build/checks_corrected build/scan_flush_corrected
+	  build/corrected build/corrected_spares build/views_2.4 build/checks_corrected build/source_turn_before build/scan_flush_corrected

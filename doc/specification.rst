@@ -193,14 +193,22 @@ run ahead of the posted cursor in frame order, so a TLP of those classes
 enters its queue only after every posted TLP before it in its frame stream.
 
 Each cycle the engine picks one cursor that stands on a TLP of its class in
-a complete frame and whose queue has room. Sources take turns, and the last
-pick keeps its turn while it is ready. Within a source the ready class whose
-cursor stands earliest in the frame goes first. The engine releases that TLP,
-and with it the next TLP of the frame when that one has the same class. TLPs
-therefore reach the realigner in frame order wherever the rules allow, which
-matters because a row shared by two TLPs is read once only when they follow
-each other. The descriptor read takes one cycle, and the queue write
-follows.
+a complete frame and whose queue has room. Within a source the ready class
+whose cursor stands earliest in the frame goes first. Sources take turns. The
+last pick keeps its turn while it is ready, into its next frame as well.
+Otherwise the turn passes to the next ready source in source order, and each
+class counts from the source that its own turn last passed to. One turn for
+all classes would not do: a source whose reads are picked while the posted
+queue is full would draw the turn back to itself each time, and the sources
+after the next one would never be released. With a turn per class, a request
+moves only the turn of its own class, and the posted turn goes round every
+source that holds complete frames.
+
+The engine releases the picked TLP, and with it the next TLP of the frame when
+that one has the same class. TLPs therefore reach the realigner in frame order
+wherever the rules allow, which matters because a row shared by two TLPs is
+read once only when they follow each other. The descriptor read takes one
+cycle, and the queue write follows.
 
 A TLP is outstanding from its release until the realigner has read its last
 row. A slot is done when it is complete, every cursor has passed it and

@@ -1,6 +1,7 @@
-# Release 2.3: release 2.2's function with four faults mended, built anew from synthesis with the
+# Release 2.4: release 2.2's function with five faults mended, built anew from synthesis with the
 # 1.1 GHz grade's stages and settings, and with release 2.1's spare clusters placed on its routed
-# database. The patches in eco/corrected/ go on top of release 2.2's patched copy.
+# database. The patches in eco/corrected/ go on top of release 2.2's patched copy. Release 2.3 is
+# the same build without the last patch, 4_source_turn.patch.
 
 CORRECTED_DIR := build/corrected
 CORRECTED_SOURCE := $(CORRECTED_DIR)/source
@@ -26,7 +27,7 @@ corrected_spare_make = $(MAKE) SPARE_DIR=$(CORRECTED_SPARE_DIR) SPARE_START=$(CO
 
 .PHONY: corrected_source corrected_bench corrected_starts corrected_before corrected_synth corrected_place corrected_clock_tree \
 	corrected_global_route corrected_routed corrected_trim corrected_final corrected_views corrected_views_commit corrected_checks \
-	corrected_early corrected_signoff corrected_pictures
+	corrected_early corrected_signoff corrected_pictures source_turn_before
 
 # Release 2.2's patched copy with the mends on top, at the grade's core_clk period, and the planted
 # faults of releases 1.1 and 2.2 written for this copy
@@ -66,6 +67,23 @@ corrected_before: $(CORRECTED_DESIGN)
 	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 4 beyond_grant padding_beat scan_shift
 	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 2 beyond_grant padding_beat paced_starts
 
+# The source turn run on release 2.3's RTL with this release's bench, where it must fail, and on
+# this release's copy, where it must pass, at four, three and two starts per beat
+TURN_BEFORE := build/source_turn_before
+TURN_PATCH := eco/corrected/4_source_turn.patch
+source_turn_before: $(CORRECTED_DESIGN)
+	rm -rf $(TURN_BEFORE) && mkdir -p $(TURN_BEFORE)
+	cp -r $(METAL_ECO_SOURCE) $(TURN_BEFORE)/release_2.3
+	for patch in $(filter-out $(TURN_PATCH),$(CORRECTED_PATCHES)); do \
+	  patch -s -p1 -d $(TURN_BEFORE)/release_2.3 < $$patch || exit 1; \
+	done
+	cp -r $(CORRECTED_SOURCE) $(TURN_BEFORE)/release_2.3_rtl
+	rm -rf $(TURN_BEFORE)/release_2.3_rtl/rtl && cp -r $(TURN_BEFORE)/release_2.3/rtl $(TURN_BEFORE)/release_2.3_rtl/rtl
+	for starts in 4 3 2; do \
+	  WORK=build/bench_runs scripts/bench_runs.sh fail $(TURN_BEFORE)/release_2.3_rtl $$starts source_turn || exit 1; \
+	  WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) $$starts source_turn || exit 1; \
+	done
+
 # Layout stages of flow/flow.mk in this release's folder
 corrected_synth: $(CORRECTED_DESIGN)
 	$(corrected_make) synth
@@ -102,9 +120,9 @@ corrected_early: $(CORRECTED_DESIGN)
 	$(corrected_make) check_constraints check_floorplan equivalence_placed
 	signoff run $(CORRECTED_SIGNOFF_CONFIG) --early $(CORRECTED_DIR)/4_scan_stitch.def --out build/signoff/corrected_early
 
-# Hand-off views of release 2.3
-CORRECTED_VIEWS_DIR := build/views_2.3
-CORRECTED_VIEWS_COMMITTED := views/2.3
+# Hand-off views of release 2.4
+CORRECTED_VIEWS_DIR := build/views_2.4
+CORRECTED_VIEWS_COMMITTED := views/2.4
 corrected_release_make = GRADE_SETTINGS=$(CORRECTED_SETTINGS) $(MAKE) FLOW_DIR=$(CORRECTED_SPARE_DIR) \
 	CONSTRAINTS="$(GRADE_CONSTRAINTS)" GRADE_INPUTS="$(CORRECTED_SETTINGS) $(GRADE_SETTINGS_FILE) $(CORRECTED_SKEW_SCHEDULE) $(GRADE_PINS)" \
 	GRADE_SETTINGS=$(CORRECTED_SETTINGS) -o $(CORRECTED_RELEASE)/rx_deaggregator.def -o $(CORRECTED_RELEASE)/rx_deaggregator.gds
@@ -117,7 +135,7 @@ corrected_views_commit: corrected_views
 	mkdir -p $(CORRECTED_VIEWS_COMMITTED)
 	cp $(addprefix $(CORRECTED_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CORRECTED_VIEWS_COMMITTED)/
 
-# The project's own checks on release 2.3's database: floorplan of the placement, spares, clock tree,
+# The project's own checks on release 2.4's database: floorplan of the placement, spares, clock tree,
 # cells and scan flush, and the clock tree check's bad inputs on the tree of its build. The spares add no flop to the chains, so the release keeps the chains of
 # its routed build.
 CORRECTED_CHECKS_DIR := build/checks_corrected
@@ -133,22 +151,22 @@ corrected_checks: corrected_final
 	$(corrected_make) check_clock_tree_bad CHECKS_DIR=$(CORRECTED_CHECKS_DIR) || status=1; \
 	exit $$status
 
-# Layout and clock tree pictures of release 2.3
+# Layout and clock tree pictures of release 2.4
 corrected_pictures:
-	mkdir -p doc/images/2.3
-	$(MAKE) doc/images/2.3/routed.png doc/images/2.3/clock_tree.png FLOW_DIR=$(CORRECTED_SPARE_DIR) \
-	  IMAGES_DIR=doc/images/2.3 PICTURES_DIR=build/pictures_2.3 -o $(CORRECTED_RELEASE)/rx_deaggregator.def
+	mkdir -p doc/images/2.4
+	$(MAKE) doc/images/2.4/routed.png doc/images/2.4/clock_tree.png FLOW_DIR=$(CORRECTED_SPARE_DIR) \
+	  IMAGES_DIR=doc/images/2.4 PICTURES_DIR=build/pictures_2.4 -o $(CORRECTED_RELEASE)/rx_deaggregator.def
 
-# Sign-off of release 2.3 with its own checks
+# Sign-off of release 2.4 with its own checks
 corrected_signoff: corrected_views
 	status=0; \
 	signoff run $(CORRECTED_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k corrected_checks || status=1; \
 	exit $$status
 
-# Worst paths of each mode and corner of release 2.3's sign-off run
+# Worst paths of each mode and corner of release 2.4's sign-off run
 CORRECTED_BUILD_NAME ?= build of $(shell git rev-parse --short HEAD)
 .PHONY: corrected_worst_paths
 corrected_worst_paths:
-	$(MAKE) worst_paths SIGNOFF_RUN=build/signoff/rx_deaggregator_corrected PATHS_DIR=runs/paths/2.3 \
+	$(MAKE) worst_paths SIGNOFF_RUN=build/signoff/rx_deaggregator_corrected PATHS_DIR=runs/paths/2.4 \
 	  BUILD_NAME="$(CORRECTED_BUILD_NAME)"

@@ -5,7 +5,7 @@ design = "build/corrected/design.json"
 # loaded machine, past the default time-out.
 patience = 3
 
-# Release 2.3: release 2.2's function with four faults mended, built anew from synthesis with the
+# Release 2.4: release 2.2's function with five faults mended, built anew from synthesis with the
 # grade's stages and its spare clusters (flow/corrected.mk). The limits and the constraints are
 # release 2.0's.
 [vars]
@@ -36,7 +36,7 @@ plusargs = ["+test=counter_resets +cases=build/corrected/source/tests/cases/"]
 [frozen]
 start = "build/grade/final/rx_deaggregator.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 2.3 is a new implementation of release 2.2's function with four faults mended, which the adapter top takes in place of release 2.2 with no change to its floorplan or wiring."
+reason = "Release 2.4 is a new implementation of release 2.2's function with five faults mended, which the adapter top takes in place of release 2.2 or 2.3 with no change to its floorplan or wiring."
 
 # Planted faults of the mends, and of releases 1.1 and 2.2's changes, whose patches make
 # corrected_source writes for this release's copy. The descriptor FIFO exists only below four
@@ -56,6 +56,10 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/slot_checks_armed_in_shift.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/turn_shared_by_classes.patch"
 fails = "bench"
 
 [[fault]]
@@ -107,35 +111,35 @@ fails = "bench"
 patch = "build/corrected/faults/dropped_kept_over_reset.patch"
 fails = "bench"
 
-# Hand-off views of release 2.3 (make corrected_views corrected_views_commit)
+# Hand-off views of release 2.4 (make corrected_views corrected_views_commit)
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator.lef"
-built = "build/views_2.3/rx_deaggregator.lef"
+committed = "views/2.4/rx_deaggregator.lef"
+built = "build/views_2.4/rx_deaggregator.lef"
 
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator_SS.lib"
-built = "build/views_2.3/rx_deaggregator_SS.lib"
+committed = "views/2.4/rx_deaggregator_SS.lib"
+built = "build/views_2.4/rx_deaggregator_SS.lib"
 
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator_TT.lib"
-built = "build/views_2.3/rx_deaggregator_TT.lib"
+committed = "views/2.4/rx_deaggregator_TT.lib"
+built = "build/views_2.4/rx_deaggregator_TT.lib"
 
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator_FF.lib"
-built = "build/views_2.3/rx_deaggregator_FF.lib"
+committed = "views/2.4/rx_deaggregator_FF.lib"
+built = "build/views_2.4/rx_deaggregator_FF.lib"
 
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator_func.sdc"
-built = "build/views_2.3/rx_deaggregator_func.sdc"
+committed = "views/2.4/rx_deaggregator_func.sdc"
+built = "build/views_2.4/rx_deaggregator_func.sdc"
 
 [[rebuilt]]
-committed = "views/2.3/rx_deaggregator_shift.sdc"
-built = "build/views_2.3/rx_deaggregator_shift.sdc"
+committed = "views/2.4/rx_deaggregator_shift.sdc"
+built = "build/views_2.4/rx_deaggregator_shift.sdc"
 
 [[rebuilt]]
-committed = "views/2.3/skew_schedule.csv"
-built = "build/views_2.3/skew_schedule.csv"
+committed = "views/2.4/skew_schedule.csv"
+built = "build/views_2.4/skew_schedule.csv"
 
 [[rebuilt]]
-committed = "views/2.3/scan_chains.txt"
-built = "build/views_2.3/scan_chains.txt"
+committed = "views/2.4/scan_chains.txt"
+built = "build/views_2.4/scan_chains.txt"
