@@ -57,9 +57,12 @@ define_process_corner -ext_model_index 0 rc
 # clock_trim_reach um whose driver's arrival, with 0.4 ps for each um of new wire, brings the pin
 # nearer the plan, so the buffer and its wire to the macro stay as routed. The two nets are routed
 # again and extracted, and the move stays only if the macro pins' summed excess over
-# clock_trim_ps falls and the worst pin gets no further from the plan, because a load taken off or
-# put on a tree net also shifts the other macros on it. Up to three
-# nets are tried for each buffer, nearest the plan first, and at most clock_trim_moves are made.
+# clock_trim_ps falls and the worst pin gets no further from the plan. Up to three nets are tried
+# for each buffer, nearest the plan first, and at most clock_trim_moves are made.
+# A load taken off a tree net makes the other macros on it earlier, so two macros that share a
+# leaf can each block the other's move. Where a move lowers the excess but leaves another macro's
+# pin worst, that pin's buffer is moved in the same step, and the pair stays only if it passes the
+# same test as one move.
 set reach [ord::microns_to_dbu $clock_trim_reach]
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 file mkdir $::env(RESULTS_DIR)/reports
@@ -106,6 +109,62 @@ proc route_again {nets} {
   read_spef $::env(RESULTS_DIR)/12_clock_trim.spef
 }
 
+proc macro_buffer {iterm} {
+  set buffer [[$iterm getNet] getFirstDriverInst]
+  if {![string match clock_macro* [$buffer getName]]} {
+    error "clock trim: [get_full_name [sta_pin $iterm]] is driven by [$buffer getName], not a macro clock buffer"
+  }
+  return $buffer
+}
+
+# Tree nets within reach of the buffer, nearest the target first
+proc candidate_nets {buffer iterm offset} {
+  set input [$buffer findITerm A]
+  set start_net [$input getNet]
+  set input_arrival [get_property [sta_pin $input] arrival_max_rise]
+  set pin_arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  set target [expr {$pin_arrival - $offset + $::plan}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    set net [[$inst findITerm Y] getNet]
+    if {$distance > $::reach || $net eq $start_net} {
+      continue
+    }
+    set driver_arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    set predicted [expr {$driver_arrival + 0.4 * [ord::dbu_to_microns $distance] + $pin_arrival - $input_arrival}]
+    lappend nets [list $net [expr {abs($predicted - $target)}]]
+  }
+  lmap candidate [lrange [lsort -real -index 1 $nets] 0 2] {lindex $candidate 0}
+}
+
+# The buffer's input on the net, with both nets routed again; returns the net it left
+proc move_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  set start_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  route_again [list $start_net $net]
+  return $start_net
+}
+
+proc passes {trial} {
+  lassign [worst_offset $trial] trial_iterm trial_worst
+  expr {[excess $trial] < [excess $::offsets] - 0.5 && abs($trial_worst - $::plan) <= abs($::worst - $::plan) + 0.5}
+}
+
+proc report_move {buffer start_net net iterm trial} {
+  puts [format "clock trim: %s from %s to %s, %s from %.1f to %.1f ps, worst macro pin %.1f ps" \
+    [$buffer getName] [$start_net getName] [$net getName] [get_full_name [sta_pin $iterm]] \
+    [lindex [lsearch -inline -index 0 $::offsets $iterm] 1] [lindex [lsearch -inline -index 0 $trial $iterm] 1] \
+    [lindex [worst_offset $trial] 1]]
+}
+
 set tried {}
 set moved 0
 set offsets [macro_offsets]
@@ -118,8 +177,7 @@ while {$moved < $clock_trim_moves} {
   set chosen ""
   foreach entry $candidates_pins {
     lassign $entry iterm offset distance_to_plan
-    set buffer [[$iterm getNet] getFirstDriverInst]
-    if {$distance_to_plan > $clock_trim_ps && ![dict exists $tried [$buffer getName]]} {
+    if {$distance_to_plan > $clock_trim_ps && ![dict exists $tried [[macro_buffer $iterm] getName]]} {
       set chosen $entry
       break
     }
@@ -128,59 +186,48 @@ while {$moved < $clock_trim_moves} {
     break
   }
   lassign $chosen iterm offset
-  set buffer [[$iterm getNet] getFirstDriverInst]
-  if {![string match clock_macro* [$buffer getName]]} {
-    error "clock trim: [get_full_name [sta_pin $iterm]] is driven by [$buffer getName], not a macro clock buffer"
-  }
+  set buffer [macro_buffer $iterm]
   dict set tried [$buffer getName] 1
-  set input [$buffer findITerm A]
-  set start_net [$input getNet]
-  set input_arrival [get_property [sta_pin $input] arrival_max_rise]
-  set pin_arrival [get_property [sta_pin $iterm] arrival_max_rise]
-  set target [expr {$pin_arrival - $offset + $plan}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    set net [[$inst findITerm Y] getNet]
-    if {$distance > $reach || $net eq $start_net} {
-      continue
-    }
-    set driver_arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    set predicted [expr {$driver_arrival + 0.4 * [ord::dbu_to_microns $distance] + $pin_arrival - $input_arrival}]
-    lappend nets [list $net [expr {abs($predicted - $target)}]]
-  }
 
   set kept 0
-  foreach candidate [lrange [lsort -real -index 1 $nets] 0 2] {
-    set net [lindex $candidate 0]
-    $input disconnect
-    $input connect $net
-    route_again [list $start_net $net]
+  foreach net [candidate_nets $buffer $iterm $offset] {
+    set start_net [move_buffer $buffer $net]
     set trial [macro_offsets]
-    lassign [worst_offset $trial] trial_iterm trial_worst
-    if {[excess $trial] < [excess $offsets] - 0.5 && abs($trial_worst - $plan) <= abs($worst - $plan) + 0.5} {
-      puts [format "clock trim: %s from %s to %s, %s from %.1f to %.1f ps, worst macro pin %.1f ps" \
-        [$buffer getName] [$start_net getName] [$net getName] [get_full_name [sta_pin $iterm]] $offset \
-        [lindex [lsearch -inline -index 0 $trial $iterm] 1] $trial_worst]
-      set offsets $trial
-      set worst $trial_worst
+    if {[passes $trial]} {
+      report_move $buffer $start_net $net $iterm $trial
       set kept 1
+    } elseif {[excess $trial] < [excess $offsets] - 0.5} {
+      # The pair: the buffer of the pin that is now worst moves as well
+      lassign [worst_offset $trial] second_iterm second_offset
+      set second [macro_buffer $second_iterm]
+      if {$second ne $buffer && ![dict exists $tried [$second getName]]} {
+        foreach second_net [candidate_nets $second $second_iterm $second_offset] {
+          set second_start [move_buffer $second $second_net]
+          set pair [macro_offsets]
+          if {[passes $pair]} {
+            report_move $buffer $start_net $net $iterm $pair
+            report_move $second $second_start $second_net $second_iterm $pair
+            dict set tried [$second getName] 1
+            set trial $pair
+            set kept 1
+            incr moved
+            break
+          }
+          move_buffer $second $second_start
+        }
+      }
+    }
+    if {$kept} {
+      set offsets $trial
+      set worst [lindex [worst_offset $trial] 1]
       incr moved
       break
     }
-    $input disconnect
-    $input connect $start_net
-    route_again [list $start_net $net]
+    move_buffer $buffer $start_net
   }
   if {!$kept} {
     puts [format "clock trim: %s at %.1f ps stays on %s, no net within reach brought the pins nearer" \
-      [get_full_name [sta_pin $iterm]] $offset [$start_net getName]]
+      [get_full_name [sta_pin $iterm]] $offset [[[$buffer findITerm A] getNet] getName]]
     set offsets [macro_offsets]
   }
 }
