@@ -910,3 +910,103 @@ the timing of the new compares, and the shift-mode patch beyond its text.
        starts per beat, 4 at three)
      - closed in the text
 
+
+Source turn
+-----------
+
+The release engine's turn of release 2.4 (``eco/corrected/4_source_turn.patch``
+and the specification's Release engine and slot tracker part) was read twice
+by a reviewer who had not written it, each time with a bench copy and scratch
+runs of its own built on the ``source_turn`` measure: a source that streams
+frames slower than they arrive, readers and writers on both sides of a class's
+turn, source 0 with long reads or completions, and every source at the same
+share. T1 to T4 are the findings of the first reading, of the turn per class
+with a keep on any ready class; T5 to T7 those of the second, after
+``room_at_pick``. Cases that held: a source closed or reset while it holds the
+turn or while a turn points at it, a turn moved only by picks of its own
+class, a source ready in both request classes, the stepping cursor's tie
+rule, the three-cycle advance in every run with the assertion armed, and the
+original starvation in every run (no wait above 1,100 cycles). Not read: the
+timing of the new terms, and starts per beat below four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - While the posted queue is full, source 0's read is picked and source
+       0 becomes the last pick. When room comes back it is ready in posted
+       and keeps the turn into its writes, so it takes a turn between every
+       two other sources (51% of the turn with 30 frames from each source).
+     - medium
+     - The keep holds only in classes whose queues had room at the handover
+       or that the source has been picked for since.
+     - scratch runs of the review; ``source_turn`` (source 0 waits its round
+       like the others, 928 cycles)
+     - closed
+   * - T2
+     - The wrap is shared by the classes. With the posted turn at source 7,
+       a writer at source 1 loses every wrap to a reader at source 0, and
+       the readers above the non-posted turn hand over first: passed over at
+       9 and 10 handovers where a round of eight allows 7.
+     - medium
+     - A wrap for each class with the classes taking turns lowered
+       ``four_starts_open``'s input figure from 87.70% to 81.64%, below its
+       87%, and was not taken.
+     - scratch run of the review (longest wait 200 cycles on release 2.4)
+     - open
+   * - T3
+     - Source 0 streams frames whose classes alternate, so it releases one
+       TLP a cycle, slower than its frames arrive, and stays ready: source
+       1's complete frame waits 4,606 cycles, on release 2.3's RTL as on
+       2.4's.
+     - high
+     - None in this release. A handover at a frame end is what the
+       three-cycle advance forbids, and one inside a frame reads a row shared
+       by two TLPs twice.
+     - scratch run of the review, which fails
+     - open
+   * - T4
+     - The specification said that the posted turn goes round every source
+       that holds complete frames, and the interface that such a source
+       issues while the others keep sending; T2 and T3 contradict both.
+     - low
+     - Both documents state the rule as built and say that the wait has no
+       fixed bound.
+     - the review's reading
+     - closed in the text
+   * - T5
+     - ``room_at_pick`` taken again at every kept pick: a source whose reads
+       outlast the full posted queue records posted room on a read and
+       carries into the posted stream (64 carries with ten reads and
+       completions in each of source 0's frames).
+     - medium
+     - The room is taken at the handover and grows only by the classes that
+       the source is picked for.
+     - scratch run of the review (source 0's longest wait 910 cycles, as the
+       others', against 160 with the carries)
+     - closed
+   * - T6
+     - The keep is judged on any ready class with room, but the pick takes
+       the earliest class; a read on the stepping cursor's lower bound can
+       earn a keep in which the posted cursor is picked. It needs posted room
+       to return in the cycle after the read.
+     - low
+     - Judging the keep on the picked class puts the class compares on the
+       pick path, whose routed slack is a few ps; not taken.
+     - the review's unit bench
+     - open
+   * - T7
+     - After a reset ``last_pick`` names source 0 with room in every class,
+       so the first pick is a keep whatever the queues hold.
+     - low
+     - ``last_pick`` and ``room_at_pick`` reset to none, so the first pick is
+       a handover.
+     - the review's unit bench
+     - closed

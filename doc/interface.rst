@@ -275,11 +275,10 @@ TLPs are issued in PCIe order with relaxed ordering and ID-based ordering off:
 * TLPs of different sources have no order between them.
 
 The order among TLPs that these rules leave free is the block's choice, and a
-checker must accept any such order. Sources take turns in each class, so a
-source that holds a complete frame issues while the other sources go on
-sending. Its wait has no fixed bound, because a source keeps its turn while it
-has complete frames to release, and so it depends on the frames that the other
-sources hold and on the credit rate.
+checker must accept any such order. Sources take turns in each class. A
+source's wait for its turn has no fixed bound: the source that holds the turn
+keeps it while it has complete frames ready to release, so the wait depends on
+the frames that the other sources hold and on the credit rate.
 
 Credits and grants
 ------------------

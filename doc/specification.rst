@@ -195,14 +195,17 @@ enters its queue only after every posted TLP before it in its frame stream.
 Each cycle the engine picks one cursor that stands on a TLP of its class in
 a complete frame and whose queue has room. Within a source the ready class
 whose cursor stands earliest in the frame goes first. Sources take turns. The
-last pick keeps its turn while it is ready, into its next frame as well.
-Otherwise the turn passes to the next ready source in source order, and each
-class counts from the source that its own turn last passed to. One turn for
-all classes would not do: a source whose reads are picked while the posted
-queue is full would draw the turn back to itself each time, and the sources
-after the next one would never be released. With a turn per class, a request
-moves only the turn of its own class, and the posted turn goes round every
-source that holds complete frames.
+last pick keeps its turn while it is ready, into its next frame as well, but
+only in a class whose queue had room when it was picked. Otherwise the turn
+passes to the next ready source in source order, and each class counts from
+the source that its own turn last passed to. When no ready source lies beyond
+its class's turn, the lowest ready source takes it.
+
+One turn for all classes would not do. A source whose reads are picked while
+the posted queue is full would draw the turn back to itself each time, and
+the sources after the next one would never be released. With a turn per
+class, such a pick moves only the turn of its own class, and it gives its
+source no hold on the posted stream when room comes back.
 
 The engine releases the picked TLP, and with it the next TLP of the frame when
 that one has the same class. TLPs therefore reach the realigner in frame order
