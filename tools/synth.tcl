@@ -33,6 +33,12 @@ read_sdc -read_dir /opt/signoff $func_sdc
 # Clock gates are instantiated in clock_gate, and each must stay even where its enable folds.
 set_dont_touch [get_cells *u_icg]
 
+# Wrappers whose test-mode muxes keep their own gates, so that the mode's case analysis holds
+# them (kept_wrappers, in a grade's settings)
+if {[info exists kept_wrappers] && [llength $kept_wrappers]} {
+  set_dont_touch [get_cells $kept_wrappers]
+}
+
 synthesize -stages $out_dir/stages -removed $out_dir/removed.tsv
 write_netlist $out_dir/rx_deaggregator.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
