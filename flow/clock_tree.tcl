@@ -116,7 +116,7 @@ proc mux_output {block port} {
   error "no clock mux behind clock_port_$port"
 }
 
-set schedule [read_skew_schedule]
+set schedule [read_skew_targets]
 set issue_pins {}
 foreach row $schedule {
   if {[dict get $row group] in $clock_issue_groups} {
@@ -169,7 +169,7 @@ detailed_placement -max_displacement $max_displacement
 check_placement
 
 # The macros' offset goes to the tree builder as pin latency, which it builds as skew.
-foreach row $schedule {
+foreach row [read_skew_targets] {
   if {[string match macro:* [dict get $row members]]} {
     set pins {}
     foreach name [schedule_members $row] {

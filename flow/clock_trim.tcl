@@ -52,13 +52,79 @@ proc reference_arrival {pins} {
 set extraction_rules $platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 rc
 
+# Bounds that a move must keep
+# A buffer that joins a tree net makes every sink below it later, which moves the reference, and
+# so the other groups' offsets, and can raise the latest sink. A move therefore stays only if the
+# latest core_clk sink stays within clock_trim_insertion_ps and every clock pin of the other groups
+# within clock_trim_group_ps of its plan, or, where the routed tree was already further out, no
+# further than it was.
+set core_pins [all_registers -clock_pins -clock core_clk]
+set group_pins {}
+foreach row $schedule {
+  if {$row eq $macro_row} {
+    continue
+  }
+  set pins {}
+  foreach name [schedule_members $row] {
+    foreach iterm [clock_iterms $name] {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  lappend group_pins [list [dict get $row group] [dict get $row offset_ps] $pins]
+}
+
+# The latest core_clk sink, and for each other group its pin furthest from the plan
+proc bounds {} {
+  set reference [reference_arrival $::unscheduled]
+  set latest 0.0
+  foreach pin $::core_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set groups {}
+  foreach group $::group_pins {
+    lassign $group name plan pins
+    set furthest 0.0
+    foreach pin $pins {
+      set gap [expr {[get_property $pin arrival_max_rise] - $reference - $plan}]
+      if {abs($gap) > abs($furthest)} {
+        set furthest $gap
+      }
+    }
+    lappend groups $name $furthest
+  }
+  list $latest $groups
+}
+
+proc bounds_kept {} {
+  lassign [bounds] latest groups
+  if {$latest > max($::clock_trim_insertion_ps, [lindex $::bounds_before 0])} {
+    return 0
+  }
+  foreach {name furthest} $groups {
+    if {abs($furthest) > max($::clock_trim_group_ps, abs([dict get [lindex $::bounds_before 1] $name]))} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc report_bounds {when} {
+  lassign [bounds] latest groups
+  set text [format "clock trim: %s, latest core_clk sink %.1f ps" $when $latest]
+  foreach {name furthest} $groups {
+    append text [format ", %s pin furthest from plan %+.1f ps" $name $furthest]
+  }
+  puts $text
+}
+
 # Moves
 # The macro pin furthest from the plan takes, for its buffer's input, a tree net within
 # clock_trim_reach um whose driver's arrival, with 0.4 ps for each um of new wire, brings the pin
 # nearer the plan, so the buffer and its wire to the macro stay as routed. The two nets are routed
 # again and extracted, and the move stays only if the macro pins' summed excess over
-# clock_trim_ps falls and the worst pin gets no further from the plan. Up to three nets are tried
-# for each buffer, nearest the plan first, and at most clock_trim_moves are made.
+# clock_trim_ps falls, the worst pin gets no further from the plan and the bounds above hold. Up
+# to three nets are tried for each buffer, nearest the plan first, and at most clock_trim_moves
+# are made.
 # A load taken off a tree net makes the other macros on it earlier, so two macros that share a
 # leaf can each block the other's move. Where a move lowers the excess but leaves another macro's
 # pin worst, that pin's buffer is moved in the same step, and the pair stays only if it passes the
@@ -155,7 +221,8 @@ proc move_buffer {buffer net} {
 
 proc passes {trial} {
   lassign [worst_offset $trial] trial_iterm trial_worst
-  expr {[excess $trial] < [excess $::offsets] - 0.5 && abs($trial_worst - $::plan) <= abs($::worst - $::plan) + 0.5}
+  expr {[excess $trial] < [excess $::offsets] - 0.5 && abs($trial_worst - $::plan) <= abs($::worst - $::plan) + 0.5
+        && [bounds_kept]}
 }
 
 proc report_move {buffer start_net net iterm trial} {
@@ -171,6 +238,8 @@ set offsets [macro_offsets]
 lassign [worst_offset $offsets] worst_iterm worst
 puts [format "clock trim: worst macro pin %s at %.1f ps against the plan's %s ps" \
   [get_full_name [sta_pin $worst_iterm]] $worst $plan]
+report_bounds "before the moves"
+set bounds_before [bounds]
 while {$moved < $clock_trim_moves} {
   set candidates_pins [lsort -real -decreasing -index 2 [lmap entry $offsets {
     list {*}$entry [expr {abs([lindex $entry 1] - $plan)}]}]]
@@ -238,6 +307,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS_DIR)/12_clock_trim.spef
 
 # Macro pins after the trim
+report_bounds "after the moves"
 foreach entry [macro_offsets] {
   puts [format "clock trim: %s at %.1f ps" [get_full_name [sta_pin [lindex $entry 0]]] [lindex $entry 1]]
 }

@@ -10,6 +10,7 @@ CORRECTED_DESIGN := $(CORRECTED_DIR)/design.json
 CORRECTED_FINAL := $(CORRECTED_DIR)/final
 CORRECTED_SETTINGS := flow/corrected_1100.tcl
 CORRECTED_SKEW_SCHEDULE := flow/corrected_1100_skew_schedule.csv
+CORRECTED_SKEW_PLAN := flow/release_2.4_skew_schedule.csv
 CORRECTED_SPARE_DIR := build/corrected_spares
 CORRECTED_RELEASE := $(CORRECTED_SPARE_DIR)/final
 CORRECTED_SIGNOFF_CONFIG := signoff/rx_deaggregator_corrected.toml
@@ -104,7 +105,8 @@ corrected_routed: $(CORRECTED_DESIGN)
 corrected_trim: corrected_routed
 	$(MAKE) $(CORRECTED_TRIMMED)
 
-$(CORRECTED_TRIMMED): $(CORRECTED_FINAL)/rx_deaggregator.odb $(CORRECTED_SETTINGS) flow/clock_trim.tcl flow/skew_schedule.tcl
+$(CORRECTED_TRIMMED): $(CORRECTED_FINAL)/rx_deaggregator.odb $(CORRECTED_SETTINGS) $(CORRECTED_SKEW_PLAN) flow/clock_trim.tcl \
+	flow/skew_schedule.tcl
 	mkdir -p $(CORRECTED_TRIM_DIR)/logs && GRADE_SETTINGS=$(CORRECTED_SETTINGS) START_DB=$(CORRECTED_FINAL)/rx_deaggregator.odb \
 	  START_SPEF=$(CORRECTED_FINAL)/rx_deaggregator.spef RESULTS_DIR=$(CORRECTED_TRIM_DIR) \
 	  $(LAYOUT) flow/clock_trim.tcl > $(CORRECTED_TRIM_DIR)/logs/clock_trim.log 2>&1 \

@@ -23,7 +23,7 @@ set core [$block getCoreArea]
 set band [odb::dbRegion_create $block issue_band]
 odb::dbBox_create $band [expr {[$core xMax] - [ord::microns_to_dbu $issue_band_width]}] [$core yMin] [$core xMax] [$core yMax]
 set registers {}
-foreach row [read_skew_schedule] {
+foreach row [read_skew_targets] {
   if {[dict get $row group] in $clock_issue_groups} {
     lappend registers {*}[schedule_members $row]
   }

@@ -8,6 +8,9 @@ if {![info exists skew_schedule_file]} {
   set skew_schedule_file flow/skew_schedule.csv
 }
 
+# A release may hand off the offsets that its tree built as its plan while the stages keep
+# building to an earlier table of the same groups, which skew_targets_file then names.
+
 # Splits one line of the table; fields may be quoted and hold commas.
 proc split_csv_line {line} {
   set fields {}
@@ -44,8 +47,11 @@ proc split_csv_line {line} {
 }
 
 # Rows as dicts with the keys of the header line.
-proc read_skew_schedule {} {
-  set channel [open $::skew_schedule_file]
+proc read_skew_schedule {{file ""}} {
+  if {$file eq ""} {
+    set file $::skew_schedule_file
+  }
+  set channel [open $file]
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
   set header [split_csv_line [lindex $lines 0]]
@@ -68,6 +74,19 @@ proc read_skew_schedule {} {
     lappend rows $row
   }
   return $rows
+}
+
+# The offsets that placement, repair and the tree builder aim at
+proc read_skew_targets {} {
+  if {![info exists ::skew_targets_file]} {
+    return [read_skew_schedule]
+  }
+  set targets [read_skew_schedule $::skew_targets_file]
+  set groups [lmap row [read_skew_schedule] {list [dict get $row group] [dict get $row clock] [dict get $row members]}]
+  if {[lmap row $targets {list [dict get $row group] [dict get $row clock] [dict get $row members]}] ne $groups} {
+    error "skew schedule: $::skew_targets_file and $::skew_schedule_file differ in their groups"
+  }
+  return $targets
 }
 
 # The scan flops whose paths end at these output ports.
@@ -150,7 +169,7 @@ proc clock_iterms {inst_name} {
 # Names of the registers in every register group of the schedule.
 proc schedule_offset_registers {} {
   set names {}
-  foreach row [read_skew_schedule] {
+  foreach row [read_skew_targets] {
     if {[string match port:* [dict get $row members]]} {
       foreach name [schedule_members $row] {
         dict set names $name 1
@@ -169,7 +188,7 @@ proc sta_pin {iterm} {
 # Planned offsets as ideal clock latency at the members' clock pins, so that placement and repair
 # before the tree time the paths into and out of each group as the tree will clock them.
 proc apply_planned_latency {} {
-  foreach row [read_skew_schedule] {
+  foreach row [read_skew_targets] {
     set pins {}
     foreach name [schedule_members $row] {
       foreach iterm [clock_iterms $name] {
