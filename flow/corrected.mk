@@ -23,7 +23,8 @@ corrected_make = GRADE_SETTINGS=$(CORRECTED_SETTINGS) $(MAKE) FLOW_DIR=$(CORRECT
 # The spare stage of release 2.1 on this release's trimmed database, in a folder of its own
 CORRECTED_TRIM_DIR := $(CORRECTED_DIR)/trim
 CORRECTED_TRIMMED := $(CORRECTED_TRIM_DIR)/12_clock_trim.odb
-corrected_spare_make = $(MAKE) SPARE_DIR=$(CORRECTED_SPARE_DIR) SPARE_START=$(CORRECTED_TRIMMED) \
+CORRECTED_LONG_WIRES := $(CORRECTED_TRIM_DIR)/13_long_wires.odb
+corrected_spare_make = $(MAKE) SPARE_DIR=$(CORRECTED_SPARE_DIR) SPARE_START=$(CORRECTED_LONG_WIRES) \
 	GRADE_SETTINGS_FILE=$(CORRECTED_SETTINGS)
 
 .PHONY: corrected_source corrected_bench corrected_starts corrected_before corrected_synth corrected_place corrected_clock_tree \
@@ -113,7 +114,15 @@ $(CORRECTED_TRIMMED): $(CORRECTED_FINAL)/rx_deaggregator.odb $(CORRECTED_SETTING
 	  || { tail -20 $(CORRECTED_TRIM_DIR)/logs/clock_trim.log; exit 1; }
 	grep "^clock trim: reference" $(CORRECTED_TRIM_DIR)/logs/clock_trim.log
 
+# Weak drivers of long routed nets get a stronger buffer, on the trimmed database
+$(CORRECTED_LONG_WIRES): $(CORRECTED_TRIMMED) $(CORRECTED_SETTINGS) flow/long_wires.tcl
+	GRADE_SETTINGS=$(CORRECTED_SETTINGS) START_DB=$(CORRECTED_TRIMMED) RESULTS_DIR=$(CORRECTED_TRIM_DIR) \
+	  $(LAYOUT) flow/long_wires.tcl > $(CORRECTED_TRIM_DIR)/logs/long_wires.log 2>&1 \
+	  || { tail -20 $(CORRECTED_TRIM_DIR)/logs/long_wires.log; exit 1; }
+	grep "^long wires:" $(CORRECTED_TRIM_DIR)/logs/long_wires.log
+
 corrected_final: corrected_trim
+	$(MAKE) $(CORRECTED_LONG_WIRES)
 	$(corrected_spare_make) $(CORRECTED_RELEASE)/rx_deaggregator.gds
 
 # The stitched placement for CI: its constraints and floorplan, its equivalence with the RTL, and
