@@ -82,8 +82,8 @@ source_turn_before: $(CORRECTED_DESIGN)
 	cp -r $(CORRECTED_SOURCE) $(TURN_BEFORE)/release_2.3_rtl
 	rm -rf $(TURN_BEFORE)/release_2.3_rtl/rtl && cp -r $(TURN_BEFORE)/release_2.3/rtl $(TURN_BEFORE)/release_2.3_rtl/rtl
 	for starts in 4 3 2; do \
-	  WORK=build/bench_runs scripts/bench_runs.sh fail $(TURN_BEFORE)/release_2.3_rtl $$starts source_turn || exit 1; \
-	  WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) $$starts source_turn || exit 1; \
+	  WORK=$(CURDIR)/build/bench_runs scripts/bench_runs.sh fail $(TURN_BEFORE)/release_2.3_rtl $$starts source_turn || exit 1; \
+	  WORK=$(CURDIR)/build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) $$starts source_turn || exit 1; \
 	done
 
 # Layout stages of flow/flow.mk in this release's folder
