@@ -301,6 +301,23 @@ FIFO drains at the full rate across frames. The simulation checks are off
 while ``scan_mode`` is high, which matters only to a top that simulates the
 block's RTL through a scan test.
 
+Release 2.4: the source turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 is release 2.3 with a fifth mend, built anew in the same way and
+taking the same slot, so the top reads its timing views and skew schedule
+from ``views/2.4``. Its schedule has the same groups at the offsets of its
+own tree: macros -55 ps, issue registers -112 ps and the reset synchronizer's
+second stage -104 ps at SS, every clock pin within 15 ps of its group's plan.
+The issue registers are thus clocked 12 ps later than in release 2.3, which
+the Liberty views carry.
+
+The release engine keeps a turn for each class. In release 2.3, while the
+posted queue was full, a source whose reads stood at the front of its frames
+could keep the turn between itself and the next source, and the other
+sources' windows then stayed full for thousands of cycles. Nothing else
+changes at the ports.
+
 The crossbar and the transmit framer
 ------------------------------------
 

@@ -515,6 +515,67 @@ tests, both mended before the clean run (``runs/corrected.rst``).
      - ``build/views_2.3/``
      - ``make corrected_views``
 
+Release 2.4
+===========
+
+Release 2.4 is release 2.3 with a fifth mend, built anew from synthesis in
+the same way. The release engine kept one turn for all sources and classes,
+so a source whose reads went ahead while the posted queue was full drew the
+turn back to itself and the source after it, and the other sources' frames
+were not released for thousands of cycles. The engine now keeps a turn for
+each class, and the last pick keeps its turn only in the classes whose queues
+had room when it took the turn or that it has been picked for since
+(specification, Release engine and slot tracker). The mend is
+``eco/corrected/4_source_turn.patch``, with the bench run ``source_turn``, a
+planted fault and ``make source_turn_before``; the record is
+``runs/source_turn.rst``.
+
+Three changes to the flow came with the new layout. The reset synchronizers
+are kept as written in synthesis, so that their test-mode muxes stay gates
+that the functional mode's case analysis holds (``kept_wrappers``). The
+release's skew plan (``flow/release_2.4_skew_schedule.csv``) gives the offsets
+that its tree builds, macros -55 ps, issue registers -112 ps and the reset
+release -104 ps, while placement, repair and the tree builder keep aiming at
+release 2.3's offsets (``skew_targets_file``). A stage on the trimmed
+database (``flow/long_wires.tcl``) gives a weak buffer that drives a net
+routed longer than 250 um a stronger one. The clock trim now moves two macro
+buffers of one leaf together where one alone leaves the other worse, and
+keeps the other groups and the latest sink within their bounds.
+
+Release 2.3 builds and signs off with ``make signoff`` at ``15c21d7``; its
+views stay in ``views/2.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rebuilt by
+   * - GDS
+     - ``build/corrected_spares/final/rx_deaggregator.gds`` (copy in
+       ``build/views_2.4``)
+     - ``make corrected_final``, then ``make corrected_views``
+   * - LEF abstract, with ``SYMMETRY X``
+     - ``views/2.4/rx_deaggregator.lef``
+     - ``make corrected_views corrected_views_commit``
+   * - Liberty timing models, functional mode, SS, TT and FF
+     - ``views/2.4/rx_deaggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make corrected_views corrected_views_commit``
+   * - SDC of the functional and shift modes, from
+       ``constraints/release_2.0``
+     - ``views/2.4/rx_deaggregator_func.sdc``, ``_shift.sdc``
+     - ``make corrected_views corrected_views_commit``
+   * - skew schedule, planned and measured at each corner, with each
+       group's worst clock pin
+     - ``views/2.4/skew_schedule.csv``
+     - ``make corrected_views corrected_views_commit``
+   * - scan chain list
+     - ``views/2.4/scan_chains.txt``
+     - ``make corrected_views corrected_views_commit``
+   * - netlists, SPEF at SS, TT and FF, DEF
+     - ``build/views_2.4/``
+     - ``make corrected_views``
+
 Targets and results by release
 ==============================
 
@@ -967,6 +1028,21 @@ and own checks of this run.
 
 Open points
 ===========
+
+The release engine's turn (release 2.4)
+   A source keeps the turn while it has complete frames ready, with no bound
+   of its own. A source whose frames arrive faster than it releases them, for
+   example frames whose classes alternate so that it releases one TLP a
+   cycle, keeps the turn while the others wait: 4,606 cycles in a scratch run
+   of the design review, on release 2.3's RTL as on 2.4's (review row T3). A
+   handover at a frame end is what the three-cycle frame advance forbids, and
+   one inside a frame reads a row shared by two TLPs twice. When no ready
+   source lies beyond its class's turn, the lowest ready source of any class
+   takes it, so a writer below the posted turn can lose several wraps in a
+   row to readers (row T2, 200 cycles at most in the review's run). The keep
+   is judged on any ready class with room, while the pick takes the earliest
+   class (row T6). The second traffic of the fault, with the posted output
+   limited by the realigner, was not run.
 
 Release 2.2's goals
    ``cells_added`` reads 1 against the goal's 0, although both DEFs hold the
