@@ -39,3 +39,7 @@ release_2.3_base_slack,corrected.rst,signoff,12.9,0,11.4,-,-,-,-
 release_2.3_signoff_run1,corrected.rst,signoff,9.6,0,11.6,-,0,11090,-
 release_2.3_clean_signoff,corrected.rst,signoff,9.6,0,11.6,-,0,11090,-
 release_2.3_clean_signoff_counter_resets,counter_reset.rst,signoff,9.6,0,11.6,-,0,11090,-
+release_2.4_first_mend_route,source_turn.rst,global_route,4.6,0,10.1,-,-,11282.1,55.55
+release_2.4_first_mend_signoff,source_turn.rst,signoff,-15.1,-883.3,-7.0,-,-,-,-
+release_2.4_second_form_route,source_turn.rst,global_route,-8.0,-74.6,10.0,-,-,11294.7,-
+release_2.4_route,source_turn.rst,global_route,11.8,0,10.2,-,-,11357.3,55.67

@@ -163,3 +163,60 @@ three and two starts per beat the same lines fail on release 2.4's RTL as on
 release 2.3's (``window`` and ``four_starts``, and at two also
 ``nonposted_hold``, ``review_a`` and ``review_b``), because their cases are
 written for four starts.
+
+The new layout
+--------------
+
+Release 2.4 is built anew by ``flow/corrected.mk``, as release 2.3 was. Four
+builds were made in the workspace, one for each form of the RTL and of the
+flow, before the kept one.
+
+* The first form of the mend: global route at +4.6 ps. The clock trim left
+  the worst macro pin at -72.7 ps against the plan's -55 ps, because two
+  macro buffers of one early leaf each blocked the other's move. Moving such
+  pairs together, with twelve moves allowed, brought it to -67.8 ps but
+  raised the latest sink from 344.6 to 350.8 ps and put 16 issue-register
+  pins outside their tolerance. A sign-off run of that database failed
+  ``crossings`` (``txf_reset_n`` reaching 44 ``txf_clk`` registers of the ack
+  crossing past its synchronizer, through a test-mode mux that synthesis had
+  merged into an OA332) and ``slack`` (output setup -15.1 ps at func SS, hold
+  -7.0 ps at FF).
+* With the reset synchronizers kept as written (``kept_wrappers``), the
+  second form: global route at -8.0 ps on the release engine's pick path,
+  and a routed tree whose issue branch sat 15.0 ps from its plan before any
+  trim move.
+* The kept form, with ``room_at_pick``: global route at +11.8 ps. The routed
+  tree, against release 2.3's targets, put the macros at -53.1 ps (-64.5 to
+  -45.3), the issue branch at -111.7 ps (-122.5 to -102.5) and the reset
+  release at -104.3 ps. The release's plan takes these offsets (-55, -112 and
+  -104 ps) while the stages keep aiming at release 2.3's, since the three
+  builds' issue means (-128.9, -127.6, -111.7 ps) scatter beyond the
+  schedule's 15 ps. The trim made one move and left the worst macro pin at
+  -64.4 ps.
+* Its sign-off run failed ``electrical`` on one pin: ``_050155_/A2`` at
+  0.3211 ns against the 0.32 ns slew limit, at the far end of a 298 um net
+  from a BUFx3, where the router's timing read 176 ps from the same
+  parasitics. The long-wire stage (``flow/long_wires.tcl``) gives that driver
+  a BUFx12f; the final DEF is ``89787aab...``.
+
+.. list-table:: Routed tree and checks of the kept build (own checks, SS)
+   :header-rows: 1
+
+   * - figure
+     - release 2.3
+     - release 2.4
+   * - insertion, ``core_clk``; skew without offset
+     - 335.3 ps; 34.8 ps
+     - 321.2 ps; 33.1 ps
+   * - macros: plan, mean, worst pin
+     - -55, -55.4, -66.9 ps
+     - -55, -53.6, -64.4 ps
+   * - issue registers: plan, mean, worst pin
+     - -124, -123.2, -133.7 ps
+     - -112, -111.7, -122.5 ps
+   * - reset release: plan, offset
+     - -120, -118.7 ps
+     - -104, -104.3 ps
+   * - hold buffers; SLVT share
+     - 2.60%; 25.42%
+     - 2.97%; 25.07% of 69,209 cells
