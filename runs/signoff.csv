@@ -82,6 +82,7 @@ rx_deaggregator_corrected,bench_four_starts_lane_pct,83.89
 rx_deaggregator_corrected,bench_four_starts_open_input_pct,87.7
 rx_deaggregator_corrected,bench_four_starts_open_lane_pct,84.86
 rx_deaggregator_corrected,bench_frames_overflow,0
+rx_deaggregator_corrected,bench_longest_wait_cycles,1079
 rx_deaggregator_corrected,bench_mixed_input_pct,100
 rx_deaggregator_corrected,bench_mixed_lane_pct,85.75
 rx_deaggregator_corrected,bench_one_beat_input_pct,86.5
@@ -91,8 +92,8 @@ rx_deaggregator_corrected,bench_one_unit_lane_pct,93.75
 rx_deaggregator_corrected,bench_paired_classes_input_pct,100
 rx_deaggregator_corrected,bench_paired_classes_lane_pct,96.88
 rx_deaggregator_corrected,bench_posted_stream_input_pct,100
-rx_deaggregator_corrected,bench_posted_stream_lane_pct,96.78
-rx_deaggregator_corrected,bench_quiet_holders_busy_read_rate,0.035
+rx_deaggregator_corrected,bench_posted_stream_lane_pct,96.73
+rx_deaggregator_corrected,bench_quiet_holders_busy_read_rate,0.033
 rx_deaggregator_corrected,bench_single_source_beat_rate_pct,96.88
 rx_deaggregator_corrected,bench_single_source_input_pct,100
 rx_deaggregator_corrected,bench_three_beat_input_pct,100
@@ -103,7 +104,7 @@ rx_deaggregator_corrected,bench_workload_input_pct,100
 rx_deaggregator_corrected,cell_area_um2,11090
 rx_deaggregator_corrected,core_area_um2,64049.4
 rx_deaggregator_corrected,die_area_um2,68584.3
-rx_deaggregator_corrected,excepted_endpoints,11178
+rx_deaggregator_corrected,excepted_endpoints,11216
 rx_deaggregator_corrected,exceptions,25
 rx_deaggregator_corrected,hold_slack_ns,0.01159
 rx_deaggregator_corrected,max_delays_ns,0.909
