@@ -542,8 +542,29 @@ routed longer than 250 um a stronger one. The clock trim now moves two macro
 buffers of one leaf together where one alone leaves the other worse, and
 keeps the other groups and the latest sink within their bounds.
 
+Release 2.4 is signed off. The clean ``make -j2 signoff`` of ``bd1aabd``
+(fresh clone, empty HOME) rebuilt release 2.0's DEF ``6814434d...`` and
+release 2.4's final DEF ``89787aab...``, gave SIGNOFF PASS with 31 checks
+passing and ``lock``, ``antenna`` and ``levels`` not applicable, and passed
+every own check: the clock tree (insertion 321.2 ps, skew 33.1 ps, every clock
+pin inside its group's tolerance, the worst macro pin 9.4 ps and the worst
+issue register 10.5 ps off the plan), hold buffers 2.97%, SLVT 25.07%, the
+spare check, the floorplan checks and the scan flush of 16 chains
+(``runs/clean_signoff.txt``). Setup is +6.7 ps at func SS, on the issue bus's
+outputs, and hold +11.6 ps at FF; power at the workload is 255.08 mW and
+standard-cell area 11,224 um2. The clean run of ``b0a6398`` on the same DEF
+had failed ``record`` alone, because ``runs/signoff.csv`` held release 2.3's
+figures; ``--record`` on the bench and exceptions checks renewed them.
+
 Release 2.3 builds and signs off with ``make signoff`` at ``15c21d7``; its
 views stay in ``views/2.3``.
+
+.. figure:: images/2.4/routed.png
+   :width: 60%
+
+   Release 2.4, routed (``make corrected_pictures``, workspace build of final
+   DEF ``89787aab...``); ``images/2.4/clock_tree.png`` shows its ``core_clk``
+   tree.
 
 .. list-table::
    :header-rows: 1

@@ -220,3 +220,78 @@ flow, before the kept one.
    * - hold buffers; SLVT share
      - 2.60%; 25.42%
      - 2.97%; 25.07% of 69,209 cells
+
+Sign-off
+--------
+
+The clean ``make -j2 signoff`` of ``b0a6398`` rebuilt release 2.0's DEF
+``6814434d...`` and release 2.4's ``89787aab...`` and gave SIGNOFF FAIL on
+``record`` alone, with 30 checks and every own check passing:
+
+.. code-block:: text
+
+   fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_longest_wait_cycles
+   fail bench_quiet_holders_busy_read_rate: 0.033, recorded as 0.035 (within 0.0007)
+   fail excepted_endpoints: 11216, recorded as 11178 (within 0.02)
+
+``signoff run signoff/rx_deaggregator_corrected.toml --only bench,exceptions
+--record`` on the workspace build of the same DEF renewed the bench and
+exceptions figures. The configuration's other rows in ``runs/signoff.csv``
+are release 2.3's, within the check's 2% of release 2.4's. The clean run of
+``bd1aabd`` followed (README, ``runs/clean_signoff.txt``).
+
+.. list-table:: Release 2.3 and 2.4 at sign-off
+   :header-rows: 1
+
+   * - figure
+     - release 2.3 (``f0476be``)
+     - release 2.4 (``b0a6398``)
+   * - setup WNS, func SS / TT / FF
+     - +10.1 / +69.2 / +99.4 ps
+     - +6.7 / +65.5 / +95.9 ps
+   * - SS setup endpoints within 10 ps
+     - 0
+     - 47, all issue-bus outputs
+   * - hold WNS, func SS / TT / FF
+     - +27.6 / +17.2 / +11.6 ps
+     - +27.6 / +17.3 / +11.6 ps
+   * - setup / hold WNS, shift SS
+     - +9.6 / +27.6 ps
+     - +20.7 / +27.6 ps
+   * - power at the workload; cell area
+     - 255.63 mW; 11,090 um2
+     - 255.08 mW; 11,224 um2
+   * - coverage lines / branches; mutants all / control
+     - 99.87% / 99.64%; 96.7% / 90%
+     - 99.87% / 99.64%; 96.7% / 90%, the same three survivors
+   * - planted faults
+     - 16 of 16
+     - 17 of 17
+   * - busy source's read rate beside quiet holders
+     - 0.035 a cycle
+     - 0.033 a cycle
+   * - static IR drop
+     - 1.45%
+     - 1.45%
+
+The issue registers are clocked 12 ps later than in release 2.3, which leaves
+the issue bus's outputs with less setup slack; the worst, ``issue_data[593]``,
+has +6.7 ps.
+
+Not covered
+-----------
+
+* The second traffic of the fault, with the posted output limited by the
+  realigner (held credits, then 1,984-byte frames of writes of one to six
+  lanes), was not run: its frames and TLPs do not fit the bench's tables
+  beside ``source_turn``.
+* The design review's rows T2 (the shared wrap), T3 (a source whose frames
+  arrive faster than it releases them keeps the turn, on release 2.3's RTL as
+  on 2.4's) and T6 (the keep judged on any ready class) stay open.
+* No committed run fails with the keep's room rule taken out; the review's
+  scratch runs show what it does, and the planted fault puts back both halves
+  of release 2.3's rule.
+* The long-wire stage is a rule for the one net seen, not a slew check of its
+  own, and the router's slew on long wires stays lower than sign-off's.
+* Below four starts per beat only ``source_turn`` was run on release 2.4's
+  RTL beside the twelve lines, which fail there as they did on release 2.3's.
