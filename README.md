@@ -245,7 +245,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 17 minutes on a clean clone of `c151b62` with an empty HOME, within CI's 20-minute aim) |
+| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 17 minutes on a clean clone of `c151b62` with an empty HOME, and in 19 minutes on `1b52ac2` beside a clean sign-off run, within CI's 20-minute aim) |
 | `corrected_source`, `corrected_bench`, `corrected_starts`, `corrected_before`, `source_turn_before` | release 2.4's patched copy, its bench with coverage and mutants, its runs at three and two starts per beat, the mends' runs on release 2.2's RTL and on its own, and `source_turn` on release 2.3's RTL and on its own |
 | `corrected_final`, `corrected_views`, `corrected_checks`, `corrected_pictures`, `corrected_worst_paths` | release 2.4 from synthesis through the clock trim, the long-wire stage and the spare stage to GDS, its views (`corrected_views_commit` copies them to `views/2.4`), its own checks (floorplan, spares, clock tree, cells, scan flush, the clock tree check's bad inputs), its pictures and its sign-off run's worst paths |
 | `grade_final` | release 2.0's routed build, the frozen start of release 2.4 |
