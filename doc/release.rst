@@ -542,7 +542,7 @@ routed longer than 250 um a stronger one. The clock trim now moves two macro
 buffers of one leaf together where one alone leaves the other worse, and
 keeps the other groups and the latest sink within their bounds.
 
-Release 2.4 is signed off. The clean ``make -j2 signoff`` of ``bd1aabd``
+Release 2.4 is signed off. The clean ``make -j2 signoff`` of ``b351461``
 (fresh clone, empty HOME) rebuilt release 2.0's DEF ``6814434d...`` and
 release 2.4's final DEF ``89787aab...``, gave SIGNOFF PASS with 31 checks
 passing and ``lock``, ``antenna`` and ``levels`` not applicable, and passed

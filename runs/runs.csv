@@ -43,3 +43,4 @@ release_2.4_first_mend_route,source_turn.rst,global_route,4.6,0,10.1,-,-,11282.1
 release_2.4_first_mend_signoff,source_turn.rst,signoff,-15.1,-883.3,-7.0,-,-,-,-
 release_2.4_second_form_route,source_turn.rst,global_route,-8.0,-74.6,10.0,-,-,11294.7,-
 release_2.4_route,source_turn.rst,global_route,11.8,0,10.2,-,-,11357.3,55.67
+release_2.4_clean_signoff,source_turn.rst,signoff,6.7,0,11.6,-,0,11224,-

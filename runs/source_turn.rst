@@ -238,7 +238,8 @@ The clean ``make -j2 signoff`` of ``b0a6398`` rebuilt release 2.0's DEF
 --record`` on the workspace build of the same DEF renewed the bench and
 exceptions figures. The configuration's other rows in ``runs/signoff.csv``
 are release 2.3's, within the check's 2% of release 2.4's. The clean run of
-``bd1aabd`` followed (README, ``runs/clean_signoff.txt``).
+``b351461`` followed, on the same DEF, and gave SIGNOFF PASS with 31 checks
+and every own check passing (README, ``runs/clean_signoff.txt``).
 
 .. list-table:: Release 2.3 and 2.4 at sign-off
    :header-rows: 1

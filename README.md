@@ -56,14 +56,16 @@ with `make signoff` at commit `5fd97d2`, and release 2.3 at `15c21d7`: their
 stages, patches and configurations stay in the tree, outside the build and
 CI.
 
-Release 2.4 is signed off. The clean `make -j2 signoff` of `bd1aabd` (fresh
-clone, empty HOME, from 11:51 UTC) rebuilt release 2.0's DEF (`6814434d...`)
-and release 2.4 (final DEF `89787aab...`, the workspace build's), gave SIGNOFF
-PASS with 31 checks passing (`lock`, `antenna` and `levels` not applicable in
-a fresh clone), and every own check passed, the clock tree check with every
-pin of every offset group inside 15 ps of its plan; make exited 0. The clean
-run of `b0a6398` before it, on the same DEF, had failed `record` alone, since
-`runs/signoff.csv` still held release 2.3's figures (`runs/clean_signoff.txt`).
+Release 2.4 is signed off. The clean `make -j2 signoff` of `b351461` (fresh
+clone, empty HOME, 13:19 to 15:36 UTC beside a CI run) rebuilt release 2.0's
+DEF (`6814434d...`) and release 2.4 (final DEF `89787aab...`, the workspace
+build's), gave SIGNOFF PASS with 31 checks passing (`lock`, `antenna` and
+`levels` not applicable in a fresh clone), and every own check passed, the
+clock tree check with every pin of every offset group inside 15 ps of its
+plan; its log holds no make error. The clean run of `b0a6398` before it, on
+the same DEF, had failed `record` alone, since `runs/signoff.csv` still held
+release 2.3's figures (`runs/clean_signoff.txt`). An earlier clean run of
+`bd1aabd` stopped with its machine before its verdict.
 
 Release 2.3 was signed off by the clean `make -j2 signoff` of `f0476be`
 (final DEF `576fefe1...`, SIGNOFF PASS with 31 checks, every own check
@@ -85,7 +87,7 @@ pin.
 ## Targets and results
 
 Release 2.4's figures come from the clean `make -j2 signoff` runs of
-`b0a6398` and `bd1aabd` (final DEF sha256 `89787aab...`, the workspace
+`b0a6398` and `b351461` (final DEF sha256 `89787aab...`, the workspace
 build's), `scripts/slack_histogram.py` on the first of them and `make
 source_turn_before`; release 2.3's stand in `doc/release.rst`. Release 2.2's come from
 the workspace build of `387fa67`'s stage (DEF `be9aab28...`), its sign-off run
@@ -97,7 +99,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | target | limit | 1.2 (1.0 GHz) | 2.2 (1.1 GHz) | 2.4 (1.1 GHz) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `bd1aabd`) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks pass | SIGNOFF OPEN: 31 checks pass, `goals` open on `cells_added` (`signoff/pending`) | SIGNOFF PASS, 31 checks pass (clean `make signoff` of `b351461`) | sign-off |
 | power at the workload (macros 176.6 mW in 1.2, 193.9 mW at 1.1 GHz) | 1.2: at most 229.03 mW; 2.2: at most 256.2229 mW; 2.4: reported | 228.44 mW | 256.2204 mW | 255.08 mW | sign-off `power`, `goals` |
 | standard-cell area | 1.2: at most 10,154 um2; 2.2: at most 11,067.75 um2; 2.4: reported | 10,153.7 um2 | 11,067.75 um2 | 11,224 um2, 46,931 cells at synthesis | sign-off `placement`, `size` |
 | frozen against the start | unchanged but the listed cells | pass against 1.1 (logic, placement, clock tree, ports, pins) | pass against 2.1's DEF (ports, pins, pin order, outline, base layers, clock tree with the new sink excepted, V7 and above) | pass against 2.0's DEF (ports, pins, pin order, outline) | sign-off `frozen` |
@@ -245,7 +247,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 17 minutes on a clean clone of `c151b62` with an empty HOME, and in 19 minutes on `1b52ac2` beside a clean sign-off run, within CI's 20-minute aim) |
+| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 17 minutes on a clean clone of `c151b62` with an empty HOME, within CI's 20-minute aim, and in 29 minutes on `b351461` beside a clean sign-off run that took the other cores) |
 | `corrected_source`, `corrected_bench`, `corrected_starts`, `corrected_before`, `source_turn_before` | release 2.4's patched copy, its bench with coverage and mutants, its runs at three and two starts per beat, the mends' runs on release 2.2's RTL and on its own, and `source_turn` on release 2.3's RTL and on its own |
 | `corrected_final`, `corrected_views`, `corrected_checks`, `corrected_pictures`, `corrected_worst_paths` | release 2.4 from synthesis through the clock trim, the long-wire stage and the spare stage to GDS, its views (`corrected_views_commit` copies them to `views/2.4`), its own checks (floorplan, spares, clock tree, cells, scan flush, the clock tree check's bad inputs), its pictures and its sign-off run's worst paths |
 | `grade_final` | release 2.0's routed build, the frozen start of release 2.4 |
