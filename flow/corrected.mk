@@ -56,7 +56,7 @@ corrected_bench: $(CORRECTED_DESIGN)
 # The descriptor FIFO at two and three starts per beat: paced starts and padded frames, with no
 # frame dropped
 corrected_starts: $(CORRECTED_DESIGN)
-	WORK=build/corrected_rate THREADS=2 scripts/sim_descriptor_rate.sh $(CORRECTED_SOURCE)
+	WORK=$(CURDIR)/build/corrected_rate THREADS=2 scripts/sim_descriptor_rate.sh $(CORRECTED_SOURCE)
 
 # The runs that test the mends, on release 2.2's RTL with this release's bench, where each must
 # fail, and on this release's copy, where each must pass
@@ -64,10 +64,10 @@ CORRECTED_BEFORE := build/corrected_before
 corrected_before: $(CORRECTED_DESIGN)
 	rm -rf $(CORRECTED_BEFORE) && cp -r $(CORRECTED_SOURCE) $(CORRECTED_BEFORE)
 	rm -rf $(CORRECTED_BEFORE)/rtl && cp -r $(METAL_ECO_SOURCE)/rtl $(CORRECTED_BEFORE)/rtl
-	WORK=build/bench_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 4 beyond_grant padding_beat scan_shift
-	WORK=build/bench_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 2 beyond_grant padding_beat paced_starts
-	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 4 beyond_grant padding_beat scan_shift
-	WORK=build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 2 beyond_grant padding_beat paced_starts
+	WORK=$(CURDIR)/build/corrected_before_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 4 beyond_grant padding_beat scan_shift
+	WORK=$(CURDIR)/build/corrected_before_runs scripts/bench_runs.sh fail $(CORRECTED_BEFORE) 2 beyond_grant padding_beat paced_starts
+	WORK=$(CURDIR)/build/corrected_before_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 4 beyond_grant padding_beat scan_shift
+	WORK=$(CURDIR)/build/corrected_before_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) 2 beyond_grant padding_beat paced_starts
 
 # The source turn run on release 2.3's RTL with this release's bench, where it must fail, and on
 # this release's copy, where it must pass, at four, three and two starts per beat
@@ -82,8 +82,8 @@ source_turn_before: $(CORRECTED_DESIGN)
 	cp -r $(CORRECTED_SOURCE) $(TURN_BEFORE)/release_2.3_rtl
 	rm -rf $(TURN_BEFORE)/release_2.3_rtl/rtl && cp -r $(TURN_BEFORE)/release_2.3/rtl $(TURN_BEFORE)/release_2.3_rtl/rtl
 	for starts in 4 3 2; do \
-	  WORK=$(CURDIR)/build/bench_runs scripts/bench_runs.sh fail $(TURN_BEFORE)/release_2.3_rtl $$starts source_turn || exit 1; \
-	  WORK=$(CURDIR)/build/bench_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) $$starts source_turn || exit 1; \
+	  WORK=$(CURDIR)/build/source_turn_runs scripts/bench_runs.sh fail $(TURN_BEFORE)/release_2.3_rtl $$starts source_turn || exit 1; \
+	  WORK=$(CURDIR)/build/source_turn_runs scripts/bench_runs.sh pass $(CORRECTED_SOURCE) $$starts source_turn || exit 1; \
 	done
 
 # Layout stages of flow/flow.mk in this release's folder
