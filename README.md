@@ -149,6 +149,13 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
   48 variants of the run the checks of the other five modules never fired.
   The checks read `scan_mode` from the top by name, so one module alone does
   not elaborate in a bench of its own.
+- CI takes 24 minutes (`.ci/run` on a clean clone of
+  `793cac5`: 17 of 17 in 1,445 s), over its 20-minute aim. Each of the two
+  early sign-off runs, which go side by side, spends 20 minutes in its
+  `exceptions` check (1,228 and 1,270 s), against 16 minutes on `5320d42`
+  with the lanes as before (1,658 s in all, 28 minutes in the lane of the
+  2.4 early run, the mends' runs and the source turn's runs) and 17 minutes
+  for all of CI on `c151b62` on an earlier machine.
 - Release 2.4's `rtl` check rests 16 of 45,527 compare points, the grant
   allocator's `credit_free` count, on 20,000 random cycles rather than a proof.
   Coverage leaves the allocator's saturation at 255 credits (lines 177 and
@@ -247,7 +254,7 @@ The skew schedule rows of 1.2 and 2.2 come from the clock tree check of
 
 | make target | what it does |
 |---|---|
-| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 17 minutes on a clean clone of `c151b62` with an empty HOME, within CI's 20-minute aim, and in 29 minutes on `b351461` beside a clean sign-off run that took the other cores) |
+| `ci` | the landing checks (`.ci/run` runs them in four lanes side by side: 17 of 17 in 24 minutes on a clean clone of `793cac5` with an empty HOME, over CI's 20-minute aim, see Open; 17 minutes on `c151b62` on an earlier machine) |
 | `corrected_source`, `corrected_bench`, `corrected_starts`, `corrected_before`, `source_turn_before` | release 2.4's patched copy, its bench with coverage and mutants, its runs at three and two starts per beat, the mends' runs on release 2.2's RTL and on its own, and `source_turn` on release 2.3's RTL and on its own |
 | `corrected_final`, `corrected_views`, `corrected_checks`, `corrected_pictures`, `corrected_worst_paths` | release 2.4 from synthesis through the clock trim, the long-wire stage and the spare stage to GDS, its views (`corrected_views_commit` copies them to `views/2.4`), its own checks (floorplan, spares, clock tree, cells, scan flush, the clock tree check's bad inputs), its pictures and its sign-off run's worst paths |
 | `grade_final` | release 2.0's routed build, the frozen start of release 2.4 |
