@@ -75,4 +75,5 @@ clean:
 	  build/grade build/views_2.0 build/checks_grade build/scan_flush_grade \
 	  build/spares build/views_2.1 build/checks_spares build/scan_flush_spares \
 	  build/metal_eco build/views_2.2 build/checks_metal_eco build/scan_flush_metal_eco \
-	  build/corrected build/corrected_spares build/views_2.4 build/checks_corrected build/source_turn_before build/scan_flush_corrected
+	  build/corrected build/corrected_spares build/views_2.4 build/checks_corrected build/source_turn_before build/scan_flush_corrected \
+	  build/corrected_before build/corrected_before_runs build/source_turn_runs build/corrected_rate
